@@ -1,0 +1,177 @@
+=======================
+nsol_tile design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in it and were
+given only the requirements and the plan. Each took one kind of failure (ordinary
+operation, then limits, errors and mode changes, then the budgets), worked concrete cases
+through the plan step by step and recomputed its budgets. A fault was reported only with a
+case that shows it, and faults found more than once were merged. The plan was corrected for
+every finding, rows 1 to 14 below.
+
+Rows 15 to 19 are a second set of cases, which came from reading the plan and the
+requirements. The design answers each of them as shown.
+
+The last column names the test or run that covers each row. Bench runs are named by their
+``+test=`` argument. The testbench asserts in every run that a row's write lands within 12
+cycles of its last factor read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At two lanes a forward level of header-only rows asks for four injection port
+       accesses per cycle. The save queue fills and a close lands at edge 13, past the
+       twelve-cycle rule.
+     - serious
+     - The port is part of the throughput budget. Right-hand sides are prefetched per lane
+       and issue stalls at a header, never at a close. The other streams have queues sized
+       from the model's worst window and a sticky QUEUE_ERROR bit. The model's scheduler
+       must meet the budget before the lane RTL is written.
+     - the model's port-cycle count, ``workload`` (``iteration_cycles``),
+       ``header_level``
+   * - 2
+     - Three lanes have 1,066 cycles, of which the port needs about 1,050, and eight banks
+       split 3, 3 and 2. The sizing rule would still pick three lanes if two came to 40,000
+       cells.
+     - serious
+     - LANES is 1 or 2. A count far from 50,000 corrects the planned size.
+     - the first synthesis report, the choice in the specification
+   * - 3
+     - With the bank chosen by the slot's low bit, leaf rows 0, 4, 8 and 128, 132, 136 all
+       close into the even bank, and row 136 lands at edge 15.
+     - serious
+     - Each lane owns one bank of every copy and closes only its own rows in both passes,
+       so each bank has one writer.
+     - ``header_level`` (both lanes closing header-only rows every cycle)
+   * - 4
+     - Boundary words leave with early backward closes, so a tile can vote converged while
+       a later leaf bus still changes by 5e-3 against a tolerance of 1e-4. Tiles with
+       different caps end steps apart.
+     - serious
+     - An end-of-iteration word after the last backward close carries the flags. The
+       network returns a stop flag (all converged or any at its cap), and a tile ends a
+       step only on it, or alone when INBOUND_COUNT is zero.
+     - ``exchange`` (stop withheld, a late large change behind early boundary rows),
+       ``cap``
+   * - 5
+     - A neighbour's current for bus 17 arrives while the injection word still holds the
+       saved voltage. The convergence read sees voltage plus current, and the
+       next-injection write drops the current.
+     - serious
+     - ``bnd_in_ready`` stays low until the tile's end word has been sent. The network
+       buffers one iteration per tile and never holds outbound words behind inbound ones.
+     - ``exchange`` (inbound words offered early in the backward pass, with an assertion
+       that ``bnd_in_ready`` is low before the end word)
+   * - 6
+     - Integration writes the new Norton currents into the machine words only, so the next
+       step's first forward pass uses the old right-hand side and converges at once, a step
+       late.
+     - serious
+     - Each generator's current change is added into its bus's injection word before the
+       next forward pass.
+     - ``angle_step`` (first-iteration voltages checked independently of the RTL's
+       structure)
+   * - 7
+     - The root's backward header reads its forward result at edge 3 while the forward
+       close writes it at edge 10. A leaf's next forward header reads its injection word
+       before the backward close's write lands.
+     - serious
+     - A backward header waits for its own row's forward done bit and takes the bypass. The
+       forward pass starts only after every injection write of the iteration has landed.
+     - ``root_turn`` (one lane owns the root's forward and backward rows, INBOUND_COUNT
+       zero)
+   * - 8
+     - A voltage saturated at +8,388,607 repeats, its change is zero, and the step ends
+       converged on a clipped value.
+     - moderate
+     - An overflow in an iteration clears that iteration's converged flag.
+     - ``saturation`` (expects a cap end with OVERFLOW)
+   * - 9
+     - A register behind a clock gate whose enable resets to 0 sees no edge during the
+       synchronous reset and keeps a random value, so the first start closes phantom rows.
+     - moderate
+     - Every clock gate is open while its domain's reset is asserted, and the minimum reset
+       length counts the gate's latch cycle.
+     - the four-state simulation, gate-level simulation from random starts, ``reset_min``
+   * - 10
+     - A generated ``aclk`` on its own port has no path from ``clk``. OpenSTA warns and
+       takes zero source latency, so a 20 ps offset at the pins goes unseen in the crossing
+       paths.
+     - moderate
+     - The integration notes bound the pin offset at 20 ps, the constraints add it as
+       uncertainty between the clocks both ways, and the constraints use a form that gives
+       no missing-path warning.
+     - sign-off timing reports of both modes, read for the warning and for the crossing
+       paths
+   * - 11
+     - Four 42 um banks under the 46.8 um machine state macro need 222.8 um in a 221 um
+       core, and at 56% four band macros leave no room for halos between the columns.
+     - moderate
+     - Only 42 um macros go on top of a column. The injection and machine state memories
+       sit back to back in the north centre. The core stays at least 218 um tall.
+     - the floorplan check script on both outlines
+   * - 12
+     - With every M9 strap as a source the IR check sees only the tile's own drop and hides
+       the chip grid's drop within the tile, which adds to it.
+     - moderate
+     - The sources are bump sites on M9, each rail every 50 um, and the integration notes
+       state that pitch.
+     - the sign-off IR check
+   * - 13
+     - The two clock trees share no path, and trees matched at the slow corner differ at the
+       fast corner, where wires do not scale with the cells.
+     - minor
+     - The crossings are closed by hold repair at the fast corner, and the pin offset is
+       bounded as in row 10.
+     - sign-off timing reports, fast-corner hold of the crossing paths
+   * - 14
+     - 147 by 221 um gives 53.6%, not 52%. At 52% and an aspect of 1.5 the core is 149.4 by
+       224.1 um, and 56% needs about 139 um of width.
+     - minor
+     - The specification derives 149.4 by 224.1 um and 138.7 um, and counts tap cells.
+     - the floorplan check script's utilization on both outlines
+   * - 15
+     - On a tie line of y = -j10 the tiles send boundary voltages but add what they receive
+       as currents, so tile B adds 1.0 where yV = -j10 is needed.
+     - serious
+     - Converting boundary voltages into currents through the tie admittances is a stated
+       duty of the exchange network, which holds the tie table. The specification and the
+       reference model include it.
+     - the reference model's two-tile test through such a network
+   * - 16
+     - An inbound add of a boundary bus reads the word before that bus's queued
+       next-injection write lands, and the write then erases the neighbour's current.
+     - serious
+     - The end word, ``bnd_in_ready`` and every inbound add come only after every
+       next-injection write of the iteration has landed. Generator current adds at the end
+       of a step wait in the same way.
+     - ``late_boundary``
+   * - 17
+     - Back-to-back closes write row r at edge 10 while row s enters the write register at
+       the same edge, so a read of r latched at edge 10 gets s from the write register.
+     - serious
+     - The copy registers the address match at the read edge and keeps the written data
+       one more cycle as the bypass source.
+     - ``header_level`` (back-to-back closes with a read on that edge)
+   * - 18
+     - An overflow in a boundary add comes after the end word has been sent, too late to
+       clear its converged flag.
+     - moderate
+     - Overflow raised after the end word (boundary adds, generator current adds) is carried
+       into the next iteration's overflow flag and clears its converged flag.
+     - ``boundary_saturate``
+   * - 19
+     - A core reset during an accepted AXI access leaves the master waiting for its
+       response forever.
+     - serious
+     - The AXI side completes every access that a core reset interrupts with SLVERR (read
+       data 0) and discards any late core response. An interrupted write may or may not
+       have taken effect, and the reset clears the register anyway.
+     - ``core_reset``

@@ -1,0 +1,174 @@
+===============================
+nsol_tile integration notes
+===============================
+
+The simulator chip carries 64 copies of nsol_tile in an array. Each tile takes its load
+beats from a router alongside its west edge, sends results to a ring stop alongside its east
+edge, and exchanges boundary words with distant tiles through the exchange network. These
+notes list what the chip must provide around each tile. The ports, words and registers are
+specified in the interface specification.
+
+
+Clocks
+======
+
+``clk`` runs at 850 MHz (1.176 ns). ``aclk`` is ``clk`` divided by two (2.352 ns), generated
+on the chip and delivered on its own pin. Its rising edges must be aligned with every other
+``clk`` rising edge within 20 ps at the tile's pins. The tile's constraints add those 20 ps
+as uncertainty between the two clocks, so a larger offset is not covered by sign-off. The
+tile finds the ``aclk`` phase by itself and needs no phase signal.
+
+Inside the tile the two clock trees are built separately, with the ``aclk`` tree matched to
+the ``clk`` tree at the slow corner. The chip's clock network therefore only has to meet the
+20 ps at the pins of each tile.
+
+In scan shift mode the tester drives both ``clk`` and ``aclk`` at 10 ns.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``aresetn`` the AXI4-Lite side. Both are active low, may be
+asserted and released asynchronously, and are synchronized inside the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Resets the solver, the ports on ``clk`` and every register. The AXI side keeps
+       answering, holds new accesses off and completes an accepted access with SLVERR.
+   * - ``aresetn``
+     - 4 ``aclk`` cycles
+     - Resets the AXI side and drops the access in flight without a response. The solver
+       keeps running and the registers keep their values.
+
+Because an access in flight gets no response when ``aresetn`` is asserted, the AXI master
+and interconnect path to the tile must be reset with it.
+
+A core reset leaves the SRAMs as they were. The factors, load coefficients and sine table
+need no reload unless a load was under way. The injection words, machine states and initial
+voltages must be loaded again before the next step, because they hold the interrupted
+step's state. A core reset in the middle of a step also leaves the exchange network without
+this tile's end word for the iteration, so the chip must restart the step on every tile
+coupled to it, with the network's buffers for those tiles cleared.
+
+Shorter pulses than the minimum lengths are not supported. The derivation is in the
+specification, section Minimum reset lengths.
+
+
+Exchange network
+================
+
+The tile sends, in every iteration, a voltage word for each of its boundary buses and then
+an end-of-iteration word with its converged, cap and overflow flags. It then takes current
+words for its boundary buses and an end word with a stop flag. The exchange network between
+the tiles must do the following.
+
+1. Convert each boundary voltage into currents through the tie admittances, from a tie table
+   that the network holds. A tie line of series admittance y between bus i of one tile and
+   bus j of another is included in both tiles' factors at the diagonal of their own bus, so
+   the network sends bus j the current y V\ :sub:`i` and bus i the current
+   y V\ :sub:`j`.
+2. Send each tile exactly as many data words per iteration as its INBOUND_COUNT register
+   says, followed by an end word.
+3. Form the stop flag of an iteration from every tile's end word of that iteration. It is
+   set when every tile is converged or any tile has reached its cap, and it goes to every
+   tile in its inbound end word.
+4. Buffer one iteration of inbound words for each tile, because a tile accepts them only
+   after it has sent its own end word.
+5. Never hold a tile's outbound words behind inbound words for that tile, because the tile
+   sends all its outbound words before it takes any inbound word.
+
+A tile that is not coupled to others runs with INBOUND_COUNT at 0. It still sends its
+outbound words and end word in every iteration, so ``bnd_out_ready`` must then be held high.
+
+
+Power
+=====
+
+M8 and M9 over the tile belong to the chip grid, and the tile's M9 straps are its supply
+pins. The tile's static IR analysis takes its sources at supply bump sites on M9, one for
+each rail every 50 um in both directions over the tile. The chip must place its bumps at
+this pitch or closer over every tile, or the tile's IR results do not hold.
+
+The tile's limit is 3% on each rail, measured from the bump to the pins of every cell and
+macro, so it includes the chip grid's M8 and M9 within the tile. The chip's own IR budget
+must leave these 3% to the tile and cover only the drop ahead of the bumps. The analysis
+takes each 256x64 SRAM and each register file at 1.5 mW and the 64x256 SRAM at 3 mW, and the
+standard cells at the power of the workload run's activity.
+
+
+Pins and routing
+================
+
+Signal pins are on the west and east edges only, none on the north or south edges. Signals
+inside the tile use M1 to M7, and M8 and M9 carry the grid, so no chip signal crosses the
+tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports
+     - External delay each way
+   * - west
+     - ``load_*``
+     - 530 ps
+   * - west
+     - ``s_axi_*``, ``irq``
+     - 1,180 ps against ``aclk``
+   * - west
+     - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``
+     - half the period of the sampling clock
+   * - east
+     - ``result_*``
+     - 470 ps
+   * - east
+     - ``bnd_out_*``, ``bnd_in_*``
+     - 590 ps
+   * - east
+     - ``scan_out[7:0]``
+     - half the shift period
+
+The external delays are those of the statement of work (section 3). They are counted from
+the mean clock arrival at the tile's port registers, with a ``BUFx4_ASAP7_75t_L`` driver and
+a 5 fF load at every pin, and the chip's wiring and logic outside the tile must fit them.
+
+Two outlines are delivered from one netlist. In the second, at 56% utilization, the east
+edge moves west. The west pins keep their exact positions, and the east pins keep their
+order and vertical positions, so only the east-side connections shift horizontally.
+
+
+Scan
+====
+
+The tile has eight scan chains, chains 0 to 6 on ``clk`` and chain 7 on ``aclk``. They enter
+on ``scan_in[7:0]`` at the west edge and leave on ``scan_out[7:0]`` at the east edge. In
+shift mode ``test_mode`` and ``scan_en`` are high, both clocks run at 10 ns, the clock gates
+pass the clock and the reset synchronizers are bypassed. In functional mode both are low.
+``test_mode`` is static. The chain lengths are given in the specification (section Test).
+
+
+Loading a tile and running a step
+=================================
+
+1. Bring the tile out of reset and wait until ``load_ready`` is high.
+2. Send the load beats for the factor banks (targets 0 to 7), injection words (8), machine
+   states (9, four quarters per generator, quarter 3 last), load coefficients (10), sine
+   table (11) and initial voltages (12), with ``load_last`` on the final beat.
+3. Read STATUS and check that LOAD_DONE is set and LOAD_ERROR clear, then clear them.
+4. Write TOLERANCE, ITERATION_CAP, INBOUND_COUNT and ANGLE_GAIN, and set IRQ_ENABLE if the
+   interrupt is wanted.
+5. Write 1 to CONTROL.START. The tile iterates with the exchange network, integrates the
+   generators on a stop and streams 320 result words, the last with ``result_last``.
+6. Wait for STEP_DONE (or ``irq``), read CONVERGED, CAP_END and OVERFLOW, and clear
+   STEP_DONE.
+
+For the next step only START is needed again. New factors can be loaded between steps.

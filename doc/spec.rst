@@ -1,0 +1,946 @@
+========================
+nsol_tile specification
+========================
+
+nsol_tile is the network solver tile of a real-time transient-stability simulator. Each
+tile holds a 256-bus, 64-generator piece of an interconnection, and the simulator chip
+carries 64 identical tiles that exchange boundary values on every iteration. In each time
+step the tile solves the network admittance, with the generators' Norton admittances
+included, against the bus current injections. It then recomputes the injections from the
+new voltages and solves again until the voltages stop changing. Finally it advances the
+generators by one step and streams out the results.
+
+The tile is one flat block on ASAP7 at 850 MHz, with 16 SRAM macros at two lanes. We keep
+it flat because a hardened lane would put a partition boundary on the row broadcast, which
+is the tightest path in the design, and the outline revision re-places the whole block
+anyway. What the tile shows at its ports and registers is specified in the interface
+specification, and chip-level duties are in the integration notes.
+
+
+Data flow
+=========
+
+The network matrix is factored offline into sparse L and U factors. The scheduler of the
+reference model orders the rows by level of the elimination tree, gives every bus a storage
+slot (0 to 255) and splits the rows between the lanes. A slot is what the tile works with
+throughout. Result words carry slots, and the host keeps the map from slots to buses that
+the scheduler wrote.
+
+An iteration has three phases.
+
+Forward substitution
+   Each lane walks its own rows of L in schedule order. A row opens with a header entry
+   (slot, reciprocal pivot, scale exponent) and continues with off-diagonal entries
+   (value, column). The header starts the accumulator from the row's right-hand side, the
+   injection word of the slot. For each off-diagonal entry the lane reads the solution
+   element named by the column from its own copy of the solution vector and subtracts the
+   complex product. After the last product the row closes. The accumulator is multiplied by
+   the reciprocal pivot, scaled, rounded and saturated to 24 bits, and the result is written
+   into the row's slot of every lane's copy.
+
+Backward substitution
+   The lanes walk the rows of U in the same way. The right-hand side of a row is its own
+   forward result.
+
+Update
+   As each backward row closes, its value is the bus voltage of this iteration. The
+   convergence monitor folds the change from the previous iteration into the largest change
+   of the iteration, and the injection unit computes the bus current for the next iteration
+   and writes it into the injection memory. Voltages of boundary buses leave on the boundary
+   exchange port in the order their rows close.
+
+When every next-injection write of the iteration has landed, the tile sends an
+end-of-iteration word with its flags (converged, cap reached, overflow). Only then does it
+raise ``bnd_in_ready`` and add the currents that the exchange network sends for its
+boundary buses into their injection words. The network closes the inbound stream with an
+end-of-iteration word that carries a stop flag, formed from every tile, so that coupled
+tiles end a step together. Without a stop, the next iteration starts once every add has
+landed. A tile whose INBOUND_COUNT register is zero takes no inbound words and decides on
+its own flags.
+
+On a stop, the injection unit integrates the swing equation of the 64 generators and
+recomputes their Norton currents from the new rotor angles. It adds each generator's
+current change into its bus's injection word, so that the next step's first iteration
+already sees the new angles. The result port then streams the 256 bus voltages and the 64
+machine states, and the step is done.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 45 15
+
+   * - Unit
+     - Module
+     - Job
+     - Estimated cells
+   * - lane (one per lane)
+     - ``nsol_lane``
+     - factor fetch, scoreboard check, complex multiply-accumulate, row close (reciprocal
+       multiply, scale, round, saturate)
+     - 17,000 each
+   * - solution copy (one per lane)
+     - ``nsol_solution_copy``
+     - two 128x64 register files, one bank per owning lane, read bypass
+     - 1,000 each
+   * - scoreboard
+     - ``nsol_scoreboard``
+     - done bit per slot for each pass
+     - 1,500
+   * - injection unit
+     - ``nsol_injection``
+     - load currents, Norton currents, sine and cosine interpolation, swing integration,
+       injection memory streams
+     - 9,000
+   * - convergence monitor
+     - ``nsol_convergence``
+     - largest voltage change, tolerance compare, overflow flag
+     - 800
+   * - sequencer
+     - ``nsol_sequencer``, ``nsol_axi_slave``
+     - step and iteration control, AXI4-Lite slave (``aclk`` side) and registers, interrupt
+     - 3,000
+   * - load port
+     - ``nsol_load_port``
+     - beat decode, memory write distribution
+     - 1,500
+   * - result port
+     - ``nsol_result_port``
+     - bus voltage and machine state streaming
+     - 800
+   * - boundary exchange
+     - ``nsol_boundary``
+     - outbound and inbound streams, end words, flags
+     - 1,200
+   * - wrappers
+     - ``nsol_sram_256x64``, ``nsol_sram_64x256``, ``nsol_rf_128x64``,
+       ``nsol_clock_gate``, ``nsol_reset_sync``
+     - SRAM macros, clock gates, reset synchronizers
+     -
+
+The estimates add up to about 54,000 cells at two lanes and 36,000 at one. The top module
+``nsol_tile`` instantiates the lanes and their copies in the generate block ``g_lane``, and
+each lane its factor banks in ``g_bank``.
+
+
+Arithmetic
+==========
+
+Number formats
+--------------
+
+Voltages, currents and generator quantities are 24-bit two's complement numbers in Q3.20
+(value = integer / 2\ :sup:`20`), and a complex value has a real and an imaginary part in
+this format. The packing of complex values and the other formats are given with the fields
+that use them in the interface specification (section Word formats).
+
+In the formulas below ``>>>`` is an arithmetic right shift, which rounds toward minus
+infinity. ``sat24`` clamps to [-2\ :sup:`23`, 2\ :sup:`23` - 1] and ``sat32`` to
+[-2\ :sup:`31`, 2\ :sup:`31` - 1], and either one raises the overflow pulse when it clamps.
+Every other intermediate result is exact, so the RTL sizes its widths to hold them. The
+reference model implements these formulas bit for bit.
+
+Row arithmetic
+--------------
+
+A row has a header with slot ``r``, scale exponent ``s`` (0 to 31) and reciprocal pivot
+mantissa ``p``, and off-diagonal entries with mantissa ``m_k`` and column ``c_k``. Its
+right-hand side ``B`` is the injection word of slot ``r`` in the forward pass and the
+forward result of slot ``r`` in the backward pass. Each part, real and imaginary, runs in a
+56-bit accumulator::
+
+   acc = (B << 22) >>> s
+   acc = acc - m_k * x[c_k]           for each off-diagonal entry, complex product
+   t   = sat32(acc >>> 16)
+   q   = t * p                        complex product, exact
+   x_r = sat24((q + 2^27) >>> 28)     round half up
+
+The complex product ``m * x`` has the real part ``m_re*x_re - m_im*x_im`` and the imaginary
+part ``m_re*x_im + m_im*x_re``. ``x[c_k]`` is the current pass's value of slot ``c_k``
+(the forward result in the forward pass, the voltage in the backward pass). The result
+``x_r`` is written into slot ``r`` of every copy.
+
+The mantissas stand for an off-diagonal value a = m 2\ :sup:`s-22` and a reciprocal pivot
+p 2\ :sup:`-22-s`. A row with large off-diagonal values takes a larger ``s``, which the
+reciprocal pivot gives back. Each part of a product is below 2\ :sup:`47` in magnitude and
+a row has at most 64 off-diagonal entries, so the sum stays below 2\ :sup:`53`. With the
+right-hand side term (below 2\ :sup:`45`) the accumulator needs 55 bits with sign, and 56
+leave one to spare.
+
+As an example, take a row with ``s`` = 1, right-hand side 0.5 + j0.25, one off-diagonal
+value -2 + j1 in a column that holds 0.125 - j0.25, and pivot 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Quantity
+     - Real part
+     - Imaginary part
+   * - ``B`` (Q3.20)
+     - 524,288 (2\ :sup:`19`)
+     - 262,144 (2\ :sup:`18`)
+   * - ``m`` = a 2\ :sup:`21`
+     - -4,194,304
+     - 2,097,152
+   * - ``x[c]`` (Q3.20)
+     - 131,072 (2\ :sup:`17`)
+     - -262,144
+   * - ``p`` = 0.25 2\ :sup:`23`
+     - 2,097,152
+     - 0
+   * - ``acc`` after the header
+     - 2\ :sup:`40`
+     - 2\ :sup:`39`
+   * - ``m * x[c]``
+     - 0
+     - 1.25 2\ :sup:`40`
+   * - ``acc`` at the close
+     - 2\ :sup:`40`
+     - -0.75 2\ :sup:`40`
+   * - ``t``
+     - 2\ :sup:`24`
+     - -0.75 2\ :sup:`24`
+   * - ``q``
+     - 2\ :sup:`45`
+     - -0.75 2\ :sup:`45`
+   * - ``x_r``
+     - 131,072 (0.125)
+     - -98,304 (-0.09375)
+
+The result agrees with (0.5 + j0.25 - (-2 + j1)(0.125 - j0.25)) / 4 = 0.125 - j0.09375.
+
+Injection arithmetic
+--------------------
+
+At each backward close of slot ``r`` the injection unit computes the next injection from
+the voltage ``V`` = ``x_r`` and the load coefficient word of the slot. The coefficients
+``y0`` and ``y1`` (Q3.10) describe a load admittance y0 + y1 (\|V\|\ :sup:`2` - 1), which
+draws the current -yV::
+
+   mag2     = (V_re*V_re + V_im*V_im) >>> 20
+   dm       = mag2 - 2^20
+   y_re     = sat24((y0_re << 10) + ((y1_re * dm) >>> 10))          y_im likewise
+   Iload_re = -((y_re*V_re - y_im*V_im) >>> 20)
+   Iload_im = -((y_re*V_im + y_im*V_re) >>> 20)
+   J        = sat24(IN + Iload)                                     per part
+
+``IN`` is the Norton current in the machine word of the bus's generator when the
+coefficient word marks the bus as having one, and 0 otherwise. ``J`` is written into
+injection word ``r``. When the word marks a boundary bus, an outbound data word with the
+slot and ``V`` goes to the boundary unit, in the order in which the injection unit takes
+the closes.
+
+Integration
+-----------
+
+After a stop the injection unit advances each generator g = 0 to 63 in order. Sine and
+cosine come from the sine table by linear interpolation. For an angle ``a`` (24 bits, a
+fraction of a turn), with ``i = a[23:16]``, ``f = a[15:0]`` and ``j = (i + 1) mod 256``::
+
+   sin(a) = s_i + (((s_j - s_i) * f) >>> 16)                      cos(a) likewise
+
+For each generator, with ``V`` the final voltage of its bus read from lane 0's copy::
+
+   E_old  = ((E' * cos(delta)) >>> 22, (E' * sin(delta)) >>> 22)
+   YV     = ((yN_re*V_re - yN_im*V_im) >>> 20, (yN_re*V_im + yN_im*V_re) >>> 20)
+   Ig     = IN - YV                                                 exact
+   Pe     = sat24((E_old_re*Ig_re + E_old_im*Ig_im) >>> 20)
+   accel  = Pm - Pe - ((D * omega) >>> 20)
+   omega' = sat24(omega + ((M * accel) >>> 23))
+   delta' = (delta + ((K * omega') >>> 20)) mod 2^24
+   E_new  = from delta' as E_old
+   IN'    = sat24((yN_re*E_new_re - yN_im*E_new_im) >>> 20,
+                  (yN_re*E_new_im + yN_im*E_new_re) >>> 20)
+   dI     = IN' - IN                                                exact
+
+``K`` is the ANGLE_GAIN register (unsigned Q0.24). The machine word is written back with
+``delta'``, ``omega'`` and ``IN'``, and every other field kept. Then ``dI`` is added into
+the injection word of the generator's bus with ``sat24``. Two generators on one bus both
+add their change.
+
+Convergence and iteration control
+---------------------------------
+
+At each backward close the monitor takes the change
+d = max(\|x_re - vp_re\|, \|x_im - vp_im\|) as a 25-bit unsigned number, where ``vp`` is
+the slot's voltage of the previous iteration. The largest change of the iteration is
+``D_max``. Iterations are numbered from 1 in each step.
+
+The overflow flag of an iteration is set by any ``sat24`` or ``sat32`` that clamps in a row
+close or an injection computation, and by overflow carried in from the previous iteration.
+An overflow raised after the end word has been sent (in a boundary add, the integration or
+a generator add) is carried into the next iteration, which after a stop is the first
+iteration of the next step.
+The flags of the end-of-iteration word are::
+
+   converged = (D_max <= TOLERANCE) and not overflow
+   cap       = (iteration >= ITERATION_CAP)            a cap of 0 acts as 1
+
+An iteration ends in this order.
+
+1. The last backward row of every lane closes.
+2. Every next-injection write has landed and every outbound data word has been handed to
+   the boundary unit. The injection unit reports this as drained.
+3. The end-of-iteration word is formed and sent. The flags are taken at this point and the
+   overflow flag is cleared, so an overflow raised later counts in the next iteration and
+   clears that iteration's converged flag.
+4. With INBOUND_COUNT not zero, ``bnd_in_ready`` goes high and each inbound data word is
+   added into the injection word of its slot, until the inbound end word arrives. Its stop
+   bit is the decision. With INBOUND_COUNT zero the decision is converged or cap.
+5. Without a stop, the next iteration starts when every add has landed. On a stop the
+   integration runs, then the results are streamed, and the step is done.
+
+Because an overflow clears the converged flag, a saturated voltage that repeats unchanged
+is never taken for convergence. Such a step runs to its cap, and the status register shows
+the overflow.
+
+
+Lane pipeline
+=============
+
+Edges are counted from the clock edge at which the factor bank latches the address of a
+row's last entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - 0
+     - address of the row's last entry latched by the factor bank
+   * - 1
+     - factor word registered
+   * - 2
+     - column address latched by the lane's own copy
+   * - 3
+     - operand registered (from the bypass when the slot was written at the read edge)
+   * - 4, 5
+     - complex multiply, two stages
+   * - 6
+     - accumulate, with single-cycle feedback
+   * - 7, 8
+     - close, ``sat32`` and reciprocal multiply
+   * - 9
+     - round and saturate into the write register
+   * - 10
+     - broadcast write latched by every copy and the done bit set, a dependent read
+       latched at this edge served by the bypass
+
+The statement of work (section 4) allows at most 12 cycles from a row's last factor read to
+a dependent row's access to its result. The pipeline gives 10, and nothing lengthens it,
+because a close never stalls. The testbench asserts that every row's write lands within 12
+cycles of its last factor read.
+
+Every slot is owned by one lane in both passes, and each lane owns one register file bank
+of every copy. At two lanes lane 0 closes slots 0 to 127 into bank 0 and lane 1 slots 128
+to 255 into bank 1, so every bank of every copy has exactly one writer and the broadcast
+never meets another write. At one lane both banks belong to lane 0, which closes at most
+one row per cycle.
+
+Bypass
+------
+
+Only one read can meet a write of its own slot. That is a dependent read whose address is
+latched at edge 10, the edge at which the broadcast write is latched. The register file
+returns an undefined word for it, so the copy serves it from a bypass. At the read edge the
+copy registers that the read slot matches the slot being written in that bank, and it keeps
+the written data for one more cycle in a register of its own. At the next edge the operand
+register takes that data instead of the macro's output. The data is kept apart from the
+write register because with back-to-back closes the next row enters the write register at
+the same edge 10, and the read would otherwise get the wrong row. Reads latched at edge 11
+or later find the value in the macro.
+
+Pass turn
+---------
+
+Forward rows ascend and backward rows descend in slot order, so the last forward row of a
+lane is also its first backward row. Its backward header reads its own forward result, which
+may still be in the pipeline, so the header waits for its own row's forward done bit and
+then takes the same path as any other read, bypass included. At the turn from one iteration
+to the next, the forward pass starts only after every write into the injection memory has
+landed.
+
+
+Scoreboard and stalls
+=====================
+
+The scoreboard holds a done bit per slot for each pass, 512 in all. The bits are cleared at
+the start of every iteration and set at edge 10, when the broadcast write is latched. A
+query is answered from the done bits and from the slots of the same pass held in the lanes'
+write registers, so a row counts as done in the cycle before its write lands, and the
+earliest dependent read is latched at edge 10.
+
+An entry waits in these cases.
+
+* A forward header waits until its right-hand side has reached the lane's prefetch queue.
+* A backward header waits for its previous voltage and for its own row's forward done bit.
+* Any header waits while the injection unit holds issue, because a write queue could not
+  take every row already in flight.
+* An off-diagonal entry waits for the done bit of its column in the current pass.
+
+Everything that waits on a shared resource stalls issue at a header, and a row close never
+waits. The stall is registered. It is decided from the registered factor word and reaches
+the factor bank's address one cycle later, never combinationally from the bank's output in
+the same cycle. A stalled entry is held and issued again, so no entry is lost.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 20 9 54
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - factors
+     - ``fakeram_256x64``
+     - 8
+     - L and U entries, 2,048 in all, 8 / LANES banks per lane
+   * - solution copy
+     - ``fakeregfile_128x64``
+     - 2 per lane
+     - the lane's copy of the solution vector, bank 0 for slots 0 to 127 and bank 1 for
+       128 to 255, one read and one write port, both on ``clk``
+   * - injections
+     - ``fakeram_256x64``
+     - 1
+     - one word per slot, the right-hand side for the forward pass, then the previous
+       voltage, then the next injection
+   * - machine states
+     - ``fakeram7_64x256``
+     - 1
+     - one 256-bit word per generator
+   * - load coefficients
+     - ``fakeram_256x64``
+     - 1
+     - load admittance coefficients, generator index and boundary flag of each slot
+   * - sine table
+     - ``fakeram_256x64``
+     - 1
+     - 256 samples of sine and cosine
+
+The word layouts of every memory that the load port fills are given in the interface
+specification (section Word formats). A solution copy word holds the complex value in bits
+47:0, with 63:48 zero. Every macro sits behind a wrapper, reads in one cycle (address
+latched at one edge, data valid after it) and is written by the load port only while the
+solver is idle. The flow finds the macros by instance name, for example
+``g_lane[1].u_lane/g_bank[3].u_bank/u_macro``, ``g_lane[0].u_copy/u_rf_bank1/u_macro``,
+``u_injection_mem/u_macro``, ``u_machine_mem/u_macro``, ``u_coeff_mem/u_macro`` and
+``u_sine_mem/u_macro``.
+
+Lane ``l`` reads its entries in order k = 0, 1, 2 and so on, with entry ``k`` at bank
+``k >> 8``, address ``k & 255``. At two lanes a lane's stream must fit its four banks, so a
+full set of 2,048 entries splits into exactly 1,024 per lane, and the scheduler balances the
+rows within that split.
+
+Injection memory streams
+------------------------
+
+The injection memory is single-ported and carries these streams.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Stream
+     - Access
+     - When and in what order
+   * - right-hand side
+     - read
+     - one per forward row, prefetched by each lane in ascending slot order into a short
+       queue
+   * - previous-voltage save
+     - write
+     - at each forward close, the slot's voltage of the previous iteration, which the
+       forward header read from the lane's copy before the close overwrote it
+   * - previous voltage
+     - read
+     - one per backward row, prefetched by each lane in descending slot order, starting
+       only after every save of that lane is written
+   * - next injection
+     - write
+     - after each backward close, the injection unit's result
+   * - boundary add
+     - read, write
+     - one pair per inbound data word, after the end-of-iteration word is sent
+   * - generator add
+     - read, write
+     - one pair per generator, after a stop and after every boundary add
+   * - load
+     - write
+     - target 8 of the load port, only while idle
+
+The port serves one access per cycle. Save and next-injection writes go first, so closes
+never wait, and reads take the remaining cycles. The writes of one iteration go to
+different words, except a save and the next injection of the same slot, and those are
+ordered by the dependency through the previous-voltage read. The order among writes, and
+among reads, is therefore free. The adds run only when nothing else uses the port. A
+boundary add starts after the injection unit is drained, so a next-injection write can
+never land on top of an added current. Successive adds to one word each read the word
+after the previous add has written it.
+
+The save, previous-voltage and next-injection queues are sized from the worst window that
+the scheduler's cycle model finds on the workload and on the bench's factor sets. The
+injection unit holds issue before a queue could overflow. If one overflows anyway, the
+sticky QUEUE_ERROR bit is set.
+
+.. pending figure: injection_queue_depths
+
+The queue depths, as sized from the reference model, are recorded here.
+
+
+Throughput
+==========
+
+An iteration over a full set of 2,048 factor entries must take at most 3,200 / LANES
+cycles, 1,600 at two lanes. Each lane issues one entry per cycle, so issue alone takes
+1,024 cycles at two lanes and 2,048 at one.
+
+The injection memory port carries four accesses per slot (right-hand side read, save,
+previous-voltage read, next-injection write) and two per inbound data word, 1,024 + 2b
+per iteration for b inbound words. At two lanes the port is as busy as the lanes. Wherever
+both lanes run short rows, their two accesses per row each come faster than one port access
+per cycle, and the port sets the pace.
+
+The remaining 576 cycles of the budget at two lanes, less 2b, go to these items.
+
+* Dependency stalls. The top of the elimination tree is a chain of rows in which each row
+  needs its predecessor's result. Every such row costs at least 10 cycles from its last
+  read to the dependent read, while the port carries only two of its accesses.
+* The turn from forward to backward, where the first backward header waits for its own
+  forward close and for the save of the last forward row.
+* The drain of the injection writes after the last backward close, through the injection
+  unit's pipeline.
+* The exchange. The end-of-iteration word, the network's answer (within 8 cycles on the
+  bench) and the 2b port cycles of the inbound adds.
+
+The reference model's scheduler models the port cycle by cycle and must show the budget met
+on the workload before the lane RTL is written. The workload is a meshed 256-bus network
+whose nested-dissection factors hold exactly 2,048 entries. The bench measures the
+iteration from outside as the distance between the first outbound boundary words of
+consecutive iterations, with the exchange partner answering within 8 cycles, and prints
+``FIGURE iteration_cycles N`` and ``FIGURE lanes N``.
+
+.. pending figure: model_iteration_cycles
+.. pending figure: bench_iteration_cycles
+
+The model's port-cycle count and the bench's iteration time for the workload are recorded
+here.
+
+Lane count
+----------
+
+The statement of work (section 2) accepts one to three lanes, but three lanes cannot meet
+3,200 / 3 = 1,066 cycles. The injection port alone needs 1,024 + 2b cycles whatever the
+lane count, which leaves at most 42 - 2b cycles in which the port may be idle, and the port
+is idle wherever the solve is serial. At the turn the first backward header waits at least
+10 cycles for the last forward close. The backward pass then starts with the separator at
+the top of the elimination tree, whose first rows have fewer than ten entries each while
+each waits 10 cycles for its predecessor's result. A meshed network of 256 buses has a top
+separator of about 16 buses, so its first ten backward rows take about 100 cycles, in which
+the port carries their 20 accesses and whatever the short prefetch queues take ahead. The
+exchange at the end of the iteration comes on top of that.
+
+Three lanes also break the bank ownership. Eight banks split 3, 3 and 2 give the lanes 768,
+768 and 512 entries, and a copy's two register file banks cannot each have one writer among
+three lanes, which brings back write conflicts on the broadcast.
+
+So LANES is 1 or 2. Each lane adds two register files and about 18,000 cells, and LANES is
+set after the first synthesis to the value whose cell count comes nearest 50,000. With
+``d`` the cells of one lane and its copy, two lanes are nearer when the two-lane count is
+below 50,000 + d/2 (about 59,000). If the count is still far from 50,000, the planned size
+is corrected, and logic is never added or removed to reach it. At one lane the budget is
+3,200 cycles against 2,048 of issue, and the port does not bind.
+
+.. pending figure: synthesis_cells_two_lanes
+.. pending figure: lanes
+
+LANES is chosen from the cell count of the first synthesis at two lanes.
+
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``clk``
+     - ``clk``
+     - 1.176 ns
+     - core clock, 850 MHz
+   * - ``aclk``
+     - ``aclk``
+     - 2.352 ns
+     - AXI4-Lite clock, ``clk`` divided by 2, rising edges aligned with every other
+       ``clk`` rising edge
+   * - shift
+     - ``clk``, ``aclk``
+     - 10 ns
+     - scan shift mode, both ports driven by the tester
+
+The AXI clock arrives on its own port, so the AXI ports are timed against the clock they
+run on. The chip delivers its rising edges aligned with every other ``clk`` rising edge
+within 20 ps at the pins. The constraints describe ``aclk`` as ``clk`` divided by two with
+aligned rising edges. A generated clock defined on the ``aclk`` port has no path from
+``clk``, so OpenSTA would warn about the missing path and give it zero source latency. The
+constraints therefore use a form for which OpenSTA reports no such warning and times every
+crossing (a clock on the ``aclk`` port with period 2.352 ns and a waveform in phase with
+``clk``). The 20 ps pin offset is added as uncertainty between the two clocks in both
+directions, which gives 55 ps for setup and 30 ps for hold on crossing paths, against 35 ps
+and 10 ps within a clock.
+
+Crossings between ``clk`` and ``aclk`` are synchronous and have no synchronizer. The tool
+times them as ordinary paths, and the tightest relation in either direction is one ``clk``
+period. The core side knows the ``aclk`` phase from ``aclk_phase``, a flop in the ``aclk``
+domain that toggles on every ``aclk`` edge and that the core samples at every ``clk`` edge.
+The two clock trees are built separately. The ``aclk`` tree's insertion delay is matched to
+the ``clk`` tree's at the slow corner after clock tree synthesis, and the crossings are
+closed by hold repair at the fast corner, where the two trees no longer match.
+
+Resets
+------
+
+``rst_n`` resets the core and ``aresetn`` the AXI side. Each is asserted asynchronously at
+its pin and passes through ``nsol_reset_sync``, two flops on its own clock with the pin on
+the first flop's input. The outputs are ``core_rst_n`` and ``axi_rst_n``, and every register
+is reset synchronously from them, because no ASAP7 scan flop has an asynchronous reset. In
+shift mode (``test_mode`` high) the synchronizer passes the pin straight through. Every
+clock gate's enable is forced high while its domain's synchronized reset is asserted, so
+gated registers see the reset edges.
+
+A core reset alone resets every ``clk`` register, the registers of the register map
+included. The SRAMs keep their contents. The factor banks, load coefficients and sine
+table are written only by the load port, so they survive a reset between loads. The
+injection memory, machine states and solution copies may hold a partly solved step. The AXI
+side keeps answering. An access not yet accepted is held off (ready low) until the core is
+out of reset, and an access already accepted completes with SLVERR, a read returning 0. A
+late response from the core side is discarded. An interrupted write may or may not have
+taken effect, and the reset clears the register anyway.
+
+An AXI reset alone resets the ``aclk`` registers and drops the access in flight without a
+response. The core side drops any half-done request. A write that the core side has
+already carried out stays. The solver keeps running and the register map keeps its values.
+``irq`` is low during the AXI reset.
+
+No port accepts a transfer while the logic behind it is in reset. ``load_ready``,
+``bnd_in_ready``, ``result_valid`` and ``bnd_out_valid`` are low while ``core_rst_n`` is
+asserted, and the AXI ready and valid outputs while ``axi_rst_n`` is asserted. Because
+these outputs come straight from flops, they fall at the first edge that samples the
+synchronized reset low, which is the edge at which the logic behind them is reset. The
+interface specification (section Transfers during a reset) gives the outcome for a
+transfer at that edge.
+
+Minimum reset lengths
+---------------------
+
+The lengths follow from what each reset must clear.
+
+A synchronous reset resets every register at the first edge at which it is sampled low.
+When ``core_rst_n`` falls just after edge A-1, the ungated registers are reset at edge A.
+The clock gates' latches take the forced enable while ``clk`` is low before edge A, so the
+gated registers are reset at the same edge. The latch cycle is the cycle before that edge,
+and one edge of ``core_rst_n`` low resets the whole ``clk`` domain, including the port
+registers and every valid bit of the lane pipelines and queues. Datapath registers have no
+reset, and the cleared valid bits make their contents irrelevant.
+
+The AXI side must also see the core reset, to hold off new accesses and to complete an
+accepted one with SLVERR. It samples ``core_rst_n`` at ``aclk`` edges, which are every other
+``clk`` edge. ``core_rst_n`` must therefore be low at two consecutive ``clk`` edges, one of
+which is an ``aclk`` edge.
+
+A pulse of N periods at the pin spans N rising edges. The first synchronizer stage can go
+metastable at the edge next to either end of the pulse and resolve either way, so the
+synchronized reset is low for at least N - 1 consecutive edges. Two edges need N = 3. We
+specify **four** ``clk`` **cycles** for ``rst_n``, which keeps one edge in hand for the
+slope of the reset net at the pin.
+
+For the AXI reset, one ``aclk`` edge with ``axi_rst_n`` low resets every ``aclk`` register
+(with the gate latch cycle in front of it, as for the core). The core side samples
+``axi_rst_n`` at every ``clk`` edge, so it sees such a pulse at two edges within the same
+``aclk`` cycle and drops its half of the access before the AXI side can take a new one.
+One edge needs N = 2. We specify **four** ``aclk`` **cycles** for ``aresetn``, the same
+count as for ``rst_n``, which keeps two edges in hand.
+
+A shorter pulse is outside the specification. Since each domain has one synchronizer, a
+domain is either reset completely or not at all. A pulse that the first stage never samples
+low has no effect. A core reset that reaches ``core_rst_n`` for a single edge that is not an
+``aclk`` edge resets the core without the AXI side noticing, and an access that the AXI side
+had already accepted then waits for a response that the reset has erased, which hangs the
+master.
+
+The bench runs ``core_reset``, ``axi_reset`` and ``reset_min`` must cover each reset alone
+in mid-traffic, with an access in the first cycle after the reset ends, and at the minimum
+length alone and together, from random start states and in each cycle of a transfer between
+the clocks.
+
+Modes
+-----
+
+The tile has two modes. In ``func`` mode ``test_mode`` and ``scan_en`` are low. In ``shift``
+mode both are high, the tester drives ``clk`` and ``aclk`` at 10 ns, the clock gates pass
+the clock through their test input and the reset synchronizers are bypassed.
+
+
+Port budgets
+============
+
+Every input goes straight into a flop and every output comes straight from a flop, except
+``scan_in``, ``scan_en`` and ``test_mode``. The external delays below are written against
+the mean clock arrival at the port registers, with a ``BUFx4_ASAP7_75t_L`` driver and a
+5 fF load on every port. The inside budget is the period less the external delay, and the
+path from the pin to the port flop (or from the flop to the pin) must fit it after the
+setup uncertainty of 35 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 16 14 16
+
+   * - Ports
+     - Clock
+     - External each way
+     - Inside
+     - Inside less uncertainty
+   * - ``load_*``
+     - ``clk``
+     - 530 ps
+     - 646 ps
+     - 611 ps
+   * - ``result_*``
+     - ``clk``
+     - 470 ps
+     - 706 ps
+     - 671 ps
+   * - ``bnd_in_*``, ``bnd_out_*``
+     - ``clk``
+     - 590 ps
+     - 586 ps
+     - 551 ps
+   * - ``s_axi_*``, ``irq``
+     - ``aclk``
+     - 1,180 ps
+     - 1,172 ps
+     - 1,137 ps
+   * - ``rst_n``, ``test_mode``, ``scan_*`` (func)
+     - ``clk``
+     - 50%, 588 ps
+     - 588 ps
+     - 553 ps
+   * - ``aresetn`` (func)
+     - ``aclk``
+     - 50%, 1,176 ps
+     - 1,176 ps
+     - 1,141 ps
+   * - every port (shift)
+     - both at 10 ns
+     - 50%, 5,000 ps
+     - 5,000 ps
+     - 4,965 ps
+
+The boundary ports have the tightest budget, so their registers sit in the east channel
+next to their pins. The minimum external delay is 0 each way, so every input path into its
+port flop is repaired for hold at the fast corner.
+
+
+Floorplan
+=========
+
+Core size
+---------
+
+The outline is 1.5 times as tall as wide and sized for 52% utilization, counted as standard
+cells, tap cells and macros over the core area of the final database. The macro areas come
+from their LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 16 10 18
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.24
+     - 11
+     - 7,724.64
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 280.90
+     - 4
+     - 1,123.58
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556.10
+     - 1
+     - 1,556.10
+   * - total
+     -
+     -
+     - 16
+     - 10,404.32
+
+With about 7,000 um2 of standard cells and taps after repair, the plan's estimate, the
+core area is (10,404 + 7,000) / 0.52 = 33,470 um2. At an aspect of 1.5 the width is
+sqrt(33,470 / 1.5) = 149.4 um and the height 224.1 um. The first synthesis replaces the
+cell estimate, and the floorplan script computes the core from the same rule.
+
+.. pending figure: synthesis_cell_area_um2
+.. pending figure: core_size_um
+
+The cell area after the first synthesis, and the core size derived from it, are recorded
+here.
+
+Column height
+-------------
+
+Each side column holds five 42 um macros with 2 um between them, 5 x 42 + 4 x 2 = 218 um,
+which leaves 6.1 um of the 224.1 um core, about 3 um at each end. The machine state macro
+is 46.8 um tall, and on top of a column it would need 222.8 um and leave 1.3 um for both
+ends, so it never sits above a column. The core must stay at least 218 um tall.
+
+Macro placement
+---------------
+
+Macros are placed only in R0 or MY, on the placement grid, with halos of at least 2 um and
+soft blockages at channel mouths. Every macro has its signal pins on one edge (west in R0)
+on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Group
+     - Orientation
+     - Position
+   * - lane 0 factor banks and load coefficients
+     - MY
+     - west column, four banks stacked from the south with the load coefficient memory on
+       top, pins facing east, with a 10 um channel to the west edge for the load and AXI
+       port registers
+   * - lane 1 factor banks and sine table
+     - R0
+     - east column, four banks with the sine table on top, pins facing west, with a 10 um
+       channel to the east edge for the result and boundary port registers
+   * - solution copies
+     - R0 west, MY east
+     - centre spine, the four register files back to back, lane 0's copy facing west and
+       lane 1's facing east, so that the broadcast crosses only the spine
+   * - injections and machine states
+     - R0, MY
+     - north centre, back to back between the column tops, the injection memory on the west
+       facing the load coefficient memory and the machine state memory on the east facing
+       the sine table, with the injection unit below them
+
+The lanes fill the space between their factor column and the spine, and the sequencer sits
+in the south-west next to the AXI pins. With the columns' inner edges 26.72 um from each
+side, the space between the columns is 95.9 um wide. The north pair takes 16.72 + 2 + 33.25
+= 52.0 um, which leaves two pin channels of 22.0 um, halos included. The spine is
+8.36 + 2 + 8.36 = 18.7 um wide and 33.6 + 2 + 33.6 = 69.2 um tall, which leaves each lane
+38.6 um of width.
+
+This floorplan is for two lanes. If the first synthesis sets LANES to 1, the floorplan is
+derived again from the same rules and this section is revised.
+
+Pins
+----
+
+Pins are placed on the west and east edges only, on the horizontal layers M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 14
+
+   * - Edge
+     - Groups, north to south
+     - Pins
+   * - west
+     - ``load_*``, then ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``,
+       ``test_mode`` and ``scan_in[7:0]``, then ``s_axi_*`` and ``irq`` next to the
+       sequencer
+     - 252
+   * - east
+     - ``bnd_out_*``, ``bnd_in_*``, ``result_*``, ``scan_out[7:0]``
+     - 207
+
+The boundary groups sit in the north half of the east edge, close to the injection unit
+that produces and consumes their words.
+
+Power grid and IR drop
+----------------------
+
+The grid runs M1 and M2 rails along the cell rows, M5 straps that also cross the macros to
+reach their M4 power pins, and M6 and M7 straps. M8 and M9 carry the chip grid, whose M9
+straps are the tile's supply pins. Signals use M1 to M7 and pass over macros on M5 to M7,
+because the macros block M1 to M4.
+
+Static IR drop is at most 3% on each rail. It is analysed from supply bump sites on M9,
+one for each rail every 50 um in both directions, rather than from every M9 strap. The
+drop is thus measured from the bump to the pins of every cell and macro, so that it
+includes the chip grid within the tile, whose drop adds to the tile's own. The integration
+notes state the bump pitch that this assumes. The macros are taken at 1.5 mW each and the
+``fakeram7_64x256`` at 3 mW, 25.5 mW in all, or 0.76 W/mm2 over the base core and 0.82 W/mm2
+over the revision's. The standard cells are taken at the power that the workload run's
+activity gives.
+
+.. pending figure: cell_power_mw
+.. pending figure: ir_drop_base_pct
+.. pending figure: ir_drop_revision_pct
+
+The cell power and the sign-off IR drop of each rail on both outlines are recorded here.
+
+
+Outline revision
+================
+
+After base sign-off the east edge moves west until the same netlist reaches 56%
+utilization. The height stays at 224.1 um because the west pins keep their exact
+positions, so the core is 17,404 / 0.56 / 224.1 = 138.7 um wide. The east pins keep their
+order and vertical positions. The netlist and constraints stay frozen and are proved
+equivalent, and added repair cells stay under 2% of the base cell area.
+
+The macros may move, and the block is re-placed and re-routed. The east column moves west
+with the edge, so the space between the columns narrows to 85.3 um. The north pair then
+leaves two pin channels of 16.6 um, halos included, and each lane keeps 33.3 um of width.
+The columns keep their height, so the height check above still holds.
+
+.. pending figure: revision_core_width_um
+.. pending figure: revision_repair_area_pct
+
+The revision's core width from the final cell area, and its repair cell area as a share of
+the base cell area, are recorded here.
+
+
+Test
+====
+
+The tile has full scan with eight chains, seven on ``clk`` and one on ``aclk``, so that no
+chain changes clock. Chain 7 is the ``aclk`` chain. Synthesis maps flops to non-scan cells,
+which are swapped for ``SDFH`` scan cells in the database and stitched in placement order.
+The chains enter on ``scan_in[7:0]`` at the west edge and leave on ``scan_out[7:0]`` at the
+east edge. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0.
+
+Clock gates are ``ICGx1`` cells behind ``nsol_clock_gate``, with ``scan_en`` on the test
+enable, so every gated register shifts. The project's own scripts simulate a shift through
+every chain and run a short four-state simulation in which no control output is unknown
+after reset.
+
+.. pending figure: scan_chain_lengths
+
+The chain lengths after stitching are recorded here.
