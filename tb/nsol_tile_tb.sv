@@ -1,0 +1,2536 @@
+// Self-checking top-level testbench of nsol_tile
+`timescale 1ns/1ps
+
+module nsol_tile_tb;
+
+  // register map
+  localparam logic [11:0] ADDR_CONFIG           = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL          = 12'h004;
+  localparam logic [11:0] ADDR_STATUS           = 12'h008;
+  localparam logic [11:0] ADDR_TOLERANCE        = 12'h00C;
+  localparam logic [11:0] ADDR_ITERATION_CAP    = 12'h010;
+  localparam logic [11:0] ADDR_INBOUND_COUNT    = 12'h014;
+  localparam logic [11:0] ADDR_ANGLE_GAIN       = 12'h018;
+  localparam logic [11:0] ADDR_STEP_COUNT       = 12'h01C;
+  localparam logic [11:0] ADDR_ITERATIONS       = 12'h020;
+  localparam logic [11:0] ADDR_MAX_DELTA        = 12'h024;
+  localparam logic [11:0] ADDR_ITERATION_CYCLES = 12'h028;
+
+  localparam int STATUS_BUSY           = 0;
+  localparam int STATUS_STEP_DONE      = 1;
+  localparam int STATUS_CAP_END        = 2;
+  localparam int STATUS_OVERFLOW       = 3;
+  localparam int STATUS_QUEUE_ERROR    = 4;
+  localparam int STATUS_LOAD_DONE      = 5;
+  localparam int STATUS_LOAD_ERROR     = 6;
+  localparam int STATUS_EXCHANGE_ERROR = 7;
+  localparam int STATUS_CONVERGED      = 8;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam int AXI_TIMEOUT    = 400;      // aclk cycles
+  localparam int LOAD_TIMEOUT   = 4000;     // clk cycles without a beat taken
+  localparam int MAX_ERRORS     = 40;
+
+  // ports
+  logic         clk;
+  logic         aclk;
+  logic         rst_n;
+  logic         aresetn;
+  logic [127:0] load_data;
+  logic         load_valid;
+  logic         load_last;
+  wire          load_ready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_awvalid;
+  wire          s_axi_awready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_wvalid;
+  wire          s_axi_wready;
+  wire  [1:0]   s_axi_bresp;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_arvalid;
+  wire          s_axi_arready;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready;
+  wire          irq;
+  wire  [63:0]  result_data;
+  wire          result_valid;
+  wire          result_last;
+  logic         result_ready;
+  wire  [63:0]  bnd_out_data;
+  wire          bnd_out_valid;
+  logic         bnd_out_ready;
+  logic [63:0]  bnd_in_data;
+  logic         bnd_in_valid;
+  wire          bnd_in_ready;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+
+  nsol_tile dut (
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .aresetn       (aresetn),
+    .load_data     (load_data),
+    .load_valid    (load_valid),
+    .load_last     (load_last),
+    .load_ready    (load_ready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .irq           (irq),
+    .result_data   (result_data),
+    .result_valid  (result_valid),
+    .result_last   (result_last),
+    .result_ready  (result_ready),
+    .bnd_out_data  (bnd_out_data),
+    .bnd_out_valid (bnd_out_valid),
+    .bnd_out_ready (bnd_out_ready),
+    .bnd_in_data   (bnd_in_data),
+    .bnd_in_valid  (bnd_in_valid),
+    .bnd_in_ready  (bnd_in_ready),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Clocks. Inputs are driven at the falling edge of clk, and the checkers sample a quarter
+  // period before the rising edge, so neither races the design's flops. aclk toggles at every
+  // rising edge of clk, and a falling clk edge with aclk low is followed by an aclk rising edge.
+  real              period_ns;
+  longint unsigned  cycle;
+  event             sample_point;
+
+  initial begin
+    clk = 1'b0;
+    aclk = 1'b0;
+    cycle = 0;
+    period_ns = 1.176;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $display("INFO no +period_ns given, clk runs at %0.3f ns", period_ns);
+    #(period_ns / 2.0);
+    forever begin
+      clk = 1'b1;
+      aclk = ~aclk;
+      cycle = cycle + 1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 4.0);
+      -> sample_point;
+      #(period_ns / 4.0);
+    end
+  end
+
+  // run state
+  string  test_name;
+  int     seed;
+  int     error_count;
+  int     lanes;
+  bit     lanes_printed;
+  bit     random_inputs;
+  longint unsigned watchdog_cycles;
+
+  task automatic fail(input string message);
+    error_count = error_count + 1;
+    if (error_count <= MAX_ERRORS)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    else if (error_count == MAX_ERRORS + 1)
+      $display("ERROR further errors are counted but not printed");
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    watchdog_cycles = 400000;
+    #1;
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: test %s still running after %0d clk cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Reset tracking and port checks during resets
+  // ---------------------------------------------------------------------------------------------
+
+  // Counts of sample points (clk) and aclk sample points with the pin low or high. A reset
+  // takes effect at the third edge after the pin falls, so the outputs must be low from the
+  // fourth sample point, and they may rise only after the third edge after the pin rises.
+  int  core_low_count;
+  int  core_high_count;
+  int  axi_low_count;
+  int  axi_high_count;
+  bit  core_acted;
+  bit  axi_acted;
+  bit  core_held;
+  bit  axi_held;
+
+  // AXI transactions in flight, as the master sees them
+  bit               read_busy;
+  bit               write_busy;
+  longint unsigned  read_accept_edge;
+  longint unsigned  write_accept_edge;
+  longint unsigned  core_fall_edge;
+  longint unsigned  core_rise_edge;
+  bit               axi_untracked;
+  longint unsigned  read_done_edge;
+  longint unsigned  write_done_edge;
+
+  always @(sample_point) begin
+    if (!rst_n) begin
+      core_low_count = core_low_count + 1;
+      core_high_count = 0;
+    end else begin
+      core_low_count = 0;
+      core_high_count = core_high_count + 1;
+    end
+    if (!rst_n && core_low_count >= 4)
+      core_acted = 1'b1;
+    core_held = core_acted && ((!rst_n && core_low_count >= 4) || (rst_n && core_high_count <= 3));
+    if (core_held) begin
+      if (load_ready !== 1'b0)
+        fail("load_ready is not low while the core is in reset");
+      if (result_valid !== 1'b0)
+        fail("result_valid is not low while the core is in reset");
+      if (bnd_out_valid !== 1'b0)
+        fail("bnd_out_valid is not low while the core is in reset");
+      if (bnd_in_ready !== 1'b0)
+        fail("bnd_in_ready is not low while the core is in reset");
+    end
+
+    if (aclk === 1'b0) begin
+      if (!aresetn) begin
+        axi_low_count = axi_low_count + 1;
+        axi_high_count = 0;
+      end else begin
+        axi_low_count = 0;
+        axi_high_count = axi_high_count + 1;
+      end
+      if (!aresetn && axi_low_count >= 4)
+        axi_acted = 1'b1;
+      axi_held = axi_acted && ((!aresetn && axi_low_count >= 4) || (aresetn && axi_high_count <= 3));
+      if (axi_held) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+          fail("an AXI ready is not low while the AXI side is in reset");
+        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+          fail("an AXI response valid is not low while the AXI side is in reset");
+        if (irq !== 1'b0)
+          fail("irq is not low during the AXI reset");
+      end
+
+      // Register accesses are held off while the core is in reset. The AXI side sees the
+      // synchronized core reset at its next aclk edge, hence the two extra sample points.
+      if (core_acted && axi_acted && !axi_held && aresetn && axi_high_count > 3 &&
+          ((!rst_n && core_low_count >= 6) || (rst_n && core_high_count <= 3))) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+          fail("an AXI ready is high while the core is in reset (access not held off)");
+      end
+      if (core_acted && axi_acted && !rst_n && core_low_count >= 8 && irq !== 1'b0)
+        fail("irq is high while the core is in reset");
+
+      // no response without an access in flight
+      if (axi_acted && !axi_untracked && aresetn && axi_high_count > 3) begin
+        if (s_axi_rvalid === 1'b1 && !read_busy && (cycle + 1) > read_done_edge)
+          fail("rvalid without a read in flight");
+        if (s_axi_bvalid === 1'b1 && !write_busy && (cycle + 1) > write_done_edge)
+          fail("bvalid without a write in flight");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Case data
+  // ---------------------------------------------------------------------------------------------
+
+  string        case_name;
+  logic [127:0] case_load[$];
+  logic [11:0]  case_register_address[$];
+  logic [31:0]  case_register_value[$];
+  int           case_steps;
+  int           case_step_base;
+  longint       expect_value[string];
+  logic [31:0]  case_inbound_count;
+
+  int           inbound_group_step[$];
+  int           inbound_group_iteration[$];
+  int           inbound_group_first[$];
+  int           inbound_group_size[$];
+  logic [63:0]  inbound_words[$];
+
+  int           bnd_group_step[$];
+  int           bnd_group_iteration[$];
+  int           bnd_group_first[$];
+  int           bnd_group_size[$];
+  logic [63:0]  bnd_expect[$];
+
+  logic [63:0]  result_expect[$];
+  bit           result_expect_last[$];
+  int           result_step_end[$];
+
+  function automatic string case_file(input string name, input string file);
+    return $sformatf("tests/cases/lanes%0d/%s/%s", lanes, name, file);
+  endfunction
+
+  function automatic bit blank_or_comment(input string line);
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == "#")
+        return 1'b1;
+      if (line[i] != " " && line[i] != "\t" && line[i] != "\n" && line[i] != "\r")
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit parse_number(input string text, output longint value);
+    longint unsigned raw;
+    value = 0;
+    if (text == "true" || text == "True" || text == "yes") begin
+      value = 1;
+      return 1'b1;
+    end
+    if (text == "false" || text == "False" || text == "no") begin
+      value = 0;
+      return 1'b1;
+    end
+    if (text.len() > 2 && text[0] == "0" && (text[1] == "x" || text[1] == "X")) begin
+      if ($sscanf(text.substr(2, text.len() - 1), "%h", raw) != 1)
+        return 1'b0;
+      value = longint'(raw);
+      return 1'b1;
+    end
+    if ($sscanf(text, "%d", value) != 1)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic open_case_file(input string name, input string file, output int handle);
+    handle = $fopen(case_file(name, file), "r");
+    if (handle == 0)
+      fail($sformatf("cannot open %s", case_file(name, file)));
+  endtask
+
+  task automatic read_case_procedure(input string name);
+    int     handle;
+    string  line;
+    string  key;
+    string  text;
+    longint number;
+    logic [127:0] beat;
+    logic [63:0]  word;
+    logic [31:0]  address;
+    logic [31:0]  value;
+    int     step;
+    int     iteration;
+    int     results_in_step;
+
+    case_name = name;
+    case_load.delete();
+    case_register_address.delete();
+    case_register_value.delete();
+    expect_value.delete();
+    inbound_group_step.delete();
+    inbound_group_iteration.delete();
+    inbound_group_first.delete();
+    inbound_group_size.delete();
+    inbound_words.delete();
+    bnd_group_step.delete();
+    bnd_group_iteration.delete();
+    bnd_group_first.delete();
+    bnd_group_size.delete();
+    bnd_expect.delete();
+    result_expect.delete();
+    result_expect_last.delete();
+    result_step_end.delete();
+    case_steps = 0;
+    case_step_base = 1;
+    case_inbound_count = 0;
+
+    // load beats
+    open_case_file(name, "load.hex", handle);
+    if (handle != 0) begin
+      while ($fgets(line, handle) != 0) begin
+        if (blank_or_comment(line))
+          continue;
+        if ($sscanf(line, "%h", beat) != 1)
+          fail($sformatf("%s: unreadable line %s", case_file(name, "load.hex"), line));
+        else
+          case_load.push_back(beat);
+      end
+      $fclose(handle);
+    end
+
+    // registers written before the first step
+    open_case_file(name, "regs.txt", handle);
+    if (handle != 0) begin
+      while ($fgets(line, handle) != 0) begin
+        if (blank_or_comment(line))
+          continue;
+        if ($sscanf(line, "%h %h", address, value) != 2) begin
+          fail($sformatf("%s: unreadable line %s", case_file(name, "regs.txt"), line));
+          continue;
+        end
+        if (address[11:0] == ADDR_CONTROL && value[0])
+          fail("regs.txt writes CONTROL.START, which the bench does itself");
+        if (address[11:0] == ADDR_INBOUND_COUNT)
+          case_inbound_count = value & 32'h1FF;
+        case_register_address.push_back(address[11:0]);
+        case_register_value.push_back(value);
+      end
+      $fclose(handle);
+    end
+
+    // steps
+    open_case_file(name, "steps.txt", handle);
+    if (handle != 0) begin
+      while ($fgets(line, handle) != 0) begin
+        if (blank_or_comment(line))
+          continue;
+        if ($sscanf(line, "%d", case_steps) != 1)
+          fail($sformatf("%s: unreadable line %s", case_file(name, "steps.txt"), line));
+        break;
+      end
+      $fclose(handle);
+    end
+
+    // inbound words, one group per iteration
+    open_case_file(name, "inbound.hex", handle);
+    if (handle != 0) begin
+      while ($fgets(line, handle) != 0) begin
+        if ($sscanf(line, " # step %d iteration %d", step, iteration) == 2) begin
+          inbound_group_step.push_back(step);
+          inbound_group_iteration.push_back(iteration);
+          inbound_group_first.push_back(inbound_words.size());
+          inbound_group_size.push_back(0);
+          continue;
+        end
+        if (blank_or_comment(line))
+          continue;
+        if ($sscanf(line, "%h", word) != 1 || inbound_group_size.size() == 0) begin
+          fail($sformatf("%s: unreadable or ungrouped line %s", case_file(name, "inbound.hex"), line));
+          continue;
+        end
+        inbound_words.push_back(word);
+        inbound_group_size[$] += 1;
+      end
+      $fclose(handle);
+    end
+
+    // outbound words, one group per iteration, closed by the end word
+    open_case_file(name, "expect_bnd_out.hex", handle);
+    if (handle != 0) begin
+      while ($fgets(line, handle) != 0) begin
+        if ($sscanf(line, " # step %d iteration %d", step, iteration) == 2) begin
+          bnd_group_step.push_back(step);
+          bnd_group_iteration.push_back(iteration);
+          bnd_group_first.push_back(bnd_expect.size());
+          bnd_group_size.push_back(0);
+          continue;
+        end
+        if (blank_or_comment(line))
+          continue;
+        if ($sscanf(line, "%h", word) != 1 || bnd_group_size.size() == 0) begin
+          fail($sformatf("%s: unreadable or ungrouped line %s", case_file(name, "expect_bnd_out.hex"), line));
+          continue;
+        end
+        bnd_expect.push_back(word);
+        bnd_group_size[$] += 1;
+      end
+      $fclose(handle);
+      for (int g = 0; g < bnd_group_size.size(); g++) begin
+        if (bnd_group_size[g] == 0 || bnd_expect[bnd_group_first[g] + bnd_group_size[g] - 1][63:62] != 2'b01)
+          fail($sformatf("%s: group %0d does not close with an end word", case_file(name, "expect_bnd_out.hex"), g));
+      end
+    end
+
+    // result words, one group per step
+    open_case_file(name, "expect_results.hex", handle);
+    if (handle != 0) begin
+      results_in_step = 0;
+      while ($fgets(line, handle) != 0) begin
+        if ($sscanf(line, " # step %d", step) == 1) begin
+          if (result_step_end.size() == 0 && results_in_step == 0)
+            case_step_base = step;
+          if (results_in_step != 0) begin
+            result_step_end.push_back(result_expect.size());
+            result_expect_last[result_expect_last.size() - 1] = 1'b1;
+          end
+          results_in_step = 0;
+          continue;
+        end
+        if (blank_or_comment(line))
+          continue;
+        if ($sscanf(line, "%h", word) != 1) begin
+          fail($sformatf("%s: unreadable line %s", case_file(name, "expect_results.hex"), line));
+          continue;
+        end
+        result_expect.push_back(word);
+        result_expect_last.push_back(1'b0);
+        results_in_step++;
+      end
+      if (results_in_step != 0) begin
+        result_step_end.push_back(result_expect.size());
+        result_expect_last[result_expect_last.size() - 1] = 1'b1;
+      end
+      $fclose(handle);
+    end
+
+    // key value pairs
+    open_case_file(name, "expect.txt", handle);
+    if (handle != 0) begin
+      while ($fgets(line, handle) != 0) begin
+        if (blank_or_comment(line))
+          continue;
+        if ($sscanf(line, "%s %s", key, text) == 2 && key.len() > 5 && key.substr(0, 4) == "note_")
+          continue;
+        if ($sscanf(line, "%s %s", key, text) != 2 || !parse_number(text, number)) begin
+          fail($sformatf("%s: unreadable line %s", case_file(name, "expect.txt"), line));
+          continue;
+        end
+        expect_value[key] = number;
+      end
+      $fclose(handle);
+    end
+
+    if (case_load.size() == 0) begin
+      fail($sformatf("case %s has no load beats", name));
+      finish_run();
+    end
+    if (case_steps == 0)
+      fail($sformatf("case %s has no steps", name));
+    if (result_step_end.size() != case_steps)
+      fail($sformatf("case %s: %0d result groups for %0d steps", name, result_step_end.size(), case_steps));
+    if (expect_value.exists("steps") && expect_value["steps"] != case_steps)
+      fail($sformatf("case %s: expect.txt gives %0d steps, steps.txt %0d", name, expect_value["steps"], case_steps));
+    if (expect_value.exists("lanes") && expect_value["lanes"] != lanes)
+      fail($sformatf("case %s: expect.txt is for %0d lanes, the design has %0d", name, expect_value["lanes"], lanes));
+    $display("INFO case %s: %0d load beats, %0d steps, %0d outbound groups, %0d inbound groups, %0d result words",
+             name, case_load.size(), case_steps, bnd_group_size.size(), inbound_group_size.size(), result_expect.size());
+  endtask
+
+  function automatic longint expected(input string key);
+    if (!expect_value.exists(key))
+      return -1;
+    return expect_value[key];
+  endfunction
+
+  // Steps are counted from 1 in the bench. The case files may number them from 0 or 1, which
+  // the first step header of the result file tells.
+  function automatic int groups_through_step(input int step);
+    int count = 0;
+    for (int g = 0; g < bnd_group_step.size(); g++)
+      if (bnd_group_step[g] <= step - 1 + case_step_base)
+        count++;
+    return count;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Result port
+  // ---------------------------------------------------------------------------------------------
+
+  bit           result_random_ready;
+  int           result_index;
+  int           result_limit;
+  bit           result_silent;
+  int           result_mismatches;
+  bit           result_hold;
+  logic [64:0]  result_held;
+  bit           load_ready_low_required;
+
+  always @(negedge clk) begin
+    if (random_inputs)
+      result_ready = 1'($urandom());
+    else if (result_random_ready)
+      result_ready = ($urandom_range(99, 0) < 55);
+    else
+      result_ready = 1'b1;
+
+    if (!random_inputs && core_acted && rst_n && core_high_count > 3) begin
+      if (result_hold && (result_valid !== 1'b1 || {result_last, result_data} !== result_held))
+        fail("result_valid dropped or result word changed before it was taken");
+      if (result_valid === 1'b1 && result_ready)
+        take_result(result_data, result_last);
+      result_hold = (result_valid === 1'b1) && !result_ready;
+      result_held = {result_last, result_data};
+    end else begin
+      result_hold = 1'b0;
+    end
+
+    if (load_ready_low_required && load_ready !== 1'b0)
+      fail("load_ready is high while a step runs");
+  end
+
+  task automatic take_result(input logic [63:0] word, input logic last);
+    if (result_silent) begin
+      fail($sformatf("result word %h after the step was cut off by a reset", word));
+      return;
+    end
+    if (result_index >= result_expect.size() || result_index >= result_limit) begin
+      fail($sformatf("unexpected result word %h (word %0d)", word, result_index));
+      result_index++;
+      return;
+    end
+    if (word !== result_expect[result_index] || last !== result_expect_last[result_index]) begin
+      result_mismatches++;
+      if (result_mismatches <= 8)
+        fail($sformatf("result word %0d of case %s: got %h last %0b, expected %h last %0b",
+                       result_index, case_name, word, last, result_expect[result_index], result_expect_last[result_index]));
+      else
+        error_count++;
+    end
+    result_index++;
+    if (result_index == result_limit)
+      load_ready_low_required = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Boundary exchange: outbound checker and inbound partner
+  // ---------------------------------------------------------------------------------------------
+
+  bit               bnd_random_ready;
+  int               bnd_ready_low_left;
+  int               bnd_group_index;
+  int               bnd_group_limit;
+  bit               bnd_silent;
+  logic [63:0]      bnd_current[$];
+  longint unsigned  bnd_current_first_edge;
+  bit               bnd_hold;
+  logic [63:0]      bnd_held;
+  int               bnd_mismatches;
+  bit               bnd_order_noted;
+
+  longint unsigned  iteration_first_edge[$];
+  longint unsigned  iteration_end_edge[$];
+  int               iteration_number[$];
+  bit               iteration_has_data[$];
+
+  bit               partner_early;
+  int               partner_max_delay;
+  logic [63:0]      partner_queue[$];
+  longint unsigned  partner_start_edge;
+  int               partner_scheduled_group;
+  bit               partner_fire;
+  bit               inbound_allowed;
+  longint unsigned  inbound_allowed_from;
+  longint unsigned  inbound_end_edge;
+  int               inbound_taken;
+  int               early_offer_cycles;
+  int               partner_gap_percent;
+  bit               partner_offered;
+
+  function automatic int lane_of(input logic [63:0] word);
+    return (lanes == 2) ? int'(word[55]) : 0;
+  endfunction
+
+  task automatic schedule_partner(input int group, input longint unsigned start_edge);
+    int found = -1;
+    if (group == partner_scheduled_group || group >= bnd_group_step.size())
+      return;
+    partner_scheduled_group = group;
+    for (int i = 0; i < inbound_group_step.size(); i++)
+      if (inbound_group_step[i] == bnd_group_step[group] && inbound_group_iteration[i] == bnd_group_iteration[group])
+        found = i;
+    if (found < 0)
+      return;
+    for (int i = 0; i < inbound_group_size[found]; i++)
+      partner_queue.push_back(inbound_words[inbound_group_first[found] + i]);
+    partner_start_edge = start_edge;
+  endtask
+
+  task automatic close_outbound_group(input logic [63:0] end_word, input longint unsigned edge_index);
+    int group;
+    int first;
+    int expected_data;
+    bit same_order;
+    logic [63:0] expected_lane[$];
+    logic [63:0] actual_lane[$];
+
+    group = bnd_group_index;
+    iteration_first_edge.push_back(bnd_current.size() != 0 ? bnd_current_first_edge : edge_index);
+    iteration_end_edge.push_back(edge_index);
+    iteration_number.push_back(int'(end_word[31:16]));
+    iteration_has_data.push_back(bnd_current.size() != 0);
+
+    if (group >= bnd_group_size.size() || group >= bnd_group_limit) begin
+      fail($sformatf("unexpected outbound end word %h (iteration group %0d)", end_word, group));
+    end else begin
+      first = bnd_group_first[group];
+      expected_data = bnd_group_size[group] - 1;
+      if (end_word !== bnd_expect[first + expected_data]) begin
+        bnd_mismatches++;
+        fail($sformatf("end word of step %0d iteration %0d: got %h, expected %h",
+                       bnd_group_step[group], bnd_group_iteration[group], end_word, bnd_expect[first + expected_data]));
+      end
+      if (bnd_current.size() != expected_data) begin
+        bnd_mismatches++;
+        fail($sformatf("step %0d iteration %0d: %0d outbound data words, expected %0d",
+                       bnd_group_step[group], bnd_group_iteration[group], bnd_current.size(), expected_data));
+      end else begin
+        // The order between lanes follows the closes and is free; within a lane it is fixed.
+        for (int lane = 0; lane < lanes; lane++) begin
+          expected_lane.delete();
+          actual_lane.delete();
+          for (int i = 0; i < expected_data; i++) begin
+            if (lane_of(bnd_expect[first + i]) == lane)
+              expected_lane.push_back(bnd_expect[first + i]);
+            if (lane_of(bnd_current[i]) == lane)
+              actual_lane.push_back(bnd_current[i]);
+          end
+          if (expected_lane.size() != actual_lane.size()) begin
+            bnd_mismatches++;
+            fail($sformatf("step %0d iteration %0d: lane %0d sent %0d outbound data words, expected %0d",
+                           bnd_group_step[group], bnd_group_iteration[group], lane, actual_lane.size(), expected_lane.size()));
+          end else begin
+            for (int i = 0; i < actual_lane.size(); i++) begin
+              if (actual_lane[i] !== expected_lane[i]) begin
+                bnd_mismatches++;
+                fail($sformatf("step %0d iteration %0d: outbound word %0d of lane %0d is %h, expected %h",
+                               bnd_group_step[group], bnd_group_iteration[group], i, lane, actual_lane[i], expected_lane[i]));
+                break;
+              end
+            end
+          end
+        end
+        same_order = 1'b1;
+        for (int i = 0; i < expected_data; i++)
+          if (bnd_current[i] !== bnd_expect[first + i])
+            same_order = 1'b0;
+        if (!same_order && !bnd_order_noted) begin
+          bnd_order_noted = 1'b1;
+          $display("INFO outbound data words interleave across lanes in another order than the model's (allowed)");
+        end
+      end
+      schedule_partner(group, edge_index + 1 + longint'($urandom_range(partner_max_delay - 1, 0)));
+    end
+    bnd_current.delete();
+    bnd_group_index++;
+  endtask
+
+  task automatic take_outbound(input logic [63:0] word, input longint unsigned edge_index);
+    if (bnd_silent) begin
+      fail($sformatf("outbound word %h after the step was cut off by a reset", word));
+      return;
+    end
+    if (word[63:62] == 2'b01) begin
+      close_outbound_group(word, edge_index);
+      inbound_allowed = 1'b1;
+      inbound_allowed_from = edge_index + 1;
+    end else begin
+      if (bnd_current.size() == 0) begin
+        bnd_current_first_edge = edge_index;
+        if (partner_early && bnd_group_index % 2 == 0)
+          schedule_partner(bnd_group_index, edge_index);
+      end
+      // a data word means that the previous iteration's inbound window has closed
+      inbound_allowed = 1'b0;
+      bnd_current.push_back(word);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    longint unsigned next_edge;
+    next_edge = cycle + 1;
+
+    if (random_inputs) begin
+      bnd_out_ready = 1'($urandom());
+      bnd_in_valid = 1'($urandom());
+      bnd_in_data = {$urandom(), $urandom()};
+      partner_fire = 1'b0;
+    end else begin
+      // inbound partner: the word offered at the previous edge was taken
+      if (partner_fire) begin
+        if (partner_queue.size() != 0) begin
+          if (partner_queue[0][63:62] == 2'b01) begin
+            inbound_allowed = 1'b0;
+            inbound_end_edge = next_edge - 1;
+          end
+          void'(partner_queue.pop_front());
+          inbound_taken++;
+        end
+        partner_fire = 1'b0;
+        partner_offered = 1'b0;
+      end
+      if (partner_queue.size() != 0 && next_edge >= partner_start_edge &&
+          (partner_offered || $urandom_range(99, 0) >= partner_gap_percent)) begin
+        partner_offered = 1'b1;
+        bnd_in_valid = 1'b1;
+        bnd_in_data = partner_queue[0];
+      end else begin
+        bnd_in_valid = 1'b0;
+        bnd_in_data = {$urandom(), $urandom()};
+      end
+
+      if (core_acted && rst_n && core_high_count > 3) begin
+        if (bnd_in_valid && !inbound_allowed)
+          early_offer_cycles++;
+        partner_fire = bnd_in_valid && (bnd_in_ready === 1'b1);
+        if (partner_fire && case_inbound_count == 0)
+          fail($sformatf("inbound word %h taken although INBOUND_COUNT is 0", bnd_in_data));
+        else if (partner_fire && !(inbound_allowed && next_edge >= inbound_allowed_from))
+          fail($sformatf("inbound word %h taken before the tile sent its end-of-iteration word", bnd_in_data));
+        if (bnd_in_ready === 1'b1 && !inbound_allowed && next_edge > inbound_end_edge + 1)
+          fail("bnd_in_ready is high before the tile sent its end-of-iteration word");
+      end else begin
+        partner_fire = 1'b0;
+      end
+
+      // outbound: exchange network with optional low periods
+      if (bnd_random_ready) begin
+        if (bnd_ready_low_left > 0) begin
+          bnd_ready_low_left--;
+          bnd_out_ready = 1'b0;
+        end else if ($urandom_range(99, 0) < 6) begin
+          bnd_ready_low_left = $urandom_range(24, 1);
+          bnd_out_ready = 1'b0;
+        end else begin
+          bnd_out_ready = 1'b1;
+        end
+      end else begin
+        bnd_out_ready = 1'b1;
+      end
+
+      if (core_acted && rst_n && core_high_count > 3) begin
+        if (bnd_hold && (bnd_out_valid !== 1'b1 || bnd_out_data !== bnd_held))
+          fail("bnd_out_valid dropped or outbound word changed before it was taken");
+        if (bnd_out_valid === 1'b1 && bnd_out_ready)
+          take_outbound(bnd_out_data, next_edge);
+        bnd_hold = (bnd_out_valid === 1'b1) && !bnd_out_ready;
+        bnd_held = bnd_out_data;
+      end else begin
+        bnd_hold = 1'b0;
+      end
+    end
+  end
+
+  // Forget every stream in flight, after a reset has cut a step off or before a new case.
+  task automatic restart_streams();
+    result_index = 0;
+    result_limit = result_expect.size();
+    result_mismatches = 0;
+    result_hold = 1'b0;
+    bnd_group_index = 0;
+    bnd_group_limit = bnd_group_size.size();
+    bnd_current.delete();
+    bnd_hold = 1'b0;
+    bnd_mismatches = 0;
+    iteration_first_edge.delete();
+    iteration_end_edge.delete();
+    iteration_number.delete();
+    iteration_has_data.delete();
+    partner_queue.delete();
+    partner_scheduled_group = -1;
+    partner_fire = 1'b0;
+    partner_offered = 1'b0;
+    inbound_allowed = 1'b0;
+    inbound_allowed_from = 0;
+    inbound_end_edge = 0;
+    inbound_taken = 0;
+    early_offer_cycles = 0;
+    load_ready_low_required = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // AXI4-Lite master
+  // ---------------------------------------------------------------------------------------------
+
+  bit  axi_stall;
+  bit  read_address_taken;
+  bit  write_request_taken;
+
+  task automatic axi_drive_point();
+    do
+      @(negedge clk);
+    while (aclk !== 1'b0);
+  endtask
+
+  // One process per AXI direction carries every access, so that the handshake code exists once
+  // in the compiled bench. The tasks below hand it a request and wait for the outcome.
+  bit           read_request;
+  logic [11:0]  read_request_address;
+  bit           read_request_immediate;
+  logic [31:0]  read_result_data;
+  logic [1:0]   read_result_response;
+  bit           read_result_dropped;
+
+  bit           write_request;
+  logic [11:0]  write_request_address;
+  logic [31:0]  write_request_data;
+  logic [3:0]   write_request_strobe;
+  int           write_request_address_delay;
+  int           write_request_data_delay;
+  bit           write_request_immediate;
+  logic [1:0]   write_result_response;
+  bit           write_result_dropped;
+
+  initial begin : read_channel
+    bit address_fire;
+    bit address_done;
+    bit hold;
+    logic [33:0] held;
+    int waited;
+
+    read_request = 1'b0;
+    forever begin
+      wait (read_request);
+      address_fire = 1'b0;
+      address_done = 1'b0;
+      hold = 1'b0;
+      held = '0;
+      waited = 0;
+      read_result_dropped = 1'b0;
+      read_result_data = '0;
+      read_result_response = 2'b11;
+      read_busy = 1'b1;
+      read_address_taken = 1'b0;
+      read_accept_edge = 0;
+      if (!read_request_immediate || aclk !== 1'b0)
+        axi_drive_point();
+      forever begin
+        if (!aresetn) begin
+          s_axi_arvalid = 1'b0;
+          s_axi_rready = 1'b1;
+          read_result_dropped = 1'b1;
+          break;
+        end
+        if (hold && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== held))
+          fail("rvalid dropped or read data changed before rready");
+        if (address_fire) begin
+          s_axi_arvalid = 1'b0;
+          address_done = 1'b1;
+          address_fire = 1'b0;
+          read_address_taken = 1'b1;
+        end
+        if (!address_done) begin
+          s_axi_araddr = read_request_address;
+          s_axi_arvalid = 1'b1;
+        end
+        s_axi_rready = axi_stall ? ($urandom_range(3, 0) != 0) : 1'b1;
+        address_fire = s_axi_arvalid && (s_axi_arready === 1'b1);
+        if (address_fire)
+          read_accept_edge = cycle + 1;
+        // a response still being taken at this edge belongs to the previous read
+        if (s_axi_rvalid === 1'b1 && s_axi_rready && cycle + 1 > read_done_edge) begin
+          if (!address_done)
+            fail($sformatf("read response before the read address %h was taken", read_request_address));
+          read_result_data = s_axi_rdata;
+          read_result_response = s_axi_rresp;
+          read_done_edge = cycle + 1;
+          break;
+        end
+        hold = (s_axi_rvalid === 1'b1) && cycle + 1 > read_done_edge;
+        held = {s_axi_rresp, s_axi_rdata};
+        waited++;
+        if (waited > AXI_TIMEOUT) begin
+          fail($sformatf("AXI read of %h hangs", read_request_address));
+          s_axi_arvalid = 1'b0;
+          read_result_dropped = 1'b1;
+          break;
+        end
+        axi_drive_point();
+      end
+      read_busy = 1'b0;
+      read_request = 1'b0;
+    end
+  end
+
+  initial begin : write_channel
+    bit address_fire;
+    bit address_done;
+    bit data_fire;
+    bit data_done;
+    bit hold;
+    logic [1:0] held;
+    int waited;
+
+    write_request = 1'b0;
+    forever begin
+      wait (write_request);
+      address_fire = 1'b0;
+      address_done = 1'b0;
+      data_fire = 1'b0;
+      data_done = 1'b0;
+      hold = 1'b0;
+      held = '0;
+      waited = 0;
+      write_result_dropped = 1'b0;
+      write_result_response = 2'b11;
+      write_busy = 1'b1;
+      write_request_taken = 1'b0;
+      write_accept_edge = 0;
+      if (!write_request_immediate || aclk !== 1'b0)
+        axi_drive_point();
+      forever begin
+        if (!aresetn) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_bready = 1'b1;
+          write_result_dropped = 1'b1;
+          break;
+        end
+        if (hold && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== held))
+          fail("bvalid dropped or write response changed before bready");
+        if (address_fire) begin
+          s_axi_awvalid = 1'b0;
+          address_done = 1'b1;
+          address_fire = 1'b0;
+        end
+        if (data_fire) begin
+          s_axi_wvalid = 1'b0;
+          data_done = 1'b1;
+          data_fire = 1'b0;
+        end
+        write_request_taken = address_done && data_done;
+        if (!address_done && waited >= write_request_address_delay) begin
+          s_axi_awaddr = write_request_address;
+          s_axi_awvalid = 1'b1;
+        end
+        if (!data_done && waited >= write_request_data_delay) begin
+          s_axi_wdata = write_request_data;
+          s_axi_wstrb = write_request_strobe;
+          s_axi_wvalid = 1'b1;
+        end
+        s_axi_bready = axi_stall ? ($urandom_range(3, 0) != 0) : 1'b1;
+        address_fire = s_axi_awvalid && (s_axi_awready === 1'b1);
+        data_fire = s_axi_wvalid && (s_axi_wready === 1'b1);
+        if ((address_fire && !data_done && !data_fire) || (data_fire && !address_done && !address_fire))
+          fail($sformatf("write address and data of %h taken at different edges", write_request_address));
+        if (address_fire && data_fire)
+          write_accept_edge = cycle + 1;
+        if (s_axi_bvalid === 1'b1 && s_axi_bready && cycle + 1 > write_done_edge) begin
+          if (!(address_done && data_done))
+            fail($sformatf("write response before address and data of %h were taken", write_request_address));
+          write_result_response = s_axi_bresp;
+          write_done_edge = cycle + 1;
+          break;
+        end
+        hold = (s_axi_bvalid === 1'b1) && cycle + 1 > write_done_edge;
+        held = s_axi_bresp;
+        waited++;
+        if (waited > AXI_TIMEOUT + write_request_address_delay + write_request_data_delay) begin
+          fail($sformatf("AXI write of %h hangs", write_request_address));
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          write_result_dropped = 1'b1;
+          break;
+        end
+        axi_drive_point();
+      end
+      write_busy = 1'b0;
+      write_request = 1'b0;
+    end
+  end
+
+  // With immediate set and called at an aclk drive point, the access is presented at once.
+  task automatic axi_read_raw(input logic [11:0] address, input bit immediate,
+                              output logic [31:0] data, output logic [1:0] response, output bit dropped);
+    read_request_address = address;
+    read_request_immediate = immediate;
+    read_request = 1'b1;
+    wait (!read_request);
+    data = read_result_data;
+    response = read_result_response;
+    dropped = read_result_dropped;
+  endtask
+
+  task automatic axi_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                               input int address_delay, input int data_delay, input bit immediate,
+                               output logic [1:0] response, output bit dropped);
+    write_request_address = address;
+    write_request_data = data;
+    write_request_strobe = strobe;
+    write_request_address_delay = address_delay;
+    write_request_data_delay = data_delay;
+    write_request_immediate = immediate;
+    write_request = 1'b1;
+    wait (!write_request);
+    response = write_result_response;
+    dropped = write_result_dropped;
+  endtask
+
+  // Register accesses with their checks, carried by one process for the same reason.
+  localparam int REGISTER_WRITE  = 0;
+  localparam int REGISTER_READ   = 1;
+  localparam int REGISTER_EXPECT = 2;
+
+  bit           register_request;
+  int           register_request_kind;
+  logic [11:0]  register_request_address;
+  logic [31:0]  register_request_data;
+  logic [3:0]   register_request_strobe;
+  string        register_request_what;
+  logic [31:0]  register_result_data;
+
+  initial begin : register_channel
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+
+    register_request = 1'b0;
+    forever begin
+      wait (register_request);
+      if (register_request_kind == REGISTER_WRITE) begin
+        axi_write_raw(register_request_address, register_request_data, register_request_strobe, 0, 0, 1'b0, response, dropped);
+        if (!dropped && response !== RESP_OKAY)
+          fail($sformatf("write of %h to %h answered %b, expected OKAY", register_request_data, register_request_address, response));
+      end else begin
+        axi_read_raw(register_request_address, 1'b0, data, response, dropped);
+        if (!dropped && response !== RESP_OKAY)
+          fail($sformatf("read of %h answered %b, expected OKAY", register_request_address, response));
+        register_result_data = data;
+        if (register_request_kind == REGISTER_EXPECT && data !== register_request_data)
+          fail($sformatf("%s: register %h reads %h, expected %h", register_request_what, register_request_address, data,
+                         register_request_data));
+      end
+      register_request = 1'b0;
+    end
+  end
+
+  task automatic register_access(input int kind, input logic [11:0] address, input logic [31:0] data,
+                                 input logic [3:0] strobe, input string what);
+    register_request_kind = kind;
+    register_request_address = address;
+    register_request_data = data;
+    register_request_strobe = strobe;
+    register_request_what = what;
+    register_request = 1'b1;
+    wait (!register_request);
+  endtask
+
+  task automatic reg_write_strobe(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    register_access(REGISTER_WRITE, address, data, strobe, "");
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    register_access(REGISTER_WRITE, address, data, 4'hF, "");
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    register_access(REGISTER_READ, address, 32'd0, 4'hF, "");
+    data = register_result_data;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected_value, input string what);
+    register_access(REGISTER_EXPECT, address, expected_value, 4'hF, what);
+  endtask
+
+  task automatic read_config();
+    logic [31:0] value;
+    reg_read(ADDR_CONFIG, value);
+    if (value[31:16] !== 16'h4E53 || value[15:8] !== 8'd8 || value[7:4] !== 4'd0)
+      fail($sformatf("CONFIG reads %h, expected 4E5308%01x", value, value[3:0]));
+    if (value[3:0] < 1 || value[3:0] > 2)
+      fail($sformatf("CONFIG gives %0d lanes, expected 1 or 2", value[3:0]));
+    if (!lanes_printed) begin
+      lanes = int'(value[3:0]);
+      lanes_printed = 1'b1;
+      $display("FIGURE lanes %0d", lanes);
+    end else if (int'(value[3:0]) != lanes) begin
+      fail($sformatf("CONFIG lane count changed to %0d", value[3:0]));
+    end
+  endtask
+
+  function automatic logic [31:0] config_value();
+    return {16'h4E53, 8'd8, 4'd0, 4'(lanes)};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Load port
+  // ---------------------------------------------------------------------------------------------
+
+  int  load_gap_percent;
+  int  load_taken;
+  bit  load_abort;
+
+  // Streams beats first..first+count-1 of the case. With immediate set the first beat is
+  // offered at the current falling edge. A process of its own carries the stream, as for AXI.
+  bit  load_request;
+  int  load_request_first;
+  int  load_request_count;
+  bit  load_request_last;
+  bit  load_request_immediate;
+
+  initial begin : load_channel
+    int  index;
+    bit  offered;
+    bit  fire;
+    int  waited;
+
+    load_request = 1'b0;
+    forever begin
+      wait (load_request);
+      index = load_request_first;
+      offered = 1'b0;
+      fire = 1'b0;
+      waited = 0;
+      if (!load_request_immediate)
+        @(negedge clk);
+      forever begin
+        if (fire) begin
+          index++;
+          load_taken++;
+          offered = 1'b0;
+          waited = 0;
+        end
+        if (index >= load_request_first + load_request_count || load_abort)
+          break;
+        if (!offered && load_gap_percent > 0 && $urandom_range(99, 0) < load_gap_percent) begin
+          load_valid = 1'b0;
+          load_last = 1'b0;
+          load_data = {$urandom(), $urandom(), $urandom(), $urandom()};
+        end else begin
+          offered = 1'b1;
+          load_valid = 1'b1;
+          load_data = case_load[index];
+          load_last = load_request_last && (index == load_request_first + load_request_count - 1);
+        end
+        fire = load_valid && (load_ready === 1'b1);
+        waited++;
+        if (waited > LOAD_TIMEOUT) begin
+          fail($sformatf("load beat %0d not taken within %0d cycles", index, LOAD_TIMEOUT));
+          break;
+        end
+        @(negedge clk);
+      end
+      load_valid = 1'b0;
+      load_last = 1'b0;
+      load_request = 1'b0;
+    end
+  end
+
+  task automatic load_beats(input int first, input int count, input bit last_on_final, input bit immediate);
+    load_abort = 1'b0;
+    load_request_first = first;
+    load_request_count = count;
+    load_request_last = last_on_final;
+    load_request_immediate = immediate;
+    load_request = 1'b1;
+    wait (!load_request);
+  endtask
+
+  // Sends one extra beat (for example with a dropped target) and waits until it is taken.
+  task automatic load_single(input logic [127:0] beat, input bit last);
+    int waited;
+    waited = 0;
+    @(negedge clk);
+    load_valid = 1'b1;
+    load_data = beat;
+    load_last = last;
+    while (load_ready !== 1'b1 && waited < LOAD_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= LOAD_TIMEOUT)
+      fail("single load beat not taken");
+    @(negedge clk);
+    load_valid = 1'b0;
+    load_last = 1'b0;
+  endtask
+
+  task automatic wait_status_bit(input int bit_index, input bit level, input int limit, input string what);
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    forever begin
+      reg_read(ADDR_STATUS, value);
+      if (value[bit_index] === level)
+        break;
+      tries++;
+      if (tries > limit) begin
+        fail($sformatf("%s: STATUS bit %0d stays %0b (STATUS %h)", what, bit_index, value[bit_index], value));
+        break;
+      end
+    end
+  endtask
+
+  task automatic load_case_procedure(input bit check_done_flag);
+    logic [31:0] value;
+    load_beats(0, case_load.size() - 1, 1'b0, 1'b0);
+    if (check_done_flag) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[STATUS_LOAD_DONE] !== 1'b0)
+        fail($sformatf("LOAD_DONE set before the beat with load_last (STATUS %h)", value));
+    end
+    load_beats(case_load.size() - 1, 1, 1'b1, 1'b0);
+    wait_status_bit(STATUS_LOAD_DONE, 1'b1, 8, "LOAD_DONE after load_last");
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_LOAD_ERROR] !== 1'b0)
+      fail($sformatf("LOAD_ERROR set by a case load (STATUS %h)", value));
+    reg_write(ADDR_STATUS, 32'd1 << STATUS_LOAD_DONE);
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_LOAD_DONE] !== 1'b0)
+      fail($sformatf("LOAD_DONE not cleared by writing 1 (STATUS %h)", value));
+  endtask
+
+  task automatic write_case_registers();
+    for (int i = 0; i < case_register_address.size(); i++)
+      reg_write(case_register_address[i], case_register_value[i]);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Steps
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic wait_irq(input bit level, input int limit, output bit reached);
+    int waited;
+    waited = 0;
+    reached = 1'b0;
+    forever begin
+      axi_drive_point();
+      if (irq === level) begin
+        reached = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > limit)
+        break;
+    end
+  endtask
+
+  function automatic int step_timeout(input int step);
+    longint iterations;
+    iterations = expected($sformatf("iterations_step%0d", step - 1 + case_step_base));
+    if (iterations < 1)
+      iterations = 16;
+    return 20000 + int'(iterations) * 8000;
+  endfunction
+
+  // Starts step number step and waits for STEP_DONE, through irq or by polling STATUS.
+  task automatic start_and_wait_step_procedure(input int step, input bit use_irq);
+    bit reached;
+    int limit;
+    limit = step_timeout(step);
+    reg_write(ADDR_CONTROL, use_irq ? 32'h3 : 32'h1);
+    if (use_irq) begin
+      wait_irq(1'b1, limit / 2, reached);
+      if (!reached)
+        fail($sformatf("step %0d of case %s: no irq within %0d cycles", step, case_name, limit));
+    end else begin
+      wait_status_bit(STATUS_STEP_DONE, 1'b1, limit / 16, $sformatf("step %0d of case %s", step, case_name));
+    end
+  endtask
+
+  task automatic finish_step_procedure(input int step, input int step_count_base, input bit use_irq);
+    logic [31:0] value;
+    bit reached;
+    longint iterations;
+
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_STEP_DONE] !== 1'b1 || value[STATUS_BUSY] !== 1'b0)
+      fail($sformatf("step %0d of case %s: STATUS %h after the step, expected STEP_DONE set and BUSY clear", step, case_name, value));
+    if (result_index != result_step_end[step - 1])
+      fail($sformatf("step %0d of case %s: %0d result words taken by STEP_DONE, expected %0d",
+                     step, case_name, result_index, result_step_end[step - 1]));
+    if (bnd_group_index != groups_through_step(step))
+      fail($sformatf("step %0d of case %s: %0d end-of-iteration words, expected %0d",
+                     step, case_name, bnd_group_index, groups_through_step(step)));
+    reg_write(ADDR_STATUS, 32'd1 << STATUS_STEP_DONE);
+    if (use_irq) begin
+      wait_irq(1'b0, 4, reached);
+      if (!reached)
+        fail("irq stays high after STEP_DONE was cleared");
+    end
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_STEP_DONE] !== 1'b0)
+      fail($sformatf("STEP_DONE not cleared by writing 1 (STATUS %h)", value));
+    iterations = expected($sformatf("iterations_step%0d", step - 1 + case_step_base));
+    reg_read(ADDR_ITERATIONS, value);
+    if (iterations < 0)
+      fail($sformatf("expect.txt of case %s has no iterations_step%0d", case_name, step - 1 + case_step_base));
+    else if (value !== 32'(iterations))
+      fail($sformatf("step %0d of case %s: ITERATIONS reads %0d, expected %0d", step, case_name, value, iterations));
+    reg_read(ADDR_STEP_COUNT, value);
+    if (value !== 32'(step_count_base + step))
+      fail($sformatf("STEP_COUNT reads %0d, expected %0d", value, step_count_base + step));
+  endtask
+
+  task automatic check_case_end_procedure();
+    logic [31:0] value;
+    logic [31:0] expected_status;
+    longint flag;
+    string  names[5];
+    int     bits[5];
+
+    names[0] = "converged";      bits[0] = STATUS_CONVERGED;
+    names[1] = "cap_end";        bits[1] = STATUS_CAP_END;
+    names[2] = "overflow";       bits[2] = STATUS_OVERFLOW;
+    names[3] = "queue_error";    bits[3] = STATUS_QUEUE_ERROR;
+    names[4] = "exchange_error"; bits[4] = STATUS_EXCHANGE_ERROR;
+    expected_status = 32'd0;
+    for (int i = 0; i < 5; i++) begin
+      flag = expected(names[i]);
+      if (flag < 0)
+        fail($sformatf("expect.txt of case %s has no %s", case_name, names[i]));
+      else if (flag != 0)
+        expected_status[bits[i]] = 1'b1;
+    end
+    reg_read(ADDR_STATUS, value);
+    if (value !== expected_status)
+      fail($sformatf("case %s ends with STATUS %h, expected %h", case_name, value, expected_status));
+
+    flag = expected("max_delta");
+    reg_read(ADDR_MAX_DELTA, value);
+    if (flag < 0)
+      fail($sformatf("expect.txt of case %s has no max_delta", case_name));
+    else if (value !== 32'(flag))
+      fail($sformatf("case %s: MAX_DELTA reads %0d, expected %0d", case_name, value, flag));
+
+    flag = expected("step_count");
+    if (flag >= 0) begin
+      reg_read(ADDR_STEP_COUNT, value);
+      if (value !== 32'(flag))
+        fail($sformatf("case %s: STEP_COUNT reads %0d, expected %0d", case_name, value, flag));
+    end
+
+    reg_read(ADDR_ITERATION_CYCLES, value);
+    $display("INFO case %s: ITERATION_CYCLES reads %0d", case_name, value);
+    if (value[31:16] !== 16'd0 || value[15:0] == 16'd0)
+      fail($sformatf("case %s: ITERATION_CYCLES reads %h after a step", case_name, value));
+
+    if (result_index != result_expect.size())
+      fail($sformatf("case %s: %0d of %0d result words taken", case_name, result_index, result_expect.size()));
+    if (bnd_group_index != bnd_group_size.size())
+      fail($sformatf("case %s: %0d of %0d end-of-iteration words seen", case_name, bnd_group_index, bnd_group_size.size()));
+    if (bnd_current.size() != 0)
+      fail($sformatf("case %s: %0d outbound data words after the last end word", case_name, bnd_current.size()));
+    if (case_inbound_count != 0 && (partner_queue.size() != 0 || inbound_taken != inbound_words.size()))
+      fail($sformatf("case %s: %0d of %0d inbound words taken", case_name, inbound_taken, inbound_words.size()));
+  endtask
+
+  // Spacing of the first outbound words of consecutive iterations within a step, in clk cycles.
+  task automatic report_iteration_cycles(input bit as_figure);
+    longint unsigned worst;
+    longint unsigned worst_end;
+    longint unsigned spacing;
+    int pairs;
+    bit used_end_words;
+    worst = 0;
+    worst_end = 0;
+    pairs = 0;
+    used_end_words = 1'b0;
+    for (int i = 1; i < iteration_number.size(); i++) begin
+      if (iteration_number[i] != iteration_number[i - 1] + 1)
+        continue;
+      pairs++;
+      if (iteration_has_data[i] && iteration_has_data[i - 1]) begin
+        spacing = iteration_first_edge[i] - iteration_first_edge[i - 1];
+      end else begin
+        spacing = iteration_end_edge[i] - iteration_end_edge[i - 1];
+        used_end_words = 1'b1;
+      end
+      if (spacing > worst)
+        worst = spacing;
+      if (iteration_end_edge[i] - iteration_end_edge[i - 1] > worst_end)
+        worst_end = iteration_end_edge[i] - iteration_end_edge[i - 1];
+    end
+    if (pairs == 0) begin
+      if (as_figure)
+        fail($sformatf("case %s has no two consecutive iterations to measure", case_name));
+      return;
+    end
+    $display("INFO case %s: %0d iteration pairs, largest spacing %0d cycles between first outbound words, %0d between end words",
+             case_name, pairs, worst, worst_end);
+    if (used_end_words)
+      $display("INFO case %s: end words stand in where an iteration had no data word", case_name);
+    if (expected("model_iteration_cycles") >= 0)
+      $display("INFO case %s: the model gives %0d cycles per iteration", case_name, expected("model_iteration_cycles"));
+    if (as_figure)
+      $display("FIGURE iteration_cycles %0d", worst);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic quiet_inputs();
+    load_valid = 1'b0;
+    load_last = 1'b0;
+    load_data = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b1;
+  endtask
+
+  // Both resets for 16 clk cycles, released at an aclk drive point.
+  task automatic full_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    quiet_inputs();
+    repeat (16)
+      @(negedge clk);
+    axi_drive_point();
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    restart_streams();
+    repeat (6)
+      @(negedge clk);
+  endtask
+
+  // Called at a falling edge: the pin is low for exactly cycles rising edges of its clock.
+  task automatic pulse_core_reset(input int cycles);
+    rst_n = 1'b0;
+    core_fall_edge = cycle + 1;
+    repeat (cycles)
+      @(negedge clk);
+    rst_n = 1'b1;
+    core_rise_edge = cycle + 1;
+  endtask
+
+  task automatic pulse_axi_reset(input int aclk_cycles);
+    aresetn = 1'b0;
+    repeat (2 * aclk_cycles)
+      @(negedge clk);
+    aresetn = 1'b1;
+  endtask
+
+  task automatic pulse_both_resets(input int cycles);
+    fork
+      pulse_core_reset(cycles);
+      pulse_axi_reset(cycles);
+    join
+  endtask
+
+  task automatic check_reset_values_procedure(input string what);
+    expect_register(ADDR_CONFIG, config_value(), what);
+    expect_register(ADDR_CONTROL, 32'd0, what);
+    expect_register(ADDR_STATUS, 32'd0, what);
+    expect_register(ADDR_TOLERANCE, 32'd0, what);
+    expect_register(ADDR_ITERATION_CAP, 32'd0, what);
+    expect_register(ADDR_INBOUND_COUNT, 32'd0, what);
+    expect_register(ADDR_ANGLE_GAIN, 32'd0, what);
+    expect_register(ADDR_STEP_COUNT, 32'd0, what);
+    expect_register(ADDR_ITERATIONS, 32'd0, what);
+    expect_register(ADDR_MAX_DELTA, 32'd0, what);
+    expect_register(ADDR_ITERATION_CYCLES, 32'd0, what);
+  endtask
+
+  task automatic randomize_inputs(input int cycles, input bit streams, input bit axi_reads, input bit axi_writes);
+    random_inputs = streams;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (streams) begin
+        load_valid = 1'($urandom());
+        load_last = 1'($urandom());
+        load_data = {$urandom(), $urandom(), $urandom(), $urandom()};
+      end
+      if (axi_reads) begin
+        s_axi_arvalid = 1'($urandom());
+        s_axi_araddr = 12'($urandom());
+        s_axi_rready = 1'($urandom());
+      end
+      if (axi_writes) begin
+        s_axi_awvalid = 1'($urandom());
+        s_axi_awaddr = 12'($urandom());
+        s_axi_wvalid = 1'($urandom());
+        s_axi_wdata = $urandom();
+        s_axi_wstrb = 4'($urandom());
+        s_axi_bready = 1'($urandom());
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Case runs
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic prepare_case(input string name);
+    read_case(name);
+    restart_streams();
+    load_case(1'b1);
+    write_case_registers();
+  endtask
+
+  task automatic run_steps(input int last_step, input bit use_irq);
+    for (int step = 1; step <= last_step; step++) begin
+      start_and_wait_step(step, use_irq);
+      finish_step(step, 0, use_irq);
+    end
+  endtask
+
+  task automatic run_case(input string name);
+    prepare_case(name);
+    run_steps(case_steps, 1'b1);
+    check_case_end();
+  endtask
+
+  task automatic test_workload();
+    watchdog_cycles = 300000;
+    run_case("workload");
+    report_iteration_cycles(1'b1);
+  endtask
+
+  // The partner offers every other iteration's inbound words early, as soon as the backward
+  // pass sends its first boundary voltage, and the others within 8 cycles after the end word.
+  // With +stall every port also sees gaps and back-pressure.
+  task automatic test_exchange();
+    watchdog_cycles = 300000;
+    if ($test$plusargs("stall"))
+      apply_stalls();
+    read_case("exchange");
+    if (case_inbound_count == 0)
+      fail("case exchange does not set INBOUND_COUNT");
+    if (inbound_words.size() == 0)
+      fail("case exchange has no inbound words");
+    restart_streams();
+    load_case(1'b1);
+    write_case_registers();
+    partner_early = 1'b1;
+    run_steps(case_steps, 1'b1);
+    check_case_end();
+    report_iteration_cycles(1'b0);
+    $display("INFO case exchange: inbound words offered early for %0d cycles", early_offer_cycles);
+    if (early_offer_cycles < 100)
+      fail("the partner offered no inbound words during a backward pass");
+  endtask
+
+  // The first case of a list writes its registers ahead of the load and starts its first step
+  // right after the last beat.
+  task automatic test_cases(input string names[$]);
+    logic [31:0] value;
+    foreach (names[i]) begin
+      if (i != 0) begin
+        full_reset();
+        read_config();
+        run_case(names[i]);
+      end else begin
+        read_case(names[i]);
+        restart_streams();
+        write_case_registers();
+        load_beats(0, case_load.size(), 1'b1, 1'b0);
+        start_and_wait_step(1, 1'b1);
+        reg_read(ADDR_STATUS, value);
+        if (value[STATUS_LOAD_DONE] !== 1'b1 || value[STATUS_LOAD_ERROR] !== 1'b0)
+          fail($sformatf("STATUS %h after a load followed at once by START", value));
+        reg_write(ADDR_STATUS, 32'd1 << STATUS_LOAD_DONE);
+        finish_step(1, 0, 1'b1);
+        for (int step = 2; step <= case_steps; step++) begin
+          start_and_wait_step(step, 1'b1);
+          finish_step(step, 0, 1'b1);
+        end
+        check_case_end();
+      end
+    end
+  endtask
+
+  task automatic apply_stalls();
+    load_gap_percent = 30;
+    result_random_ready = 1'b1;
+    bnd_random_ready = 1'b1;
+    axi_stall = 1'b1;
+    partner_gap_percent = 30;
+  endtask
+
+  task automatic test_backpressure();
+    watchdog_cycles = 400000;
+    apply_stalls();
+    run_case("workload");
+    report_iteration_cycles(1'b0);
+  endtask
+
+  // Core reset alone during a load burst, a solve and result streaming, then the workload.
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    int          slverr_count;
+    int          waited;
+
+    watchdog_cycles = 400000;
+    read_case("workload");
+    restart_streams();
+    slverr_count = 0;
+    reg_write(ADDR_TOLERANCE, 32'h00123456);
+    reg_write(ADDR_ANGLE_GAIN, 32'h00654321);
+
+    // during a load burst, with a read accepted just before the reset
+    fork
+      load_beats(0, case_load.size(), 1'b1, 1'b0);
+      begin
+        wait (load_taken >= 600);
+        read_address_taken = 1'b0;
+        fork
+          axi_read_raw(ADDR_TOLERANCE, 1'b0, data, response, dropped);
+          begin
+            wait (read_address_taken);
+            @(negedge clk);
+            rst_n = 1'b0;
+          end
+        join
+        if (dropped)
+          fail("a read accepted before the core reset was dropped");
+        else if (response === RESP_SLVERR) begin
+          slverr_count++;
+          if (data !== 32'd0)
+            fail($sformatf("read cut off by the core reset returns %h with SLVERR, expected 0", data));
+        end else if (response !== RESP_OKAY || data !== 32'h00123456)
+          fail($sformatf("read cut off by the core reset: response %b data %h, expected SLVERR with 0 or OKAY with 00123456",
+                         response, data));
+        // an access presented during the reset is held off and completes afterwards
+        repeat (4)
+          @(negedge clk);
+        fork
+          begin
+            axi_read_raw(ADDR_CONFIG, 1'b0, data, response, dropped);
+            if (dropped || response !== RESP_OKAY || data !== config_value())
+              fail($sformatf("CONFIG read held off by the core reset: response %b data %h", response, data));
+            if (rst_n !== 1'b1)
+              fail("a register read completed while rst_n was low");
+          end
+          begin
+            repeat (30)
+              @(negedge clk);
+            load_abort = 1'b1;
+            restart_streams();
+            axi_drive_point();
+            rst_n = 1'b1;
+          end
+        join
+      end
+    join
+    if (slverr_count != 0)
+      $display("INFO core reset during a load: the accepted read was answered with SLVERR");
+    else
+      $display("INFO core reset during a load: the accepted read was answered before the reset");
+
+    // an access in the first cycle after the reset: a load beat at once, then a read
+    axi_drive_point();
+    pulse_core_reset(24);
+    fork
+      load_beats(0, case_load.size() - 1, 1'b0, 1'b1);
+      begin
+        axi_read_raw(ADDR_STATUS, 1'b1, data, response, dropped);
+        if (dropped || response !== RESP_OKAY || data !== 32'd0)
+          fail($sformatf("STATUS read in the first aclk cycle after the core reset: response %b data %h", response, data));
+      end
+    join
+    load_beats(case_load.size() - 1, 1, 1'b1, 1'b0);
+    wait_status_bit(STATUS_LOAD_DONE, 1'b1, 8, "LOAD_DONE after the reload");
+    expect_register(ADDR_TOLERANCE, 32'd0, "TOLERANCE after the core reset");
+    expect_register(ADDR_ANGLE_GAIN, 32'd0, "ANGLE_GAIN after the core reset");
+    reg_write(ADDR_STATUS, 32'hFFFFFFFF);
+
+    // during a solve, once the second iteration has sent its first boundary word
+    write_case_registers();
+    reg_write(ADDR_CONTROL, 32'h3);
+    waited = 0;
+    while (!(bnd_group_index >= 1 && bnd_current.size() >= 1) && waited < 6000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bnd_group_index < 1)
+      fail("workload sent no end-of-iteration word within 6000 cycles");
+    @(negedge clk);
+    pulse_core_reset(20);
+    result_silent = 1'b1;
+    bnd_silent = 1'b1;
+    repeat (2000)
+      @(negedge clk);
+    check_reset_values("after a core reset during a solve");
+    result_silent = 1'b0;
+    bnd_silent = 1'b0;
+    restart_streams();
+
+    // during result streaming
+    load_case(1'b0);
+    write_case_registers();
+    reg_write(ADDR_CONTROL, 32'h1);
+    waited = 0;
+    while (result_index < 100 && waited < step_timeout(1)) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (result_index < 100)
+      fail("workload streamed no results within the step time-out");
+    @(negedge clk);
+    pulse_core_reset(12);
+    result_silent = 1'b1;
+    bnd_silent = 1'b1;
+    repeat (600)
+      @(negedge clk);
+    check_reset_values("after a core reset during result streaming");
+    result_silent = 1'b0;
+    bnd_silent = 1'b0;
+    restart_streams();
+
+    // the workload after the resets
+    load_case(1'b1);
+    write_case_registers();
+    run_steps(case_steps, 1'b1);
+    check_case_end();
+  endtask
+
+  // AXI reset alone during a solve, during a read and a write, and during result streaming.
+  task automatic test_axi_reset();
+    logic [31:0] data;
+    logic [31:0] tolerance;
+    logic [1:0]  response;
+    bit          dropped;
+    bit          reached;
+
+    watchdog_cycles = 300000;
+    prepare_case("workload");
+    if (case_steps < 2)
+      fail("the AXI reset test needs a case with two steps");
+    tolerance = 32'd0;
+    for (int i = 0; i < case_register_address.size(); i++)
+      if (case_register_address[i] == ADDR_TOLERANCE)
+        tolerance = case_register_value[i] & 32'h00FFFFFF;
+
+    // step 1: a read cut off by the reset, then a read in the first aclk cycle after it
+    reg_write(ADDR_CONTROL, 32'h3);
+    repeat (300)
+      @(negedge clk);
+    read_address_taken = 1'b0;
+    fork
+      axi_read_raw(ADDR_STATUS, 1'b0, data, response, dropped);
+      begin
+        wait (read_address_taken);
+        @(negedge clk);
+        pulse_axi_reset(10);
+      end
+    join
+    if (!dropped)
+      $display("INFO the STATUS read completed before the AXI reset");
+    if (aclk !== 1'b0)
+      @(negedge clk);
+    axi_read_raw(ADDR_TOLERANCE, 1'b1, data, response, dropped);
+    if (dropped || response !== RESP_OKAY || data !== tolerance)
+      fail($sformatf("TOLERANCE read in the first aclk cycle after the AXI reset: response %b data %h, expected OKAY %h",
+                     response, data, tolerance));
+
+    // a write of the same value cut off by the reset, then a write in the first aclk cycle after it
+    repeat (200)
+      @(negedge clk);
+    write_request_taken = 1'b0;
+    fork
+      axi_write_raw(ADDR_TOLERANCE, tolerance, 4'hF, 0, 0, 1'b0, response, dropped);
+      begin
+        wait (write_request_taken);
+        pulse_axi_reset(6);
+      end
+    join
+    if (aclk !== 1'b0)
+      @(negedge clk);
+    axi_write_raw(ADDR_TOLERANCE, tolerance, 4'hF, 0, 0, 1'b1, response, dropped);
+    if (dropped || response !== RESP_OKAY)
+      fail($sformatf("write in the first aclk cycle after the AXI reset: response %b", response));
+    expect_register(ADDR_TOLERANCE, tolerance, "TOLERANCE after AXI resets");
+    expect_register(ADDR_CONTROL, 32'h2, "CONTROL keeps IRQ_ENABLE over an AXI reset");
+
+    wait_irq(1'b1, step_timeout(1) / 2, reached);
+    if (!reached)
+      fail("step 1 does not finish after the AXI resets");
+    finish_step(1, 0, 1'b1);
+
+    // step 2: an AXI reset during result streaming, and one while irq is high
+    reg_write(ADDR_CONTROL, 32'h3);
+    wait (result_index >= result_step_end[0] + 40);
+    @(negedge clk);
+    pulse_axi_reset(8);
+    wait_irq(1'b1, step_timeout(2) / 2, reached);
+    if (!reached)
+      fail("step 2 does not finish after the AXI reset");
+    repeat (20)
+      @(negedge clk);
+    if (irq !== 1'b1)
+      fail("irq does not stay high while STEP_DONE and IRQ_ENABLE are set");
+    pulse_axi_reset(6);
+    wait_irq(1'b1, 8, reached);
+    if (!reached)
+      fail("irq does not return after the AXI reset although STEP_DONE and IRQ_ENABLE are set");
+    finish_step(2, 0, 1'b1);
+    for (int step = 3; step <= case_steps; step++) begin
+      start_and_wait_step(step, 1'b1);
+      finish_step(step, 0, 1'b1);
+    end
+    check_case_end();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Minimum reset lengths
+  // ---------------------------------------------------------------------------------------------
+
+  localparam int KIND_CORE = 0;
+  localparam int KIND_AXI  = 1;
+  localparam int KIND_BOTH = 2;
+
+  task automatic program_nonzero_registers(input logic [31:0] tolerance);
+    reg_write(ADDR_TOLERANCE, tolerance);
+    reg_write(ADDR_ITERATION_CAP, 32'h0000_0ABC);
+    reg_write(ADDR_INBOUND_COUNT, 32'h0000_0123);
+    reg_write(ADDR_ANGLE_GAIN, 32'h0012_3457);
+    reg_write(ADDR_CONTROL, 32'h2);
+  endtask
+
+  task automatic check_programmed_registers(input logic [31:0] tolerance_a, input logic [31:0] tolerance_b, input string what);
+    logic [31:0] value;
+    reg_read(ADDR_TOLERANCE, value);
+    if (value !== tolerance_a && value !== tolerance_b)
+      fail($sformatf("%s: TOLERANCE reads %h, expected %h or %h", what, value, tolerance_a, tolerance_b));
+    expect_register(ADDR_ITERATION_CAP, 32'h0000_0ABC, what);
+    expect_register(ADDR_INBOUND_COUNT, 32'h0000_0123, what);
+    expect_register(ADDR_ANGLE_GAIN, 32'h0012_3457, what);
+    expect_register(ADDR_CONTROL, 32'h2, what);
+    expect_register(ADDR_CONFIG, config_value(), what);
+    expect_register(ADDR_STATUS, 32'd0, what);
+  endtask
+
+  // One register access with a minimum-length reset asserted delay clk cycles after the
+  // access is first presented. The access must complete or, with the AXI side reset, be
+  // dropped, and the registers must read as after a full reset of the domains that were reset.
+  int  outcome_slverr;
+  int  outcome_before;
+  int  outcome_held_off;
+  int  outcome_dropped;
+
+  task automatic reset_during_access(input int kind, input bit is_write, input int delay);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    string       what;
+    string       kind_name;
+    string       access_name;
+    longint unsigned accept_edge;
+    bit          held_off;
+
+    old_value = 32'h00A50000 | 32'(delay);
+    new_value = 32'h005A0000 | 32'(delay);
+    kind_name = "both";
+    if (kind == KIND_CORE)
+      kind_name = "core";
+    else if (kind == KIND_AXI)
+      kind_name = "AXI";
+    access_name = is_write ? "write" : "read";
+    what = $sformatf("%s reset %0d cycles into a %s", kind_name, delay, access_name);
+    program_nonzero_registers(old_value);
+    axi_drive_point();
+    fork
+      begin
+        if (is_write)
+          axi_write_raw(ADDR_TOLERANCE, new_value, 4'hF, 0, 0, 1'b1, response, dropped);
+        else
+          axi_read_raw(ADDR_TOLERANCE, 1'b1, data, response, dropped);
+      end
+      begin
+        repeat (delay)
+          @(negedge clk);
+        if (kind == KIND_CORE)
+          pulse_core_reset(4);
+        else if (kind == KIND_AXI)
+          pulse_axi_reset(4);
+        else
+          pulse_both_resets(4);
+      end
+    join
+
+    // An access taken at an edge with the pin high again was held off and is served as usual.
+    // One taken earlier completes before the reset takes effect (old value), or with SLVERR.
+    accept_edge = is_write ? write_accept_edge : read_accept_edge;
+    held_off = kind != KIND_AXI && accept_edge != 0 && accept_edge >= core_rise_edge;
+    if (kind == KIND_CORE && dropped)
+      fail($sformatf("%s: the access was lost", what));
+    if (dropped)
+      outcome_dropped++;
+    else if (response === RESP_SLVERR)
+      outcome_slverr++;
+    else if (held_off)
+      outcome_held_off++;
+    else
+      outcome_before++;
+    if (!dropped) begin
+      if (response === RESP_SLVERR) begin
+        if (kind == KIND_AXI || held_off)
+          fail($sformatf("%s: SLVERR for an access taken at edge %0d, the core pin rose before edge %0d", what, accept_edge, core_rise_edge));
+        if (!is_write && data !== 32'd0)
+          fail($sformatf("%s: SLVERR read returns %h, expected 0", what, data));
+      end else if (response === RESP_OKAY) begin
+        if (!is_write && held_off && data !== 32'd0)
+          fail($sformatf("%s: read held off over the reset returns %h, expected the reset value 0", what, data));
+        else if (!is_write && !held_off && data !== old_value)
+          fail($sformatf("%s: read returns %h, expected %h", what, data, old_value));
+        else if (kind != KIND_AXI && !held_off && accept_edge >= core_fall_edge + 2)
+          fail($sformatf("%s: OKAY for an access taken at edge %0d, after the core reset took effect", what, accept_edge));
+      end else begin
+        fail($sformatf("%s: response %b", what, response));
+      end
+    end
+
+    // first access after the reset ends, at the first aclk drive point
+    if (aclk !== 1'b0)
+      @(negedge clk);
+    axi_read_raw(ADDR_CONFIG, 1'b1, data, response, dropped);
+    if (dropped || response !== RESP_OKAY || data !== config_value())
+      fail($sformatf("%s: first CONFIG read after the reset gives response %b data %h", what, response, data));
+
+    if (kind == KIND_AXI) begin
+      check_programmed_registers(old_value, is_write ? new_value : old_value, what);
+    end else begin
+      if (is_write && held_off) begin
+        expect_register(ADDR_TOLERANCE, new_value, {what, ", write held off over the reset"});
+        reg_write(ADDR_TOLERANCE, 32'd0);
+      end
+      check_reset_values(what);
+    end
+  endtask
+
+  task automatic measure_access(input bit is_write, output int cycles);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    longint unsigned start;
+    if (!is_write)
+      reg_write(ADDR_TOLERANCE, 32'h1);
+    axi_drive_point();
+    start = cycle;
+    if (is_write)
+      axi_write_raw(ADDR_TOLERANCE, 32'h1, 4'hF, 0, 0, 1'b1, response, dropped);
+    else
+      axi_read_raw(ADDR_TOLERANCE, 1'b1, data, response, dropped);
+    cycles = int'(cycle - start) + 1;
+    if (dropped || response !== RESP_OKAY)
+      fail($sformatf("undisturbed access to TOLERANCE: response %b", response));
+    else if (!is_write && data !== 32'h1)
+      fail($sformatf("undisturbed read of TOLERANCE returns %h, expected 1", data));
+  endtask
+
+  task automatic test_reset_min();
+    int length;
+    string small_case;
+
+    watchdog_cycles = 200000;
+    // random start: both pins high, random stimulus, then both resets at their minimum
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    randomize_inputs(40, 1'b1, 1'b1, 1'b1);
+    @(negedge clk);
+    random_inputs = 1'b0;
+    quiet_inputs();
+    restart_streams();
+    pulse_both_resets(4);
+    repeat (2)
+      @(negedge clk);
+    read_config();
+    check_reset_values("both resets at minimum length from a random start");
+
+    // core reset alone from random stream traffic
+    program_nonzero_registers(32'h00ABCDEF);
+    randomize_inputs(30, 1'b1, 1'b0, 1'b0);
+    @(negedge clk);
+    random_inputs = 1'b0;
+    quiet_inputs();
+    restart_streams();
+    pulse_core_reset(4);
+    repeat (2)
+      @(negedge clk);
+    check_reset_values("core reset at minimum length from random stream traffic");
+
+    // AXI reset alone from random reads
+    program_nonzero_registers(32'h00ABCDEF);
+    axi_untracked = 1'b1;
+    randomize_inputs(30, 1'b0, 1'b1, 1'b0);
+    @(negedge clk);
+    quiet_inputs();
+    pulse_axi_reset(4);
+    axi_untracked = 1'b0;
+    repeat (2)
+      @(negedge clk);
+    check_programmed_registers(32'h00ABCDEF, 32'h00ABCDEF, "AXI reset at minimum length from random reads");
+
+    // every clk cycle of a register read and of a register write
+    outcome_slverr = 0;
+    outcome_before = 0;
+    outcome_held_off = 0;
+    outcome_dropped = 0;
+    for (int is_write = 0; is_write < 2; is_write++) begin
+      measure_access(is_write[0], length);
+      if (is_write) $display("INFO a register write takes %0d clk cycles", length); else $display("INFO a register read takes %0d clk cycles", length);
+      for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++)
+        for (int delay = 0; delay <= length + 1; delay++)
+          reset_during_access(kind, is_write[0], delay);
+    end
+    $display("INFO resets during accesses: %0d completed before the reset, %0d with SLVERR, %0d held off, %0d dropped",
+             outcome_before, outcome_slverr, outcome_held_off, outcome_dropped);
+    if (outcome_slverr == 0)
+      fail("no access accepted before a core reset completed with SLVERR at any assertion point");
+    if (outcome_held_off == 0)
+      fail("no access was held off over a core reset at any assertion point");
+
+    // a short load and step
+    full_reset();
+    if (!$value$plusargs("case=%s", small_case))
+      small_case = "header_level";
+    read_case(small_case);
+    restart_streams();
+    load_case(1'b1);
+    write_case_registers();
+    result_limit = result_step_end[0];
+    bnd_group_limit = groups_through_step(1);
+    start_and_wait_step(1, 1'b1);
+    finish_step(1, 0, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic check_masks(input logic [11:0] address, input logic [31:0] mask, input string name);
+    reg_write(address, 32'hFFFFFFFF);
+    expect_register(address, mask, {name, " written with all ones"});
+    reg_write(address, 32'hA5A5A5A5);
+    expect_register(address, 32'hA5A5A5A5 & mask, {name, " written with A5A5A5A5"});
+    reg_write(address, 32'h0);
+    expect_register(address, 32'h0, {name, " written with 0"});
+  endtask
+
+  task automatic check_read_only(input logic [11:0] address, input logic [31:0] value, input string name);
+    reg_write(address, 32'hFFFFFFFF);
+    expect_register(address, value, {name, " is read-only"});
+    reg_write(address, 32'h0);
+    expect_register(address, value, {name, " is read-only"});
+  endtask
+
+  task automatic write_and_read_together(input logic [11:0] address, input logic [31:0] data, input logic [31:0] expected_value);
+    logic [31:0] value;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          write_dropped;
+    bit          read_dropped;
+    axi_drive_point();
+    fork
+      axi_write_raw(address, data, 4'hF, 0, 0, 1'b1, write_response, write_dropped);
+      axi_read_raw(address, 1'b1, value, read_response, read_dropped);
+    join
+    if (write_dropped || read_dropped || write_response !== RESP_OKAY || read_response !== RESP_OKAY)
+      fail($sformatf("write and read of %h together: responses %b and %b", address, write_response, read_response));
+    else if (value !== expected_value)
+      fail($sformatf("write and read of %h together: read returns %h, expected the new value %h", address, value, expected_value));
+  endtask
+
+  // A write address whose data comes late does not block a read presented with it.
+  task automatic write_address_then_read();
+    logic [31:0] value;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          write_dropped;
+    bit          read_dropped;
+    reg_write(ADDR_ANGLE_GAIN, 32'h00000321);
+    axi_drive_point();
+    fork
+      axi_write_raw(ADDR_ANGLE_GAIN, 32'h00000654, 4'hF, 0, 24, 1'b1, write_response, write_dropped);
+      axi_read_raw(ADDR_ANGLE_GAIN, 1'b1, value, read_response, read_dropped);
+    join
+    if (write_dropped || read_dropped || write_response !== RESP_OKAY || read_response !== RESP_OKAY)
+      fail($sformatf("write address without data and a read: responses %b and %b", write_response, read_response));
+    else if (read_done_edge >= write_done_edge || value !== 32'h00000321)
+      fail($sformatf("write address without data and a read: the read returns %h after the write", value));
+    expect_register(ADDR_ANGLE_GAIN, 32'h00000654, "ANGLE_GAIN after a write with late data");
+  endtask
+
+  task automatic expect_irq(input bit level, input string what);
+    bit reached;
+    wait_irq(level, 6, reached);
+    if (!reached)
+      fail($sformatf("irq is not %0b %s", level, what));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0]  value;
+    logic [1:0]   response;
+    bit           dropped;
+    logic [127:0] beat;
+    string        small_case;
+    logic [11:0]  unmapped[8];
+
+    watchdog_cycles = 200000;
+    unmapped[0] = 12'h02C;
+    unmapped[1] = 12'h030;
+    unmapped[2] = 12'h040;
+    unmapped[3] = 12'h100;
+    unmapped[4] = 12'h104;
+    unmapped[5] = 12'h40C;
+    unmapped[6] = 12'h800;
+    unmapped[7] = 12'hFFC;
+
+    // reset values
+    check_reset_values("reset value");
+    foreach (unmapped[i])
+      expect_register(unmapped[i], 32'd0, "unmapped address");
+
+    // access types
+    check_masks(ADDR_TOLERANCE, 32'h00FFFFFF, "TOLERANCE");
+    check_masks(ADDR_ITERATION_CAP, 32'h0000FFFF, "ITERATION_CAP");
+    check_masks(ADDR_INBOUND_COUNT, 32'h000001FF, "INBOUND_COUNT");
+    check_masks(ADDR_ANGLE_GAIN, 32'h00FFFFFF, "ANGLE_GAIN");
+    reg_write(ADDR_CONTROL, 32'hFFFFFFFE);
+    expect_register(ADDR_CONTROL, 32'h2, "CONTROL written without START");
+    reg_write(ADDR_CONTROL, 32'h0);
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL written with 0");
+    check_read_only(ADDR_CONFIG, config_value(), "CONFIG");
+    check_read_only(ADDR_STEP_COUNT, 32'd0, "STEP_COUNT");
+    check_read_only(ADDR_ITERATIONS, 32'd0, "ITERATIONS");
+    check_read_only(ADDR_MAX_DELTA, 32'd0, "MAX_DELTA");
+    check_read_only(ADDR_ITERATION_CYCLES, 32'd0, "ITERATION_CYCLES");
+    check_read_only(ADDR_STATUS, 32'd0, "STATUS with no flag set");
+
+    // unmapped writes are ignored and alias nothing
+    reg_write(ADDR_TOLERANCE, 32'h00111111);
+    reg_write(ADDR_ITERATION_CAP, 32'h00002222);
+    foreach (unmapped[i])
+      reg_write(unmapped[i], 32'hFFFFFFFF);
+    reg_write(12'h10C, 32'hFFFFFFFF);
+    reg_write(12'h810, 32'hFFFFFFFF);
+    expect_register(ADDR_TOLERANCE, 32'h00111111, "TOLERANCE after unmapped writes");
+    expect_register(ADDR_ITERATION_CAP, 32'h00002222, "ITERATION_CAP after unmapped writes");
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after unmapped writes");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after unmapped writes");
+    foreach (unmapped[i])
+      expect_register(unmapped[i], 32'd0, "unmapped address after a write");
+
+    // byte strobes
+    reg_write(ADDR_TOLERANCE, 32'h0);
+    reg_write_strobe(ADDR_TOLERANCE, 32'hAABBCCDD, 4'b0001);
+    expect_register(ADDR_TOLERANCE, 32'h000000DD, "TOLERANCE byte 0");
+    reg_write_strobe(ADDR_TOLERANCE, 32'hAABBCCDD, 4'b0010);
+    expect_register(ADDR_TOLERANCE, 32'h0000CCDD, "TOLERANCE byte 1");
+    reg_write_strobe(ADDR_TOLERANCE, 32'hAABBCCDD, 4'b0100);
+    expect_register(ADDR_TOLERANCE, 32'h00BBCCDD, "TOLERANCE byte 2");
+    reg_write_strobe(ADDR_TOLERANCE, 32'hAABBCCDD, 4'b1000);
+    expect_register(ADDR_TOLERANCE, 32'h00BBCCDD, "TOLERANCE byte 3");
+    reg_write_strobe(ADDR_TOLERANCE, 32'h11223344, 4'b1010);
+    expect_register(ADDR_TOLERANCE, 32'h00BB33DD, "TOLERANCE bytes 1 and 3");
+    reg_write_strobe(ADDR_TOLERANCE, 32'h0, 4'b0000);
+    expect_register(ADDR_TOLERANCE, 32'h00BB33DD, "TOLERANCE with no strobe");
+    reg_write_strobe(ADDR_ITERATION_CAP, 32'h5566, 4'b0010);
+    expect_register(ADDR_ITERATION_CAP, 32'h00005522, "ITERATION_CAP byte 1");
+    reg_write_strobe(ADDR_INBOUND_COUNT, 32'h0103, 4'b0010);
+    expect_register(ADDR_INBOUND_COUNT, 32'h00000100, "INBOUND_COUNT byte 1");
+    reg_write_strobe(ADDR_ANGLE_GAIN, 32'h00987654, 4'b0101);
+    expect_register(ADDR_ANGLE_GAIN, 32'h00980054, "ANGLE_GAIN bytes 0 and 2");
+    reg_write_strobe(ADDR_CONTROL, 32'h3, 4'b0000);
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL with no strobe");
+    reg_write_strobe(ADDR_CONTROL, 32'h3, 4'b1110);
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL with byte 0 not strobed");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after CONTROL writes without byte 0");
+
+    // write and read together, and address and data on different cycles
+    write_and_read_together(ADDR_TOLERANCE, 32'h000ABCDE, 32'h000ABCDE);
+    write_and_read_together(ADDR_ANGLE_GAIN, 32'h00FEDCBA, 32'h00FEDCBA);
+    write_and_read_together(ADDR_ITERATION_CAP, 32'h00000007, 32'h00000007);
+    axi_write_raw(ADDR_TOLERANCE, 32'h00000777, 4'hF, 0, 3, 1'b0, response, dropped);
+    if (dropped || response !== RESP_OKAY)
+      fail("write with data three cycles after the address fails");
+    expect_register(ADDR_TOLERANCE, 32'h00000777, "TOLERANCE written with late data");
+    axi_write_raw(ADDR_TOLERANCE, 32'h00000888, 4'hF, 3, 0, 1'b0, response, dropped);
+    if (dropped || response !== RESP_OKAY)
+      fail("write with the address three cycles after the data fails");
+    expect_register(ADDR_TOLERANCE, 32'h00000888, "TOLERANCE written with a late address");
+    write_address_then_read();
+
+    // address bits 1:0 are ignored
+    reg_write(ADDR_TOLERANCE | 12'h3, 32'h00000999);
+    expect_register(ADDR_TOLERANCE | 12'h1, 32'h00000999, "TOLERANCE through address bits 1:0");
+    expect_register(ADDR_CONFIG | 12'h2, config_value(), "CONFIG through address bits 1:0");
+
+    reg_write(ADDR_TOLERANCE, 32'h0);
+    reg_write(ADDR_ITERATION_CAP, 32'h0);
+    reg_write(ADDR_INBOUND_COUNT, 32'h0);
+    reg_write(ADDR_ANGLE_GAIN, 32'h0);
+
+    // load flags
+    if (!$value$plusargs("case=%s", small_case))
+      small_case = "header_level";
+    read_case(small_case);
+    restart_streams();
+    load_case(1'b1);
+    beat = {48'd0, 4'd13, 2'd0, 2'd0, 8'h00, $urandom(), $urandom()};
+    load_single(beat, 1'b0);
+    wait_status_bit(STATUS_LOAD_ERROR, 1'b1, 8, "LOAD_ERROR after a target 13 beat");
+    expect_register(ADDR_STATUS, 32'd1 << STATUS_LOAD_ERROR, "STATUS after a target 13 beat");
+    reg_write_strobe(ADDR_STATUS, 32'hFFFFFFFF, 4'b0000);
+    expect_register(ADDR_STATUS, 32'd1 << STATUS_LOAD_ERROR, "STATUS after a W1C write with no strobe");
+    reg_write(ADDR_STATUS, 32'd1 << STATUS_LOAD_DONE);
+    expect_register(ADDR_STATUS, 32'd1 << STATUS_LOAD_ERROR, "STATUS after clearing another bit");
+    reg_write(ADDR_STATUS, 32'd1 << STATUS_LOAD_ERROR);
+    expect_register(ADDR_STATUS, 32'd0, "STATUS after clearing LOAD_ERROR");
+    for (int target = 14; target <= 15; target++) begin
+      beat = {48'd0, 4'(target), 2'd0, 2'd0, 8'(target * 9), $urandom(), $urandom()};
+      load_single(beat, 1'b0);
+      wait_status_bit(STATUS_LOAD_ERROR, 1'b1, 8, $sformatf("LOAD_ERROR after a target %0d beat", target));
+      expect_register(ADDR_STATUS, 32'd1 << STATUS_LOAD_ERROR, $sformatf("STATUS after a target %0d beat", target));
+      reg_write(ADDR_STATUS, 32'hFFFFFFFF);
+      expect_register(ADDR_STATUS, 32'd0, "STATUS after clearing every flag");
+    end
+
+    // one step: START while busy is ignored, START reads 0, irq follows IRQ_ENABLE and STEP_DONE
+    write_case_registers();
+    result_limit = result_step_end[0];
+    bnd_group_limit = groups_through_step(1);
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("BUSY is not set after START (STATUS %h)", value));
+    else
+      load_ready_low_required = 1'b1;
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL during a step (START reads 0)");
+    reg_write(ADDR_CONTROL, 32'h1);
+    fork
+      begin
+        // a dropped-target beat offered during the step must not be taken
+        @(negedge clk);
+        load_valid = 1'b1;
+        load_data = {48'd0, 4'd13, 2'd0, 2'd0, 8'h00, 64'd0};
+        load_last = 1'b0;
+        while (result_index == 0) begin
+          @(negedge clk);
+          if (load_ready === 1'b1)
+            fail("load beat offered during a step was taken");
+        end
+        load_valid = 1'b0;
+      end
+      begin
+        wait (result_index >= 10);
+        reg_write(ADDR_CONTROL, 32'h1);
+      end
+    join
+    wait_status_bit(STATUS_STEP_DONE, 1'b1, step_timeout(1) / 16, "step with IRQ_ENABLE clear");
+    if (irq !== 1'b0)
+      fail("irq is high with IRQ_ENABLE clear");
+    reg_write(ADDR_CONTROL, 32'h2);
+    expect_irq(1'b1, "after IRQ_ENABLE is set with STEP_DONE set");
+    reg_write(ADDR_CONTROL, 32'h0);
+    expect_irq(1'b0, "after IRQ_ENABLE is cleared");
+    reg_write(ADDR_CONTROL, 32'h2);
+    expect_irq(1'b1, "after IRQ_ENABLE is set again");
+    finish_step(1, 0, 1'b1);
+    repeat (3000)
+      @(negedge clk);
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_BUSY] !== 1'b0 || value[STATUS_STEP_DONE] !== 1'b0 || value[STATUS_LOAD_ERROR] !== 1'b0)
+      fail($sformatf("STATUS %h after the step: a START written while busy was not ignored, or a beat was taken", value));
+    expect_register(ADDR_STEP_COUNT, 32'd1, "STEP_COUNT after START was written while busy");
+    if (result_index != result_step_end[0])
+      fail($sformatf("%0d result words after one step, expected %0d", result_index, result_step_end[0]));
+    reg_read(ADDR_ITERATION_CYCLES, value);
+    if (value == 32'd0 || value[31:16] !== 16'd0)
+      fail($sformatf("ITERATION_CYCLES reads %h after a step", value));
+    reg_read(ADDR_MAX_DELTA, value);
+    if (value[31:25] !== 7'd0)
+      fail($sformatf("MAX_DELTA reads %h, wider than 25 bits", value));
+    reg_read(ADDR_STATUS, value);
+    write_and_read_together(ADDR_STATUS, 32'hFFFFFFFF, value & (32'd1 << STATUS_CONVERGED));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Procedures
+  // ---------------------------------------------------------------------------------------------
+
+  // The longer procedures run in a process of their own, which the tasks below call, so that
+  // each is compiled once rather than at every call site.
+  localparam int PROCEDURE_READ_CASE    = 0;
+  localparam int PROCEDURE_LOAD_CASE    = 1;
+  localparam int PROCEDURE_START_STEP   = 2;
+  localparam int PROCEDURE_FINISH_STEP  = 3;
+  localparam int PROCEDURE_CASE_END     = 4;
+  localparam int PROCEDURE_RESET_VALUES = 5;
+
+  bit     procedure_request;
+  int     procedure_kind;
+  string  procedure_text;
+  int     procedure_number;
+  int     procedure_base;
+  bit     procedure_flag;
+
+  initial begin : procedure_channel
+    procedure_request = 1'b0;
+    forever begin
+      wait (procedure_request);
+      case (procedure_kind)
+        PROCEDURE_READ_CASE:    read_case_procedure(procedure_text);
+        PROCEDURE_LOAD_CASE:    load_case_procedure(procedure_flag);
+        PROCEDURE_START_STEP:   start_and_wait_step_procedure(procedure_number, procedure_flag);
+        PROCEDURE_FINISH_STEP:  finish_step_procedure(procedure_number, procedure_base, procedure_flag);
+        PROCEDURE_CASE_END:     check_case_end_procedure();
+        PROCEDURE_RESET_VALUES: check_reset_values_procedure(procedure_text);
+        default:                fail("unknown procedure");
+      endcase
+      procedure_request = 1'b0;
+    end
+  end
+
+  task automatic call_procedure(input int kind, input string text, input int number, input int base, input bit flag);
+    procedure_kind = kind;
+    procedure_text = text;
+    procedure_number = number;
+    procedure_base = base;
+    procedure_flag = flag;
+    procedure_request = 1'b1;
+    wait (!procedure_request);
+  endtask
+
+  task automatic read_case(input string name);
+    call_procedure(PROCEDURE_READ_CASE, name, 0, 0, 1'b0);
+  endtask
+
+  task automatic load_case(input bit check_done_flag);
+    call_procedure(PROCEDURE_LOAD_CASE, "", 0, 0, check_done_flag);
+  endtask
+
+  task automatic start_and_wait_step(input int step, input bit use_irq);
+    call_procedure(PROCEDURE_START_STEP, "", step, 0, use_irq);
+  endtask
+
+  task automatic finish_step(input int step, input int step_count_base, input bit use_irq);
+    call_procedure(PROCEDURE_FINISH_STEP, "", step, step_count_base, use_irq);
+  endtask
+
+  task automatic check_case_end();
+    call_procedure(PROCEDURE_CASE_END, "", 0, 0, 1'b0);
+  endtask
+
+  task automatic check_reset_values(input string what);
+    call_procedure(PROCEDURE_RESET_VALUES, what, 0, 0, 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------------------------
+
+  initial begin : main
+    string names[$];
+
+    error_count = 0;
+    lanes = 2;
+    lanes_printed = 1'b0;
+    random_inputs = 1'b0;
+    result_random_ready = 1'b0;
+    result_silent = 1'b0;
+    result_hold = 1'b0;
+    result_held = '0;
+    bnd_random_ready = 1'b0;
+    bnd_ready_low_left = 0;
+    bnd_silent = 1'b0;
+    bnd_hold = 1'b0;
+    bnd_held = '0;
+    bnd_order_noted = 1'b0;
+    bnd_current_first_edge = 0;
+    partner_early = 1'b0;
+    partner_max_delay = 8;
+    partner_gap_percent = 0;
+    partner_start_edge = 0;
+    axi_stall = 1'b0;
+    read_busy = 1'b0;
+    write_busy = 1'b0;
+    axi_untracked = 1'b0;
+    read_done_edge = 0;
+    read_accept_edge = 0;
+    write_accept_edge = 0;
+    core_fall_edge = 0;
+    core_rise_edge = 0;
+    write_done_edge = 0;
+    read_address_taken = 1'b0;
+    write_request_taken = 1'b0;
+    load_gap_percent = 0;
+    load_taken = 0;
+    load_abort = 1'b0;
+    core_low_count = 0;
+    core_high_count = 0;
+    axi_low_count = 0;
+    axi_high_count = 0;
+    core_acted = 1'b0;
+    axi_acted = 1'b0;
+    core_held = 1'b0;
+    axi_held = 1'b0;
+    case_inbound_count = 0;
+    case_steps = 0;
+    case_name = "";
+    case_step_base = 1;
+    restart_streams();
+
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'd0;
+    result_ready = 1'b1;
+    bnd_out_ready = 1'b1;
+    bnd_in_valid = 1'b0;
+    bnd_in_data = '0;
+    quiet_inputs();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("INFO test %s, clk period %0.3f ns", test_name, period_ns);
+
+    if (test_name == "reset_min") begin
+      test_reset_min();
+    end else begin
+      full_reset();
+      read_config();
+      case (test_name)
+        "workload":      test_workload();
+        "exchange":      test_exchange();
+        "backpressure":  test_backpressure();
+        "core_reset":    test_core_reset();
+        "axi_reset":     test_axi_reset();
+        "registers":     test_registers();
+        "directed": begin
+          watchdog_cycles = 400000;
+          names = '{"header_level", "root_turn", "late_boundary"};
+          test_cases(names);
+        end
+        "limits": begin
+          watchdog_cycles = 400000;
+          names = '{"cap", "saturation", "boundary_saturate"};
+          test_cases(names);
+        end
+        default: begin
+          watchdog_cycles = 400000;
+          names = '{test_name};
+          test_cases(names);
+        end
+      endcase
+    end
+    repeat (4)
+      @(negedge clk);
+    finish_run();
+  end
+
+endmodule
