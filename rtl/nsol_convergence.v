@@ -1,7 +1,7 @@
 // Convergence monitor
 //
 // Every backward close contributes max(|x_re - vp_re|, |x_im - vp_im|) to the running
-// maximum of the iteration, four cycles after the close. At the snapshot we register the
+// maximum of the iteration, three cycles after the close. At the snapshot we register the
 // maximum, the overflow flag and the converged decision, and clear the overflow flag so
 // that an overflow raised after the snapshot counts in the next iteration.
 module nsol_convergence #(
@@ -23,7 +23,6 @@ module nsol_convergence #(
 
   reg  [LANES-1:0] valid1;
   reg  [LANES-1:0] valid2;
-  reg  [LANES-1:0] valid3;
   reg  [24:0] difference_re [0:LANES-1];
   reg  [24:0] difference_im [0:LANES-1];
   reg  [24:0] magnitude_re [0:LANES-1];
@@ -34,15 +33,21 @@ module nsol_convergence #(
   reg         overflow_seen;
 
   integer lane;
+  integer magnitude_lane;
   integer candidate_lane;
 
-  // Difference, magnitude, larger part per lane
+  // Difference, then the larger magnitude per lane
+  always @* begin
+    for (magnitude_lane = 0; magnitude_lane < LANES; magnitude_lane = magnitude_lane + 1) begin
+      magnitude_re[magnitude_lane] = difference_re[magnitude_lane][24] ? -difference_re[magnitude_lane] : difference_re[magnitude_lane];
+      magnitude_im[magnitude_lane] = difference_im[magnitude_lane][24] ? -difference_im[magnitude_lane] : difference_im[magnitude_lane];
+    end
+  end
+
   always @(posedge clk) begin
     for (lane = 0; lane < LANES; lane = lane + 1) begin
       difference_re[lane] <= {bclose_value[48*lane+47], bclose_value[48*lane+24 +: 24]} - {bclose_prev[48*lane+47], bclose_prev[48*lane+24 +: 24]};
       difference_im[lane] <= {bclose_value[48*lane+23], bclose_value[48*lane +: 24]} - {bclose_prev[48*lane+23], bclose_prev[48*lane +: 24]};
-      magnitude_re[lane] <= difference_re[lane][24] ? -difference_re[lane] : difference_re[lane];
-      magnitude_im[lane] <= difference_im[lane][24] ? -difference_im[lane] : difference_im[lane];
       change[lane] <= (magnitude_re[lane] > magnitude_im[lane]) ? magnitude_re[lane] : magnitude_im[lane];
     end
   end
@@ -50,7 +55,7 @@ module nsol_convergence #(
   always @* begin
     candidate = running_max;
     for (candidate_lane = 0; candidate_lane < LANES; candidate_lane = candidate_lane + 1) begin
-      if (valid3[candidate_lane] && change[candidate_lane] > candidate)
+      if (valid2[candidate_lane] && change[candidate_lane] > candidate)
         candidate = change[candidate_lane];
     end
   end
@@ -60,7 +65,6 @@ module nsol_convergence #(
     if (!rst_n) begin
       valid1 <= {LANES{1'b0}};
       valid2 <= {LANES{1'b0}};
-      valid3 <= {LANES{1'b0}};
       running_max <= 25'd0;
       overflow_seen <= 1'b0;
       max_delta <= 25'd0;
@@ -69,7 +73,6 @@ module nsol_convergence #(
     end else begin
       valid1 <= bclose_we;
       valid2 <= valid1;
-      valid3 <= valid2;
       if (iteration_start)
         running_max <= 25'd0;
       else

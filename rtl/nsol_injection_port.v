@@ -1,13 +1,10 @@
 // Single port of the injection memory
 //
-// Every lane pushes its forward saves and backward closes into its own close queue.
-// Saves leave the queue as writes, backward closes go to the next-injection pipeline.
-// Each lane also has a prefetch FIFO that we fill with right-hand sides in ascending slot
-// order after iteration_start, then with previous voltages in descending order once the
-// lane's forward pass is done and its saves are written. Adds (inbound currents and
-// generator current changes) are read, summed with saturation and written back.
-// One access per cycle, in this order: add write, next-injection write, save writes
-// (round robin over lanes), prefetch reads (round robin), add read.
+// Every lane pushes its closes into its own queue, saves leave it as writes and backward
+// closes go to the next-injection pipeline. A prefetch FIFO per lane is filled with
+// right-hand sides in ascending slot order, then with previous voltages in descending order
+// once the lane's forward pass is done and its saves are written. We grant one access per
+// cycle: add write, next-injection write, saves, prefetch reads, add read.
 module nsol_injection_port #(
   parameter LANES = 2,
   parameter CLOSE_DEPTH = 20,
@@ -249,13 +246,13 @@ module nsol_injection_port #(
     for (pick_index = 0; pick_index < LANES; pick_index = pick_index + 1) begin
       if (!pick_found && head_is_backward[pick_index] && pick_index > close_last) begin
         pick_found = 1'b1;
-        pick_lane = pick_index;
+        pick_lane = pick_index[LANE_WIDTH-1:0];
       end
     end
     for (pick_index = 0; pick_index < LANES; pick_index = pick_index + 1) begin
       if (!pick_found && head_is_backward[pick_index]) begin
         pick_found = 1'b1;
-        pick_lane = pick_index;
+        pick_lane = pick_index[LANE_WIDTH-1:0];
       end
     end
   end
@@ -273,21 +270,21 @@ module nsol_injection_port #(
     for (request_index = 0; request_index < LANES; request_index = request_index + 1) begin
       if (!save_found && head_is_save[request_index] && request_index > save_last) begin
         save_found = 1'b1;
-        save_lane = request_index;
+        save_lane = request_index[LANE_WIDTH-1:0];
       end
       if (!read_found && read_request[request_index] && request_index > read_last) begin
         read_found = 1'b1;
-        read_lane = request_index;
+        read_lane = request_index[LANE_WIDTH-1:0];
       end
     end
     for (request_index = 0; request_index < LANES; request_index = request_index + 1) begin
       if (!save_found && head_is_save[request_index]) begin
         save_found = 1'b1;
-        save_lane = request_index;
+        save_lane = request_index[LANE_WIDTH-1:0];
       end
       if (!read_found && read_request[request_index]) begin
         read_found = 1'b1;
-        read_lane = request_index;
+        read_lane = request_index[LANE_WIDTH-1:0];
       end
     end
   end
@@ -316,8 +313,8 @@ module nsol_injection_port #(
     end
 
     for (pop_index = 0; pop_index < LANES; pop_index = pop_index + 1) begin
-      close_pop[pop_index] = (grant_save && save_lane == pop_index) || (close_valid && close_ready && pick_lane == pop_index);
-      fetch_push[pop_index] = tag2_valid && tag2_lane == pop_index;
+      close_pop[pop_index] = (grant_save && save_lane == pop_index[LANE_WIDTH-1:0]) || (close_valid && close_ready && pick_lane == pop_index[LANE_WIDTH-1:0]);
+      fetch_push[pop_index] = tag2_valid && tag2_lane == pop_index[LANE_WIDTH-1:0];
     end
   end
 

@@ -3,8 +3,8 @@
 // A step counter runs a fixed schedule per generator through one 30x26 multiplier
 // (operand register, carry-save tree, carry-propagate add) and a few dedicated adders
 // behind it. A product issued at step s is in the product register at step s+3 and its
-// result register is usable at step s+4. The machine word is read once per generator and
-// taken from the memory output, which holds between reads, until the word is written back.
+// result register is usable at step s+4. The machine word and the sine table words are
+// registered before any arithmetic, because the memory outputs arrive late in the cycle.
 // The current change of the generator goes to the injection port as an add request.
 module nsol_integrator #(
   parameter SOL_READ_LATENCY = 2
@@ -43,8 +43,8 @@ module nsol_integrator #(
 
   // Schedule
   localparam VOLTAGE_READY = 4 + SOL_READ_LATENCY;
-  localparam Y = (VOLTAGE_READY > 11) ? VOLTAGE_READY : 11;
-  localparam FINISH = Y + 40;
+  localparam Y = (VOLTAGE_READY > 12) ? VOLTAGE_READY : 12;
+  localparam FINISH = Y + 41;
   localparam STEP_WIDTH = $clog2(FINISH + 1);
   localparam [STEP_WIDTH-1:0] VOLTAGE_CAPTURE = 3 + SOL_READ_LATENCY;
 
@@ -89,17 +89,20 @@ module nsol_integrator #(
   localparam P_ANGLE = 4'd14;
 
   // Machine word fields
-  wire [23:0] angle = mach_rdata[23:0];
-  wire [23:0] speed = mach_rdata[47:24];
-  wire [23:0] emf = mach_rdata[71:48];
-  wire [23:0] inertia = mach_rdata[95:72];
-  wire [23:0] damping = mach_rdata[119:96];
-  wire [23:0] power = mach_rdata[143:120];
-  wire [23:0] norton_admittance_re = mach_rdata[167:144];
-  wire [23:0] norton_admittance_im = mach_rdata[191:168];
-  wire [23:0] norton_re = mach_rdata[215:192];
-  wire [23:0] norton_im = mach_rdata[239:216];
-  wire [7:0]  bus = mach_rdata[247:240];
+  reg  [247:0] machine;
+  reg  [47:0]  sine_next;
+
+  wire [23:0] angle = machine[23:0];
+  wire [23:0] speed = machine[47:24];
+  wire [23:0] emf = machine[71:48];
+  wire [23:0] inertia = machine[95:72];
+  wire [23:0] damping = machine[119:96];
+  wire [23:0] power = machine[143:120];
+  wire [23:0] norton_admittance_re = machine[167:144];
+  wire [23:0] norton_admittance_im = machine[191:168];
+  wire [23:0] norton_re = machine[215:192];
+  wire [23:0] norton_im = machine[239:216];
+  wire [7:0]  bus = machine[247:240];
 
   reg              running;
   reg              finishing;
@@ -132,12 +135,15 @@ module nsol_integrator #(
   reg              issue;
   reg  [3:0]       select_a;
   reg  [3:0]       select_b;
+  reg  [3:0]       operation_next;
   reg  [3:0]       operation;
   reg              read_machine;
   reg              read_sine;
   reg              read_sine_next;
   reg              read_voltage;
   reg              capture_sine;
+  reg              capture_sine_next;
+  reg              capture_machine;
   reg              resolve_power;
   reg              resolve_acceleration;
   reg              resolve_norton_im;
@@ -152,27 +158,27 @@ module nsol_integrator #(
     select_b = B_FRACTION;
     if (running) begin
       case (step)
-        5: begin
+        6: begin
           issue = 1'b1;
           select_a = A_SINE_DIFF;
           select_b = B_FRACTION;
         end
-        6: begin
+        7: begin
           issue = 1'b1;
           select_a = A_COSINE_DIFF;
           select_b = B_FRACTION;
         end
-        7: begin
+        8: begin
           issue = 1'b1;
           select_a = A_DAMPING;
           select_b = B_SPEED;
         end
-        9: begin
+        10: begin
           issue = 1'b1;
           select_a = A_EMF;
           select_b = B_SINE;
         end
-        10: begin
+        11: begin
           issue = 1'b1;
           select_a = A_EMF;
           select_b = B_COSINE;
@@ -217,42 +223,42 @@ module nsol_integrator #(
           select_a = A_SPEED_NEW;
           select_b = B_GAIN;
         end
-        Y + 24: begin
+        Y + 25: begin
           issue = 1'b1;
           select_a = A_SINE_DIFF;
           select_b = B_FRACTION;
         end
-        Y + 25: begin
+        Y + 26: begin
           issue = 1'b1;
           select_a = A_COSINE_DIFF;
           select_b = B_FRACTION;
         end
-        Y + 28: begin
+        Y + 29: begin
           issue = 1'b1;
           select_a = A_EMF;
           select_b = B_SINE;
         end
-        Y + 29: begin
+        Y + 30: begin
           issue = 1'b1;
           select_a = A_EMF;
           select_b = B_COSINE;
         end
-        Y + 32: begin
+        Y + 33: begin
           issue = 1'b1;
           select_a = A_NORTON_RE;
           select_b = B_EMF_IM;
         end
-        Y + 33: begin
+        Y + 34: begin
           issue = 1'b1;
           select_a = A_NORTON_IM;
           select_b = B_EMF_RE;
         end
-        Y + 34: begin
+        Y + 35: begin
           issue = 1'b1;
           select_a = A_NORTON_RE;
           select_b = B_EMF_RE;
         end
-        Y + 35: begin
+        Y + 36: begin
           issue = 1'b1;
           select_a = A_NORTON_IM;
           select_b = B_EMF_IM;
@@ -263,32 +269,33 @@ module nsol_integrator #(
     end
   end
 
+  // Decoded one step ahead and registered, so the accumulator adder starts from a flop
   always @* begin
-    operation = P_NONE;
+    operation_next = P_NONE;
     if (running) begin
-      case (step)
-        8: operation = P_SINE;
-        9: operation = P_COSINE;
-        10: operation = P_DAMPING;
-        12: operation = P_EMF_IM;
-        13: operation = P_EMF_RE;
-        Y + 3: operation = P_NORTON_RE;
-        Y + 4: operation = P_CURRENT_RE;
-        Y + 5: operation = P_NORTON_IM;
-        Y + 6: operation = P_CURRENT_IM;
-        Y + 8: operation = P_LOAD;
-        Y + 10: operation = P_ADD;
-        Y + 16: operation = P_SPEED;
-        Y + 20: operation = P_ANGLE;
-        Y + 27: operation = P_SINE;
-        Y + 28: operation = P_COSINE;
-        Y + 31: operation = P_EMF_IM;
-        Y + 32: operation = P_EMF_RE;
-        Y + 35: operation = P_LOAD;
-        Y + 36: operation = P_ADD;
-        Y + 37: operation = P_LOAD;
-        Y + 38: operation = P_SUBTRACT;
-        default: operation = P_NONE;
+      case (step + 1'b1)
+        9: operation_next = P_SINE;
+        10: operation_next = P_COSINE;
+        11: operation_next = P_DAMPING;
+        13: operation_next = P_EMF_IM;
+        14: operation_next = P_EMF_RE;
+        Y + 3: operation_next = P_NORTON_RE;
+        Y + 4: operation_next = P_CURRENT_RE;
+        Y + 5: operation_next = P_NORTON_IM;
+        Y + 6: operation_next = P_CURRENT_IM;
+        Y + 8: operation_next = P_LOAD;
+        Y + 10: operation_next = P_ADD;
+        Y + 16: operation_next = P_SPEED;
+        Y + 20: operation_next = P_ANGLE;
+        Y + 28: operation_next = P_SINE;
+        Y + 29: operation_next = P_COSINE;
+        Y + 32: operation_next = P_EMF_IM;
+        Y + 33: operation_next = P_EMF_RE;
+        Y + 36: operation_next = P_LOAD;
+        Y + 37: operation_next = P_ADD;
+        Y + 38: operation_next = P_LOAD;
+        Y + 39: operation_next = P_SUBTRACT;
+        default: operation_next = P_NONE;
       endcase
     end
   end
@@ -299,6 +306,8 @@ module nsol_integrator #(
     read_sine_next = 1'b0;
     read_voltage = 1'b0;
     capture_sine = 1'b0;
+    capture_sine_next = 1'b0;
+    capture_machine = 1'b0;
     resolve_power = 1'b0;
     resolve_acceleration = 1'b0;
     resolve_norton_im = 1'b0;
@@ -312,12 +321,16 @@ module nsol_integrator #(
         2: begin
           read_sine = 1'b1;
           read_voltage = 1'b1;
+          capture_machine = 1'b1;
         end
         3: begin
           read_sine_next = 1'b1;
         end
         4: begin
           capture_sine = 1'b1;
+        end
+        5: begin
+          capture_sine_next = 1'b1;
         end
         Y + 11: begin
           resolve_power = 1'b1;
@@ -334,10 +347,13 @@ module nsol_integrator #(
         Y + 23: begin
           capture_sine = 1'b1;
         end
-        Y + 37: begin
+        Y + 24: begin
+          capture_sine_next = 1'b1;
+        end
+        Y + 38: begin
           resolve_norton_im = 1'b1;
         end
-        Y + 39: begin
+        Y + 40: begin
           resolve_norton_re = 1'b1;
         end
         FINISH: begin
@@ -389,24 +405,26 @@ module nsol_integrator #(
     if (!rst_n) begin
       sine_ce <= 1'b0;
       sol_rd_en <= 1'b0;
+      operation <= P_NONE;
     end else begin
       sine_ce <= read_sine | read_sine_next;
       sol_rd_en <= read_voltage;
+      operation <= operation_next;
     end
   end
 
   always @(posedge clk) begin
     if (read_sine)
-      sine_addr <= second_angle ? angle_new[23:16] : angle[23:16];
+      sine_addr <= second_angle ? angle_new[23:16] : mach_rdata[23:16];
     else if (read_sine_next)
       sine_addr <= sine_addr + 1'b1;
     if (read_voltage)
-      sol_rd_slot <= bus;
+      sol_rd_slot <= mach_rdata[247:240];
   end
 
   // Multiplier operands
-  wire [24:0] sine_step = {sine_rdata[47], sine_rdata[47:24]} - {sine[23], sine};
-  wire [24:0] cosine_step = {sine_rdata[23], sine_rdata[23:0]} - {cosine[23], cosine};
+  wire [24:0] sine_step = {sine_next[47], sine_next[47:24]} - {sine[23], sine};
+  wire [24:0] cosine_step = {sine_next[23], sine_next[23:0]} - {cosine[23], cosine};
   wire [15:0] fraction = second_angle ? angle_new[15:0] : angle[15:0];
   reg  [29:0] next_a;
   reg  [25:0] next_b;
@@ -461,37 +479,60 @@ module nsol_integrator #(
     product <= product_sum + product_carry;
   end
 
-  // Accumulator: base +- product
-  reg  [55:0] base;
+  // Accumulator: base +- product, with the base select and sign registered with the operation
+  localparam BASE_ACCUMULATOR = 2'd0;
+  localparam BASE_NORTON_RE = 2'd1;
+  localparam BASE_NORTON_IM = 2'd2;
+  localparam BASE_ZERO = 2'd3;
+
+  reg  [1:0]  base_select_next;
+  reg         subtract_next;
+  reg  [1:0]  base_select;
   reg         subtract;
+  reg  [55:0] base;
 
   always @* begin
-    base = accumulator;
-    subtract = 1'b0;
-    case (operation)
+    base_select_next = BASE_ACCUMULATOR;
+    subtract_next = 1'b0;
+    case (operation_next)
       P_NORTON_RE: begin
-        base = {{12{norton_re[23]}}, norton_re, 20'hFFFFF};
-        subtract = 1'b1;
+        base_select_next = BASE_NORTON_RE;
+        subtract_next = 1'b1;
       end
       P_NORTON_IM: begin
-        base = {{12{norton_im[23]}}, norton_im, 20'hFFFFF};
-        subtract = 1'b1;
+        base_select_next = BASE_NORTON_IM;
+        subtract_next = 1'b1;
       end
       P_CURRENT_IM: begin
-        subtract = 1'b1;
+        subtract_next = 1'b1;
       end
       P_SUBTRACT: begin
-        subtract = 1'b1;
+        subtract_next = 1'b1;
       end
       P_LOAD: begin
-        base = 56'h0;
+        base_select_next = BASE_ZERO;
       end
       default: begin
       end
     endcase
   end
 
-  wire [55:0] total = subtract ? base - product : base + product;
+  always @(posedge clk) begin
+    base_select <= base_select_next;
+    subtract <= subtract_next;
+  end
+
+  always @* begin
+    case (base_select)
+      BASE_NORTON_RE: base = {{12{norton_re[23]}}, norton_re, 20'hFFFFF};
+      BASE_NORTON_IM: base = {{12{norton_im[23]}}, norton_im, 20'hFFFFF};
+      BASE_ZERO:      base = 56'h0;
+      default:        base = accumulator;
+    endcase
+  end
+
+  wire [55:0] addend = subtract ? ~product : product;
+  wire [55:0] total = base + addend + {55'h0, subtract};
   wire [23:0] interpolated_sine = sine + product[39:16];
   wire [23:0] interpolated_cosine = cosine + product[39:16];
   wire [29:0] speed_sum = {{6{speed[23]}}, speed} + product[52:23];
@@ -518,7 +559,9 @@ module nsol_integrator #(
   localparam L_NORTON_IM = 13;
   localparam L_NORTON_RE = 14;
   localparam L_VOLTAGE = 15;
-  localparam LOADS = 16;
+  localparam L_MACHINE = 16;
+  localparam L_SINE_NEXT = 17;
+  localparam LOADS = 18;
 
   wire [LOADS-1:0] load;
   wire [LOADS-1:0] load_clock;
@@ -539,6 +582,8 @@ module nsol_integrator #(
   assign load[L_NORTON_IM] = resolve_norton_im;
   assign load[L_NORTON_RE] = resolve_norton_re;
   assign load[L_VOLTAGE] = running && step == VOLTAGE_CAPTURE;
+  assign load[L_MACHINE] = capture_machine;
+  assign load[L_SINE_NEXT] = capture_sine_next;
 
   genvar n;
 
@@ -618,6 +663,14 @@ module nsol_integrator #(
     voltage <= sol_rd_data;
   end
 
+  always @(posedge load_clock[L_MACHINE]) begin
+    machine <= mach_rdata[247:0];
+  end
+
+  always @(posedge load_clock[L_SINE_NEXT]) begin
+    sine_next <= sine_rdata[47:0];
+  end
+
   always @(posedge clk) begin
     if (!rst_n)
       overflow <= 1'b0;
@@ -633,7 +686,7 @@ module nsol_integrator #(
   assign mach_read = read_machine;
   assign mach_write = finish_step && add_ready;
   assign mach_index = generator;
-  assign mach_wdata = {8'h00, bus, norton_new_im, norton_new_re, mach_rdata[191:48], speed_new, angle_new};
+  assign mach_wdata = {8'h00, bus, norton_new_im, norton_new_re, machine[191:48], speed_new, angle_new};
   assign add_valid = finish_step;
   assign add_slot = bus;
   assign add_delta = {change_re, change_im};

@@ -102,12 +102,17 @@ module nsol_lane #(
   wire issue        = decode_valid && entry_ready;
   wire finish       = issue && entry_end && pass;
 
-  wire [INDEX_BITS-1:0] issue_next = issue ? issue_index + 1'b1 : issue_index;
-  wire                  decode_load = read_valid && read_index == issue_next;
+  wire [INDEX_BITS-1:0] issue_following = issue_index + 1'b1;
+  wire [INDEX_BITS-1:0] issue_next      = issue ? issue_following : issue_index;
+
+  // Both compares are formed ahead of the scoreboard answer, which only selects one
+  wire read_same      = read_valid && read_index == issue_index;
+  wire read_following = read_valid && read_index == issue_following;
+  wire decode_load    = issue ? read_following : read_same;
 
   // The banks never run more than two entries ahead of the decode register. A waiting
   // entry makes the fetch return to it, so it is re-read at least every third cycle and
-  // its write lands within 11 cycles of its last read.
+  // its write lands at most 10 cycles after its last read.
   wire rewind = !issue && fetch_index == issue_index + 2'd2;
 
   assign copy_rd_en    = decode_valid;

@@ -1,14 +1,11 @@
 // Next-injection pipeline
 //
-// Each backward close (slot, V) becomes a write of J to the injection word of the slot.
-// Every stage holds a close for two cycles: the real part goes through the shared tree or
-// adder in the first cycle and the imaginary part in the second, so one close is taken
-// every other cycle, which matches the port (a previous-voltage read and a next-injection
-// write per backward row). On the way we read the load coefficient word of the slot and,
-// for a generator bus, the Norton current from the machine word. The pipeline never
-// stalls. Boundary buses push {slot, V} into a small FIFO, and a close is taken only while
-// that FIFO has room for every close ahead of the push, so back-pressure from the
-// boundary unit reaches the close queues.
+// Each backward close (slot, V) becomes a write of J to the injection word of the slot,
+// using the load coefficient word of the slot and the Norton current of its generator.
+// Every stage holds a close for two cycles, real part first, so one tree serves both parts
+// and one close is taken every other cycle, which is the rate of the port in the backward
+// pass. The pipeline never stalls; a close is taken only while the boundary FIFO has room
+// for every close ahead of its push, so boundary back-pressure reaches the close queues.
 module nsol_next_injection #(
   parameter BOUNDARY_DEPTH = 4
 ) (

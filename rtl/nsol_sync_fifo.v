@@ -1,8 +1,4 @@
 // Small synchronous FIFO with an occupancy count
-//
-// Each entry is clocked through its own gate that opens only when the entry is written,
-// so the storage needs no hold multiplexers. The gates are open during reset, as every gate
-// in the design.
 module nsol_sync_fifo #(
   parameter WIDTH = 8,
   parameter DEPTH = 4,
@@ -23,6 +19,7 @@ module nsol_sync_fifo #(
 );
 
   localparam [COUNT_WIDTH-1:0] FULL_COUNT = DEPTH;
+  localparam [POINTER_WIDTH-1:0] LAST_ENTRY = DEPTH - 1;
 
   wire [WIDTH-1:0] entry [0:DEPTH-1];
   reg  [POINTER_WIDTH-1:0] read_pointer;
@@ -34,7 +31,7 @@ module nsol_sync_fifo #(
 
   genvar k;
 
-  // Storage
+  // One clock gate per entry, so the storage needs no hold multiplexers
   generate
     for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
       wire entry_clock;
@@ -69,9 +66,9 @@ module nsol_sync_fifo #(
       occupancy <= {COUNT_WIDTH{1'b0}};
     end else begin
       if (take)
-        read_pointer <= (read_pointer == DEPTH - 1) ? {POINTER_WIDTH{1'b0}} : read_pointer + 1'b1;
+        read_pointer <= (read_pointer == LAST_ENTRY) ? {POINTER_WIDTH{1'b0}} : read_pointer + 1'b1;
       if (put)
-        write_pointer <= (write_pointer == DEPTH - 1) ? {POINTER_WIDTH{1'b0}} : write_pointer + 1'b1;
+        write_pointer <= (write_pointer == LAST_ENTRY) ? {POINTER_WIDTH{1'b0}} : write_pointer + 1'b1;
       if (put & ~take)
         occupancy <= occupancy + 1'b1;
       else if (take & ~put)

@@ -4,7 +4,7 @@
 // sequencer's phase: the load port while idle, the solver and injection unit while running,
 // the injection unit while integrating and the result port while streaming results.
 module nsol_tile #(
-  parameter LANES = 2
+  parameter LANES = 1
 ) (
   input  wire         clk,
   input  wire         aclk,
@@ -409,6 +409,7 @@ module nsol_tile #(
     .SOL_READ_LATENCY(COPY_READ_LATENCY)
   ) u_injection (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .iteration_start(iteration_start),
     .lane_forward_done(forward_done),
