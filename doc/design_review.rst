@@ -12,19 +12,24 @@ every finding, rows 1 to 14 below.
 Rows 15 to 19 are a second set of cases, which came from reading the plan and the
 requirements. The design answers each of them as shown.
 
-The last column names the test or run that covers each row. Bench runs are named by their
-``+test=`` argument. The testbench asserts in every run that a row's write lands within 12
-cycles of its last factor read.
+The "Covered by" column names the test or run that covers each row. Bench runs are named by
+their ``+test=`` argument, with the case inside the run in brackets. The reference model's
+tests run with ``python3 model/test_model.py`` and its cycle model with ``python3
+model/schedule.py``. The twelve-cycle rule is held by an assertion in ``nsol_lane``, which
+is checked in every simulation. The "Status" column says what those checks have shown so
+far. The built tile has one lane, and every bench run also passes at two lanes (``signoff
+--only design,bench`` with the top's LANES set to 2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 32 9 33 22
+   :widths: 4 26 8 26 19 17
 
    * - Row
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - 1
      - At two lanes a forward level of header-only rows asks for four injection port
        accesses per cycle. The save queue fills and a close lands at edge 13, past the
@@ -34,22 +39,31 @@ cycles of its last factor read.
        and issue stalls at a header, never at a close. The other streams have queues sized
        from the model's worst window and a sticky QUEUE_ERROR bit. The model's scheduler
        must meet the budget before the lane RTL is written.
-     - the model's port-cycle count, ``workload`` (``iteration_cycles``),
-       ``header_level``
+     - the cycle model, ``+test=workload`` (``iteration_cycles``), ``+test=directed``
+       (header_level), ``+test=backpressure`` (random back-pressure and gaps on
+       every port)
+     - the cycle model meets the budget (specification, section Throughput), bench run
+       passes (``signoff --only bench``)
    * - 2
      - Three lanes have 1,066 cycles, of which the port needs about 1,050, and eight banks
        split 3, 3 and 2. The sizing rule would still pick three lanes if two came to 40,000
        cells.
      - serious
      - LANES is 1 or 2. A count far from 50,000 corrects the planned size.
-     - the first synthesis report, the choice in the specification
+     - the first synthesis (``make synth LANES=2``), the choice in the specification
+       (section Lane count)
+     - the first synthesis chose one lane
    * - 3
      - With the bank chosen by the slot's low bit, leaf rows 0, 4, 8 and 128, 132, 136 all
        close into the even bank, and row 136 lands at edge 15.
      - serious
      - Each lane owns one bank of every copy and closes only its own rows in both passes,
        so each bank has one writer.
-     - ``header_level`` (both lanes closing header-only rows every cycle)
+     - ``+test=directed`` (header_level, both lanes closing header-only rows every cycle),
+       the assertion in ``nsol_lane``
+     - bench run passes (``signoff --only bench``). At LANES = 1 there is one writer, so
+       the conflict case is exercised only at LANES = 2, where the bench also passes
+       (``signoff --only design,bench`` with the top's LANES set to 2).
    * - 4
      - Boundary words leave with early backward closes, so a tile can vote converged while
        a later leaf bus still changes by 5e-3 against a tolerance of 1e-4. Tiles with
@@ -58,8 +72,9 @@ cycles of its last factor read.
      - An end-of-iteration word after the last backward close carries the flags. The
        network returns a stop flag (all converged or any at its cap), and a tile ends a
        step only on it, or alone when INBOUND_COUNT is zero.
-     - ``exchange`` (stop withheld, a late large change behind early boundary rows),
-       ``cap``
+     - ``+test=exchange`` (stop withheld, a late large change behind early boundary rows),
+       ``+test=limits`` (cap)
+     - bench run passes (``signoff --only bench``)
    * - 5
      - A neighbour's current for bus 17 arrives while the injection word still holds the
        saved voltage. The convergence read sees voltage plus current, and the
@@ -67,8 +82,9 @@ cycles of its last factor read.
      - serious
      - ``bnd_in_ready`` stays low until the tile's end word has been sent. The network
        buffers one iteration per tile and never holds outbound words behind inbound ones.
-     - ``exchange`` (inbound words offered early in the backward pass, with an assertion
-       that ``bnd_in_ready`` is low before the end word)
+     - ``+test=exchange`` and ``+test=exchange +stall`` (inbound words offered early in the
+       backward pass, with a check that ``bnd_in_ready`` is low before the end word)
+     - bench run passes (``signoff --only bench``)
    * - 6
      - Integration writes the new Norton currents into the machine words only, so the next
        step's first forward pass uses the old right-hand side and converges at once, a step
@@ -76,8 +92,9 @@ cycles of its last factor read.
      - serious
      - Each generator's current change is added into its bus's injection word before the
        next forward pass.
-     - ``angle_step`` (first-iteration voltages checked independently of the RTL's
-       structure)
+     - ``+test=angle_step`` (first-iteration voltages checked independently of the RTL's
+       structure), the model's first-iteration test
+     - bench run passes (``signoff --only bench``), model test passes
    * - 7
      - The root's backward header reads its forward result at edge 3 while the forward
        close writes it at edge 10. A leaf's next forward header reads its injection word
@@ -85,21 +102,26 @@ cycles of its last factor read.
      - serious
      - A backward header waits for its own row's forward done bit and takes the bypass. The
        forward pass starts only after every injection write of the iteration has landed.
-     - ``root_turn`` (one lane owns the root's forward and backward rows, INBOUND_COUNT
-       zero)
+     - ``+test=directed`` (root_turn, one lane owns the root's forward and backward rows,
+       INBOUND_COUNT zero)
+     - bench run passes (``signoff --only bench``)
    * - 8
      - A voltage saturated at +8,388,607 repeats, its change is zero, and the step ends
        converged on a clipped value.
      - moderate
      - An overflow in an iteration clears that iteration's converged flag.
-     - ``saturation`` (expects a cap end with OVERFLOW)
+     - ``+test=limits`` (saturation, expects a cap end with OVERFLOW)
+     - bench run passes (``signoff --only bench``)
    * - 9
      - A register behind a clock gate whose enable resets to 0 sees no edge during the
        synchronous reset and keeps a random value, so the first start closes phantom rows.
      - moderate
      - Every clock gate is open while its domain's reset is asserted, and the minimum reset
        length counts the gate's latch cycle.
-     - the four-state simulation, gate-level simulation from random starts, ``reset_min``
+     - ``+test=reset_min``, ``+test=core_reset``, ``+test=axi_reset``, the four-state
+       simulation, gate-level simulation from random starts
+     - bench run passes (``signoff --only bench``) for the RTL runs. The four-state and
+       gate-level simulations are not run yet.
    * - 10
      - A generated ``aclk`` on its own port has no path from ``clk``. OpenSTA warns and
        takes zero source latency, so a 20 ps offset at the pins goes unseen in the crossing
@@ -110,6 +132,7 @@ cycles of its last factor read.
        no missing-path warning.
      - sign-off timing reports of both modes, read for the warning and for the crossing
        paths
+     - not run yet
    * - 11
      - Four 42 um banks under the 46.8 um machine state macro need 222.8 um in a 221 um
        core, and at 56% four band macros leave no room for halos between the columns.
@@ -117,6 +140,7 @@ cycles of its last factor read.
      - Only 42 um macros go on top of a column. The injection and machine state memories
        sit back to back in the north centre. The core stays at least 218 um tall.
      - the floorplan check script on both outlines
+     - not run yet
    * - 12
      - With every M9 strap as a source the IR check sees only the tile's own drop and hides
        the chip grid's drop within the tile, which adds to it.
@@ -124,6 +148,7 @@ cycles of its last factor read.
      - The sources are bump sites on M9, each rail every 50 um, and the integration notes
        state that pitch.
      - the sign-off IR check
+     - not run yet
    * - 13
      - The two clock trees share no path, and trees matched at the slow corner differ at the
        fast corner, where wires do not scale with the cells.
@@ -131,12 +156,15 @@ cycles of its last factor read.
      - The crossings are closed by hold repair at the fast corner, and the pin offset is
        bounded as in row 10.
      - sign-off timing reports, fast-corner hold of the crossing paths
+     - not run yet
    * - 14
      - 147 by 221 um gives 53.6%, not 52%. At 52% and an aspect of 1.5 the core is 149.4 by
        224.1 um, and 56% needs about 139 um of width.
      - minor
-     - The specification derives 149.4 by 224.1 um and 138.7 um, and counts tap cells.
+     - The plan quotes 149.4 by 224.1 um and 138.7 um. The specification derives the core
+       from the same rule for the built tile and counts tap cells.
      - the floorplan check script's utilization on both outlines
+     - not run yet
    * - 15
      - On a tie line of y = -j10 the tiles send boundary voltages but add what they receive
        as currents, so tile B adds 1.0 where yV = -j10 is needed.
@@ -144,7 +172,9 @@ cycles of its last factor read.
      - Converting boundary voltages into currents through the tie admittances is a stated
        duty of the exchange network, which holds the tie table. The specification and the
        reference model include it.
-     - the reference model's two-tile test through such a network
+     - the model's two-tile test (two tiles joined by 16 ties through the exchange converge
+       to the direct solution of the joined 512-bus network)
+     - model test passes
    * - 16
      - An inbound add of a boundary bus reads the word before that bus's queued
        next-injection write lands, and the write then erases the neighbour's current.
@@ -152,21 +182,27 @@ cycles of its last factor read.
      - The end word, ``bnd_in_ready`` and every inbound add come only after every
        next-injection write of the iteration has landed. Generator current adds at the end
        of a step wait in the same way.
-     - ``late_boundary``
+     - ``+test=directed`` (late_boundary)
+     - bench run passes (``signoff --only bench``)
    * - 17
      - Back-to-back closes write row r at edge 10 while row s enters the write register at
        the same edge, so a read of r latched at edge 10 gets s from the write register.
      - serious
      - The copy registers the address match at the read edge and keeps the written data
        one more cycle as the bypass source.
-     - ``header_level`` (back-to-back closes with a read on that edge)
+     - ``+test=directed`` (header_level, back-to-back closes with a read on that edge)
+     - bench run passes (``signoff --only bench``). At LANES = 1 there is one writer, so
+       the case of both lanes writing in the same cycle is exercised only at LANES = 2,
+       where the bench also passes (``signoff --only design,bench`` with the top's LANES
+       set to 2).
    * - 18
      - An overflow in a boundary add comes after the end word has been sent, too late to
        clear its converged flag.
      - moderate
      - Overflow raised after the end word (boundary adds, generator current adds) is carried
        into the next iteration's overflow flag and clears its converged flag.
-     - ``boundary_saturate``
+     - ``+test=limits`` (boundary_saturate)
+     - bench run passes (``signoff --only bench``)
    * - 19
      - A core reset during an accepted AXI access leaves the master waiting for its
        response forever.
@@ -174,4 +210,6 @@ cycles of its last factor read.
      - The AXI side completes every access that a core reset interrupts with SLVERR (read
        data 0) and discards any late core response. An interrupted write may or may not
        have taken effect, and the reset clears the register anyway.
-     - ``core_reset``
+     - ``+test=core_reset``, ``+test=reset_min`` (an access in each cycle around a
+       minimum-length core reset)
+     - bench run passes (``signoff --only bench``)

@@ -8,6 +8,11 @@ edge, and exchanges boundary words with distant tiles through the exchange netwo
 notes list what the chip must provide around each tile. The ports, words and registers are
 specified in the interface specification.
 
+The tile is built with one solver lane (LANES = 1), and its CONFIG register reads
+0x4E53_0801. It holds 14 SRAM macros: eight factor banks, two register files for the
+solution copy, and the injection, machine state, load coefficient and sine table memories.
+The statement of work's 16 macros assumed two lanes.
+
 
 Clocks
 ======
@@ -58,7 +63,8 @@ this tile's end word for the iteration, so the chip must restart the step on eve
 coupled to it, with the network's buffers for those tiles cleared.
 
 Shorter pulses than the minimum lengths are not supported. The derivation is in the
-specification, section Minimum reset lengths.
+specification, section Minimum reset lengths. The interface specification (section Clocks
+and resets) gives the edges at which the outputs of each domain fall and rise again.
 
 
 Exchange network
@@ -84,8 +90,15 @@ the tiles must do the following.
 5. Never hold a tile's outbound words behind inbound words for that tile, because the tile
    sends all its outbound words before it takes any inbound word.
 
+The tile takes an inbound word at most every other cycle, which is the rate at which it
+adds them into its injection memory, so the network's buffer for a tile drains at half the
+clock rate. Outbound data words of one iteration come in descending slot order at one lane,
+and the end word always follows them. With INBOUND_COUNT not 0 the tile ends a step only on
+the stop bit, also past its own cap, so duty 3 is what ends a step on a cap.
+
 A tile that is not coupled to others runs with INBOUND_COUNT at 0. It still sends its
 outbound words and end word in every iteration, so ``bnd_out_ready`` must then be held high.
+Tie admittances that its factors include then act as shunts at their buses.
 
 
 Power
@@ -99,8 +112,9 @@ this pitch or closer over every tile, or the tile's IR results do not hold.
 The tile's limit is 3% on each rail, measured from the bump to the pins of every cell and
 macro, so it includes the chip grid's M8 and M9 within the tile. The chip's own IR budget
 must leave these 3% to the tile and cover only the drop ahead of the bumps. The analysis
-takes each 256x64 SRAM and each register file at 1.5 mW and the 64x256 SRAM at 3 mW, and the
-standard cells at the power of the workload run's activity.
+takes each 256x64 SRAM and each register file at 1.5 mW and the 64x256 SRAM at 3 mW,
+22.5 mW for the 14 macros, and the standard cells at the power of the workload run's
+activity.
 
 
 Pins and routing
@@ -165,10 +179,15 @@ Loading a tile and running a step
    table (11) and initial voltages (12), with ``load_last`` on the final beat.
 3. Read STATUS and check that LOAD_DONE is set and LOAD_ERROR clear, then clear them.
 4. Write TOLERANCE, ITERATION_CAP, INBOUND_COUNT and ANGLE_GAIN, and set IRQ_ENABLE if the
-   interrupt is wanted.
+   interrupt is wanted. TOLERANCE must be about 10 LSB or more, because the iteration
+   settles into a rounding limit cycle of a few LSB.
 5. Write 1 to CONTROL.START. The tile iterates with the exchange network, integrates the
    generators on a stop and streams 320 result words, the last with ``result_last``.
 6. Wait for STEP_DONE (or ``irq``), read CONVERGED, CAP_END and OVERFLOW, and clear
    STEP_DONE.
 
 For the next step only START is needed again. New factors can be loaded between steps.
+
+An iteration over a full factor set takes at most 3,200 ``clk`` cycles at one lane, and
+about 2,150 on the workload network (specification, section Throughput). After the stop
+the integration takes 3,464 cycles, and then the 320 result words follow.

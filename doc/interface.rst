@@ -129,7 +129,7 @@ Ports
      - 1
      - ``aclk``
      -
-     -
+     - not registered, see below
    * - ``s_axi_araddr``
      - in
      - 12
@@ -171,7 +171,7 @@ Ports
      - 1
      - ``aclk``
      -
-     -
+     - not registered, see below
    * - ``irq``
      - out
      - 1
@@ -201,7 +201,7 @@ Ports
      - 1
      - ``clk``
      -
-     -
+     - not registered, see below
    * - ``bnd_out_data``
      - out
      - 64
@@ -219,7 +219,7 @@ Ports
      - 1
      - ``clk``
      -
-     -
+     - not registered, see below
    * - ``bnd_in_data``
      - in
      - 64
@@ -237,7 +237,8 @@ Ports
      - 1
      - ``clk``
      - 0
-     - high only between the tile's own end word and the inbound end word
+     - high only between the tile's own end word and the inbound end word, and at most
+       every other cycle
    * - ``scan_en``
      - in
      - 1
@@ -265,8 +266,13 @@ Ports
 
 The "In reset" column gives an output's value while the reset of its own domain is
 asserted. Data outputs are not reset and carry no meaning while their valid is low. The
-AXI4-Lite slave has no AWPROT or ARPROT. Every input except ``scan_in``, ``scan_en`` and
-``test_mode`` goes straight into a flop, and every output comes straight from a flop.
+AXI4-Lite slave has no AWPROT or ARPROT.
+
+Every output comes straight from a flop. Every input goes straight into a flop, except
+``scan_in``, ``scan_en``, ``test_mode`` and the four ready inputs ``result_ready``,
+``bnd_out_ready``, ``s_axi_bready`` and ``s_axi_rready``. A ready input drives the enable
+of the registered output stage that it holds. A registered ready would reach that stage a
+cycle late, and the stage would then send a word twice or lose one.
 
 
 Handshakes
@@ -292,32 +298,40 @@ inside by two flops on its own clock. ``rst_n`` must stay low for at least **4**
 (section Minimum reset lengths) derives these lengths and says what a shorter pulse does.
 
 A reset takes effect at the third rising edge of its clock after the pin falls, or the
-fourth when the first synchronizer stage goes metastable. From that edge the ready and
-valid outputs of its domain are low. They may rise again after the third or fourth edge
-after the pin rises, and a transfer is possible at the edge after that.
+fourth when the first synchronizer stage goes metastable. The ready and valid outputs of
+its domain are registered, so they are reset at that edge and a receiver sees them low one
+edge later. ``load_ready``, ``result_valid``, ``bnd_out_valid`` and ``bnd_in_ready`` are
+low at every ``clk`` edge from the fourth after ``rst_n`` falls until the third after it
+rises, and the first transfer is possible at the fourth edge after the rise. Each of these
+edges comes one later when the first synchronizer stage goes metastable. The AXI ready and
+valid outputs and ``irq`` follow the same counts in ``aclk`` edges for ``aresetn``.
 
 A core reset resets the solver, the ports on ``clk`` and the register map. The SRAMs keep
 their contents. The factor banks, load coefficients and sine table are written only by the
 load port, so they need no reload after a reset between loads. The injection memory,
 machine states and solution copies may hold a partly solved step and must be loaded again.
-The AXI side goes on answering. An access that it has not accepted waits (ready low) until
-the core is out of reset. An access that it has accepted completes with SLVERR, a read
-returning 0. An interrupted write may or may not have taken effect, and the reset clears
-the register anyway.
+The AXI side goes on answering, and its ready outputs stay low while it sees the core in
+reset. An access presented during a core reset therefore waits and is served after it, so
+a read returns the reset value. An accepted access completes with OKAY if the AXI side sees
+the core's response while the core is out of reset, and otherwise with SLVERR and read data
+0. An interrupted write may or may not have taken effect, and the reset clears the register
+anyway.
 
-An AXI reset resets the AXI side only. The access in flight gets no response, and a write
-that had already reached the core stays. The solver, the ports on ``clk`` and the register
-map go on as before. ``irq`` is low during the AXI reset and follows the register bits again
-after it.
+An AXI reset resets the AXI side only. The access in flight is dropped without a response.
+A request that the core has already taken still takes effect, so such a write stays. The
+solver, the ports on ``clk`` and the register map go on as before. ``irq`` is low during
+the AXI reset and follows the register bits again after it.
 
 
 Load port
 =========
 
 The load port writes one memory word, or one quarter of a machine word, per beat. It
-accepts beats only while ``load_ready`` is high, which is while the core is out of reset and
-no step is running (STATUS.BUSY low). Beats may come at one per cycle. A load may be spread
-over several idle periods, and the host marks its last beat with ``load_last``.
+accepts beats only while ``load_ready`` is high, which is while the core is out of reset
+and no step is running (STATUS.BUSY low). Beats may come at one per cycle. ``load_ready``
+falls within two ``clk`` cycles after the core takes a START, and beats taken in those
+cycles are written before the first iteration. A load may be spread over several idle
+periods, and the host marks its last beat with ``load_last``.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +357,8 @@ over several idle periods, and the host marks its last beat with ``load_last``.
    * - Target
      - Written
    * - 0 to 7
-     - factor bank. At two lanes targets 0 to 3 are lane 0's banks 0 to 3 and targets 4 to 7
-       lane 1's banks 0 to 3. At one lane they are lane 0's banks 0 to 7.
+     - factor bank. At one lane targets 0 to 7 are lane 0's banks 0 to 7. At two lanes
+       targets 0 to 3 are lane 0's banks 0 to 3 and targets 4 to 7 lane 1's banks 0 to 3.
    * - 8
      - injection word of slot ``address``
    * - 9
@@ -408,8 +422,8 @@ Lane ``l`` reads its entries in order k = 0, 1, 2 and so on from bank ``k >> 8``
 backward rows, ended by the second E flag, after which the lane stops fetching. These rules
 hold for every stream.
 
-* Every lane has at least one row in each pass. At two lanes lane ``l`` has exactly the
-  slots 128l to 128l+127 in each pass. At one lane lane 0 has slots 0 to 255.
+* Every lane has at least one row in each pass. At one lane, lane 0 has slots 0 to 255. At
+  two lanes lane ``l`` has exactly the slots 128l to 128l+127 in each pass.
 * Forward rows come in ascending slot order and backward rows in descending slot order.
 * A row has at most 64 off-diagonal entries.
 * A column named by an entry must be closed in the same pass by an earlier row of the same
@@ -539,7 +553,7 @@ is reset by the core reset, and the AXI reset leaves them as they are.
    * - 0x000
      - CONFIG
      - RO
-     - 0x4E53_0802 at two lanes, 0x4E53_0801 at one
+     - 0x4E53_0801 at one lane as built, 0x4E53_0802 at two
      - [3:0] LANES, [15:8] 8 (factor banks), [31:16] 0x4E53
    * - 0x004
      - CONTROL
@@ -582,7 +596,7 @@ is reset by the core reset, and the AXI reset leaves them as they are.
      - RO
      - 0
      - [15:0] number of the iteration in progress during a step, of the step's last
-       iteration after it
+       iteration after it, saturating at 0xFFFF
    * - 0x024
      - MAX_DELTA
      - RO
@@ -593,7 +607,8 @@ is reset by the core reset, and the AXI reset leaves them as they are.
      - RO
      - 0
      - [15:0] ``clk`` cycles of the last finished iteration, from the start of its forward
-       pass to its decision, saturating at 65,535
+       pass to its stop decision, saturating at 0xFFFF. The decision follows the inbound
+       end word, or the tile's own end word when INBOUND_COUNT is 0.
 
 .. list-table::
    :header-rows: 1
@@ -614,16 +629,15 @@ is reset by the core reset, and the AXI reset leaves them as they are.
    * - 2
      - CAP_END
      - W1C
-     - a step ended with its last iteration's converged flag clear (on a cap, this tile's
-       or another's)
+     - a step ended with cap reached and converged clear in the tile's last end word
    * - 3
      - OVERFLOW
      - W1C
-     - any saturation in the tile
+     - any saturation in the tile, whichever iteration it counts in
    * - 4
      - QUEUE_ERROR
      - W1C
-     - an injection memory queue overflowed
+     - a row close found its injection memory queue full and was dropped
    * - 5
      - LOAD_DONE
      - W1C
@@ -640,12 +654,16 @@ is reset by the core reset, and the AXI reset leaves them as they are.
    * - 8
      - CONVERGED
      - RO
-     - the last step ended with its converged flag set, updated at the end of every step
+     - the converged flag of the last step's last end word, updated at the end of every
+       step
 
 The W1C bits are sticky and are cleared by writing 1. ``irq`` is high while IRQ_ENABLE and
-STEP_DONE are both set. It is registered on ``aclk``, so it rises within one ``aclk`` cycle
-of STEP_DONE and may stay high for up to one ``aclk`` cycle after the response to the write
-that clears STEP_DONE.
+STEP_DONE are both set. It is registered on ``aclk`` and follows the two bits within four
+``aclk`` cycles, so it falls at most four ``aclk`` cycles after STEP_DONE is cleared.
+
+The fixed-point iteration settles into a rounding limit cycle of 5 to 8 LSB, so with a
+TOLERANCE below about 10 a step never converges and runs to its cap. The bench's cases use
+16.
 
 The slave serves one access at a time, from its acceptance to the handshake of its
 response. A write is taken only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high,
@@ -667,8 +685,8 @@ Running a step
    word.
 5. On a stop the tile integrates the generators and streams the results.
 6. When the last result word has been accepted, STEP_DONE is set, STEP_COUNT counts up and
-   BUSY falls. CONVERGED shows whether the step ended converged, and CAP_END is set if it
-   did not. ``load_ready`` rises again.
+   BUSY falls. CONVERGED shows whether the step ended converged, and CAP_END is set if the
+   last end word had cap reached without converged. ``load_ready`` rises again.
 
 The next step starts with another START. The factors, coefficients and sine table stay,
 and the injection words, machine states and solution copies carry the state of the
@@ -680,9 +698,15 @@ Boundary exchange
 =================
 
 In each iteration the tile sends one data word for every boundary bus, as its backward row
-closes, and then its end word. It accepts inbound words only after its own end word has been
-sent, and takes data words until the inbound end word. Before that ``bnd_in_ready`` is low,
-and between inbound words it may go low while adds are pending.
+closes, and then its end word. The end word is always sent, also with INBOUND_COUNT 0, and
+it follows every data word of the iteration. At one lane the data words come in descending
+slot order. At two lanes the order is defined only within each lane's slots (descending),
+and the interleaving of the two lanes depends on their timing.
+
+The tile accepts inbound words only after its own end word has been sent, and takes data
+words until the inbound end word. Before that ``bnd_in_ready`` is low. In the inbound
+window it is high at most every other cycle, which is the rate of the injection unit's
+read, add and write.
 
 .. list-table::
    :header-rows: 1
@@ -720,13 +744,16 @@ and between inbound words it may go low while adds are pending.
      - bit 0 stop, bits 2:1 ignored
 
 All other bits are 0 in outbound words and ignored in inbound words. An inbound word of
-type 10 or 11 is accepted and dropped, and EXCHANGE_ERROR is set.
+type 10 or 11 is accepted and dropped, EXCHANGE_ERROR is set, and the word does not count
+as a data word.
 
-Each inbound data word is added into the injection word of its slot, with saturation, and
-an overflow there counts in the next iteration. If the number of inbound data words before
-the end word differs from INBOUND_COUNT, EXCHANGE_ERROR is set and the adds still happen.
-The stop bit of the inbound end word ends the step. A tile with INBOUND_COUNT 0 accepts no
-inbound word and stops when its own flags show converged or cap reached.
+Each inbound data word is added into the injection word of its slot in arrival order, with
+``sat24``, and an overflow there counts in the next iteration, which after a stop is the
+first iteration of the next step. If the number of inbound data words before the end word
+differs from INBOUND_COUNT, EXCHANGE_ERROR is set and the adds still happen. With
+INBOUND_COUNT not 0 the tile follows only the stop bit of the inbound end word, also past
+its own cap. A tile with INBOUND_COUNT 0 accepts no inbound word and stops when its own
+flags show converged or cap reached.
 
 Duties of the exchange network
 ------------------------------
@@ -816,8 +843,8 @@ Where requests meet
      - The read returns the new value (bypass).
    * - solution copy bank
      - closes of two lanes in one cycle
-     - They always go to different banks. At one lane there is at most one close per
-       cycle.
+     - At one lane there is at most one close per cycle. At two lanes the closes always
+       go to different banks.
    * - one AXI register
      - a complete write and a read presented in the same cycle
      - The write goes first, and the read returns the written value.
@@ -845,8 +872,9 @@ Where requests meet
      - Old or new value, both correct.
    * - outbound boundary stream
      - data words and the end word of an iteration
-     - Data words in the order in which the injection unit takes the closes, the end word
-       last.
+     - The end word comes last. At one lane the data words come in descending slot
+       order. At two lanes each lane's words come in descending slot order, and the
+       interleaving of the lanes is free.
 
 
 Back-pressure
@@ -868,9 +896,9 @@ No port ever loses a word through back-pressure.
      - the result stream, and the step stays busy
      - AXI register accesses (the solver has finished the step)
    * - ``bnd_out_ready`` low
-     - Outbound words wait in the boundary unit. When it is full the injection unit holds
-       issue and the lanes stall at their next header. The end word and the inbound window
-       wait.
+     - Outbound words back up through the boundary unit and a 4-entry queue of the
+       injection unit into its close queues. The injection unit then holds issue and the
+       lanes stall at their next header. The end word and the inbound window wait.
      - rows already issued, which close and write, and AXI accesses
    * - ``bnd_in_valid`` low
      - the end of the iteration, which waits for the inbound words and end word
@@ -879,11 +907,10 @@ No port ever loses a word through back-pressure.
      - the slave, which holds its response and takes no new access
      - the solver and every ``clk`` port
 
-A row close never stalls, and the solver never waits on the AXI slave or the load port.
-The tile itself holds off a sender with ``load_ready`` (busy or in reset),
-``bnd_in_ready`` (outside the inbound window, or while adds are pending) and the AXI ready
-outputs (an access in progress, or the core in reset). The sender keeps the word, so
-nothing is lost.
+A row close never stalls, and the solver never waits on the AXI slave or the load port. The
+tile itself holds off a sender with ``load_ready`` (busy or in reset), ``bnd_in_ready``
+(outside the inbound window, and every other cycle within it) and the AXI ready outputs (an
+access in progress, or the core in reset). The sender keeps the word, so nothing is lost.
 
 
 Transfers during a reset
@@ -917,14 +944,16 @@ its domain can still be high.
        added.
      - not affected
    * - AXI access not yet accepted
-     - Waits with ready low until the AXI side sees the core out of reset.
+     - Waits with ready low until the AXI side sees the core out of reset, and is then
+       served. A read returns the reset value.
      - Waits with ready low until the AXI side is out of reset, and is then taken as
        usual.
    * - AXI access accepted
-     - Completes with SLVERR, a read returning 0. The write may or may not have taken
-       effect. A late response from the core is discarded.
+     - Completes with OKAY if the AXI side sees the core's response while the core is out
+       of reset, and otherwise with SLVERR, a read returning 0. The write may or may not
+       have taken effect. A late response from the core is discarded.
      - Dropped without a response, so the master must be reset together with the slave.
-       A write that had reached the core stays.
+       A request that the core has already taken still takes effect.
    * - ``irq``
      - Falls, because the reset clears STEP_DONE and IRQ_ENABLE.
      - Low during the reset.

@@ -10,11 +10,12 @@ included, against the bus current injections. It then recomputes the injections 
 new voltages and solves again until the voltages stop changing. Finally it advances the
 generators by one step and streams out the results.
 
-The tile is one flat block on ASAP7 at 850 MHz, with 16 SRAM macros at two lanes. We keep
-it flat because a hardened lane would put a partition boundary on the row broadcast, which
-is the tightest path in the design, and the outline revision re-places the whole block
-anyway. What the tile shows at its ports and registers is specified in the interface
-specification, and chip-level duties are in the integration notes.
+The tile is one flat block on ASAP7 at 850 MHz. It is built with one solver lane, which
+gives it 14 SRAM macros (section Lane count). We keep it flat because a hardened lane would
+put a partition boundary on the row broadcast, which is the tightest path in the design,
+and the outline revision re-places the whole block anyway. What the tile shows at its ports
+and registers is specified in the interface specification, and chip-level duties are in the
+integration notes.
 
 
 Data flow
@@ -75,12 +76,12 @@ Units
    * - Unit
      - Module
      - Job
-     - Estimated cells
+     - Cells
    * - lane (one per lane)
      - ``nsol_lane``
      - factor fetch, scoreboard check, complex multiply-accumulate, row close (reciprocal
        multiply, scale, round, saturate)
-     - 17,000 each
+     - about 35,000 each
    * - solution copy (one per lane)
      - ``nsol_solution_copy``
      - two 128x64 register files, one bank per owning lane, read bypass
@@ -92,8 +93,8 @@ Units
    * - injection unit
      - ``nsol_injection``
      - load currents, Norton currents, sine and cosine interpolation, swing integration,
-       injection memory streams
-     - 9,000
+       injection memory port and its queues
+     - about 21,500 at one lane, 24,800 at two
    * - convergence monitor
      - ``nsol_convergence``
      - largest voltage change, tolerance compare, overflow flag
@@ -120,9 +121,11 @@ Units
      - SRAM macros, clock gates, reset synchronizers
      -
 
-The estimates add up to about 54,000 cells at two lanes and 36,000 at one. The top module
-``nsol_tile`` instantiates the lanes and their copies in the generate block ``g_lane``, and
-each lane its factor banks in ``g_bank``.
+The plan's estimates were corrected after the first synthesis. The lane and injection unit
+figures come from synthesizing each unit alone, and they replace the plan's 17,000 and
+9,000. The other rows are still the plan's estimates. The count of the whole tile is given
+in section Lane count. The top module ``nsol_tile`` instantiates the lanes and their copies
+in the generate block ``g_lane``, and each lane its factor banks in ``g_bank``.
 
 
 Arithmetic
@@ -161,6 +164,12 @@ The complex product ``m * x`` has the real part ``m_re*x_re - m_im*x_im`` and th
 part ``m_re*x_im + m_im*x_re``. ``x[c_k]`` is the current pass's value of slot ``c_k``
 (the forward result in the forward pass, the voltage in the backward pass). The result
 ``x_r`` is written into slot ``r`` of every copy.
+
+The reference model factors the admittance matrix as Y = L D U with U = L\ :sup:`T`, since
+Y is symmetric. Forward rows carry L D with the reciprocal of the pivot d in the header.
+Backward rows carry the unit-diagonal U, so their headers have ``s`` = 0 and
+``p`` = 2\ :sup:`22`, a reciprocal pivot of 1. The model also picks each row's scale
+exponent.
 
 The mantissas stand for an off-diagonal value a = m 2\ :sup:`s-22` and a reciprocal pivot
 p 2\ :sup:`-22-s`. A row with large off-diagonal values takes a larger ``s``, which the
@@ -259,7 +268,8 @@ For each generator, with ``V`` the final voltage of its bus read from lane 0's c
 ``K`` is the ANGLE_GAIN register (unsigned Q0.24). The machine word is written back with
 ``delta'``, ``omega'`` and ``IN'``, and every other field kept. Then ``dI`` is added into
 the injection word of the generator's bus with ``sat24``. Two generators on one bus both
-add their change.
+add their change. The integrator shares one 30 by 26 multiplier among all of these
+products, so it takes 54 cycles per generator and 3,464 cycles per step.
 
 Convergence and iteration control
 ---------------------------------
@@ -332,17 +342,22 @@ row's last entry.
 
 The statement of work (section 4) allows at most 12 cycles from a row's last factor read to
 a dependent row's access to its result. The pipeline gives 10, and nothing lengthens it,
-because a close never stalls. The testbench asserts that every row's write lands within 12
-cycles of its last factor read.
+because a close never stalls. An entry issues when its column address is latched at edge 2,
+and the broadcast write is latched a fixed 8 edges later. An assertion in ``nsol_lane``
+checks that distance in every simulation.
 
 Every slot is owned by one lane in both passes, and each lane owns one register file bank
-of every copy. At two lanes lane 0 closes slots 0 to 127 into bank 0 and lane 1 slots 128
-to 255 into bank 1, so every bank of every copy has exactly one writer and the broadcast
-never meets another write. At one lane both banks belong to lane 0, which closes at most
-one row per cycle.
+of every copy. At one lane, the built configuration, both banks belong to lane 0, which
+closes at most one row per cycle, so each bank has a single writer. At two lanes lane 0
+closes slots 0 to 127 into bank 0 and lane 1 slots 128 to 255 into bank 1, so again every
+bank of every copy has one writer and the broadcast never meets another write.
 
 Bypass
 ------
+
+A copy read takes two cycles. The slot presented in cycle n is latched at the edge that
+ends it, and the data is valid in cycle n + 2 only. A read sees every write latched at the
+same edge or earlier.
 
 Only one read can meet a write of its own slot. That is a dependent read whose address is
 latched at edge 10, the edge at which the broadcast write is latched. The register file
@@ -351,8 +366,9 @@ copy registers that the read slot matches the slot being written in that bank, a
 the written data for one more cycle in a register of its own. At the next edge the operand
 register takes that data instead of the macro's output. The data is kept apart from the
 write register because with back-to-back closes the next row enters the write register at
-the same edge 10, and the read would otherwise get the wrong row. Reads latched at edge 11
-or later find the value in the macro.
+the same edge 10, and the read would otherwise get the wrong row. The same mechanism serves
+a read of that next row, whose write is latched at edge 11. Reads latched after a row's own
+write edge find the value in the macro.
 
 Pass turn
 ---------
@@ -383,9 +399,12 @@ An entry waits in these cases.
 * An off-diagonal entry waits for the done bit of its column in the current pass.
 
 Everything that waits on a shared resource stalls issue at a header, and a row close never
-waits. The stall is registered. It is decided from the registered factor word and reaches
-the factor bank's address one cycle later, never combinationally from the bank's output in
-the same cycle. A stalled entry is held and issued again, so no entry is lost.
+waits. The fetch runs at most two entries ahead of issue. A waiting entry stays in the
+decode register and is checked again every cycle, while the factor banks rewind to it. The
+stall is registered. It is decided from the registered factor word and reaches the factor
+bank's address one cycle later, never combinationally from the bank's output in the same
+cycle. When the stall clears, the next entry follows after 0 to 2 idle cycles, and no entry
+is lost.
 
 
 Memories
@@ -426,19 +445,22 @@ Memories
      - 1
      - 256 samples of sine and cosine
 
+At one lane the tile has 14 macros: the eight factor banks, the two register files of lane
+0's copy, and the injection, machine state, load coefficient and sine table memories.
+
 The word layouts of every memory that the load port fills are given in the interface
 specification (section Word formats). A solution copy word holds the complex value in bits
 47:0, with 63:48 zero. Every macro sits behind a wrapper, reads in one cycle (address
 latched at one edge, data valid after it) and is written by the load port only while the
 solver is idle. The flow finds the macros by instance name, for example
-``g_lane[1].u_lane/g_bank[3].u_bank/u_macro``, ``g_lane[0].u_copy/u_rf_bank1/u_macro``,
+``g_lane[0].u_lane/g_bank[7].u_bank/u_macro``, ``g_lane[0].u_copy/u_rf_bank1/u_macro``,
 ``u_injection_mem/u_macro``, ``u_machine_mem/u_macro``, ``u_coeff_mem/u_macro`` and
 ``u_sine_mem/u_macro``.
 
 Lane ``l`` reads its entries in order k = 0, 1, 2 and so on, with entry ``k`` at bank
-``k >> 8``, address ``k & 255``. At two lanes a lane's stream must fit its four banks, so a
-full set of 2,048 entries splits into exactly 1,024 per lane, and the scheduler balances the
-rows within that split.
+``k >> 8``, address ``k & 255``. At one lane, lane 0 reads all 2,048 entries from its eight
+banks. At two lanes a lane's stream must fit its four banks, so a full set of 2,048 entries
+splits into exactly 1,024 per lane, and the scheduler balances the rows within that split.
 
 Injection memory streams
 ------------------------
@@ -477,31 +499,45 @@ The injection memory is single-ported and carries these streams.
      - write
      - target 8 of the load port, only while idle
 
-The port serves one access per cycle. Save and next-injection writes go first, so closes
-never wait, and reads take the remaining cycles. The writes of one iteration go to
+The port grants one access per cycle, in this order of priority:
+
+1. the write of an add,
+2. a next-injection write,
+3. save writes, round robin over the lanes,
+4. prefetch reads, round robin over the lanes,
+5. the read of an add.
+
+Writes come before reads, so closes never wait. The writes of one iteration go to
 different words, except a save and the next injection of the same slot, and those are
-ordered by the dependency through the previous-voltage read. The order among writes, and
-among reads, is therefore free. The adds run only when nothing else uses the port. A
-boundary add starts after the injection unit is drained, so a next-injection write can
-never land on top of an added current. Successive adds to one word each read the word
-after the previous add has written it.
+ordered by the dependency through the previous-voltage read. No result therefore depends on
+the order among writes or among reads. The adds run only after the injection unit is
+drained, so a next-injection write can never land on top of an added current. Successive
+adds to one word each read the word after the previous add has written it.
 
-The save, previous-voltage and next-injection queues are sized from the worst window that
-the scheduler's cycle model finds on the workload and on the bench's factor sets. The
-injection unit holds issue before a queue could overflow. If one overflows anyway, the
-sticky QUEUE_ERROR bit is set.
+Each lane has a prefetch queue of 4 entries, filled with its right-hand sides in ascending
+slot order and then, once the lane's forward pass is done and its saves are written, with
+its previous voltages in descending order. A forward close goes into the lane's close
+queue of 20 entries and leaves it as a save write, and a backward close leaves it for the
+next-injection pipeline. That pipeline takes one backward close every other cycle, because
+the real and imaginary parts share each product tree. This is also the port's own rate in
+the backward pass, which needs two accesses per row. The pipeline hands outbound boundary
+words to the boundary unit through a 4-entry queue. When that queue is full, the pipeline
+takes no more closes and the close queues fill.
 
-.. pending figure: injection_queue_depths
-
-The queue depths, as sized from the reference model, are recorded here.
+The injection unit holds issue when a close queue holds more than 6 entries, and the other
+14 entries take the rows already in flight. The cycle model of the reference model counts,
+at two lanes on the workload, at most 3 saves and 1 next injection waiting in a queue, and
+at most 11 and 14 when the rows in flight and the pipeline are counted too (13 and 17 in
+the bench's header_level case). At one lane the counts are 1 and 1, and 8 and 9. If a close
+ever finds its queue full, it is dropped and the sticky QUEUE_ERROR bit is set.
 
 
 Throughput
 ==========
 
 An iteration over a full set of 2,048 factor entries must take at most 3,200 / LANES
-cycles, 1,600 at two lanes. Each lane issues one entry per cycle, so issue alone takes
-1,024 cycles at two lanes and 2,048 at one.
+cycles, so 3,200 at one lane and 1,600 at two. Each lane issues one entry per cycle, so
+issue alone takes 2,048 cycles at one lane and 1,024 at two.
 
 The injection memory port carries four accesses per slot (right-hand side read, save,
 previous-voltage read, next-injection write) and two per inbound data word, 1,024 + 2b
@@ -509,7 +545,8 @@ per iteration for b inbound words. At two lanes the port is as busy as the lanes
 both lanes run short rows, their two accesses per row each come faster than one port access
 per cycle, and the port sets the pace.
 
-The remaining 576 cycles of the budget at two lanes, less 2b, go to these items.
+The rest of the budget goes to these items. At one lane that is 1,152 cycles, and at two
+lanes only 576 less 2b.
 
 * Dependency stalls. The top of the elimination tree is a chain of rows in which each row
   needs its predecessor's result. Every such row costs at least 10 cycles from its last
@@ -521,18 +558,47 @@ The remaining 576 cycles of the budget at two lanes, less 2b, go to these items.
 * The exchange. The end-of-iteration word, the network's answer (within 8 cycles on the
   bench) and the 2b port cycles of the inbound adds.
 
-The reference model's scheduler models the port cycle by cycle and must show the budget met
-on the workload before the lane RTL is written. The workload is a meshed 256-bus network
-whose nested-dissection factors hold exactly 2,048 entries. The bench measures the
-iteration from outside as the distance between the first outbound boundary words of
-consecutive iterations, with the exchange partner answering within 8 cycles, and prints
-``FIGURE iteration_cycles N`` and ``FIGURE lanes N``.
+The reference model's scheduler models the port cycle by cycle. The workload is a 16 by 16
+bus grid thinned to 321 lines (seed 20), so that its nested-dissection factors hold exactly
+768 off-diagonal entries per pass, or 2,048 entries with the headers. The full mesh would
+need 2,446. The factors have 27 levels, an elimination tree of depth 26 and a longest row
+of 32 entries. The scheduler places each row at the latest level that the rows reading it
+allow, which spreads out the header-only rows. At two lanes that gives 1,309 cycles,
+against 1,370 with every row at its earliest level.
 
-.. pending figure: model_iteration_cycles
-.. pending figure: bench_iteration_cycles
+The bench measures the iteration from outside as the distance between the first outbound
+boundary words of consecutive iterations, with the exchange partner answering within 8
+cycles. It prints the largest distance of the run as ``FIGURE iteration_cycles N``, and the
+lane count read from CONFIG as ``FIGURE lanes N``.
 
-The model's port-cycle count and the bench's iteration time for the workload are recorded
-here.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 20 24
+
+   * - Run
+     - LANES
+     - Iteration cycles
+     - Cycles x LANES (limit 3,200)
+   * - cycle model (estimate)
+     - 1
+     - 2,132
+     - 2,132
+   * - cycle model (estimate)
+     - 2
+     - 1,309
+     - 2,618
+   * - bench, ``+test=workload``
+     - 1
+     - 2,150
+     - 2,150
+   * - bench, ``+test=workload``
+     - 2
+     - 1,330
+     - 2,660
+
+The cycle model figures come from ``python3 model/schedule.py``. The bench figures come
+from the workload run under ``signoff run --only bench``, the two-lane one with the top's
+LANES set to 2 (``signoff run --only design,bench``).
 
 Lane count
 ----------
@@ -552,17 +618,44 @@ Three lanes also break the bank ownership. Eight banks split 3, 3 and 2 give the
 768 and 512 entries, and a copy's two register file banks cannot each have one writer among
 three lanes, which brings back write conflicts on the broadcast.
 
-So LANES is 1 or 2. Each lane adds two register files and about 18,000 cells, and LANES is
-set after the first synthesis to the value whose cell count comes nearest 50,000. With
-``d`` the cells of one lane and its copy, two lanes are nearer when the two-lane count is
-below 50,000 + d/2 (about 59,000). If the count is still far from 50,000, the planned size
-is corrected, and logic is never added or removed to reach it. At one lane the budget is
-3,200 cycles against 2,048 of issue, and the port does not bind.
+So LANES is 1 or 2, and it is set after the first synthesis to the value whose cell count
+comes nearest 50,000. The trial synthesis at two lanes (``make synth LANES=2``) gave these
+figures.
 
-.. pending figure: synthesis_cells_two_lanes
-.. pending figure: lanes
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
-LANES is chosen from the cell count of the first synthesis at two lanes.
+   * - Figure
+     - LANES = 2
+   * - cells
+     - 130,084
+   * - cells without buffers and ties
+     - 122,301
+   * - flops
+     - 10,467
+   * - cell area
+     - 16,169 um2
+   * - SLVT cells
+     - 12.1%
+
+With ``d`` the cells of one lane and its copy, two lanes are nearer 50,000 only when the
+two-lane count is below 50,000 + d/2. A lane synthesized alone maps to about 35,200 cells,
+so that bound is near 68,000, and the two-lane count is far above it. **LANES is therefore
+1.** The injection unit also shrinks at one lane, from about 24,800 cells to 21,500.
+
+The planned size is corrected upward to the synthesized count, and no logic is added or
+removed to reach 50,000. Most of the cells are in the exact arithmetic. Each lane has two
+complex 24 by 24 multiply-accumulates and the 32 by 24 reciprocal multiply, all built as
+exact carry-save trees. The injection unit holds exact complex arithmetic, close queues of
+20 entries per lane and the integrator with its shared multiplier.
+
+At one lane the budget is 3,200 cycles against 2,048 of issue, and the port does not bind.
+The tile has 14 macros instead of the statement of work's 16, which assumed two lanes.
+
+.. pending figure: synthesis_cells_one_lane
+
+The cell count of the synthesis at one lane is recorded here.
 
 
 Clocks and resets
@@ -608,9 +701,13 @@ Crossings between ``clk`` and ``aclk`` are synchronous and have no synchronizer.
 times them as ordinary paths, and the tightest relation in either direction is one ``clk``
 period. The core side knows the ``aclk`` phase from ``aclk_phase``, a flop in the ``aclk``
 domain that toggles on every ``aclk`` edge and that the core samples at every ``clk`` edge.
-The two clock trees are built separately. The ``aclk`` tree's insertion delay is matched to
-the ``clk`` tree's at the slow corner after clock tree synthesis, and the crossings are
-closed by hold repair at the fast corner, where the two trees no longer match.
+The AXI side holds a request for one ``aclk`` cycle, and the core performs the access once,
+in the ``clk`` cycle that ends on an ``aclk`` edge. The core holds its response for two
+``clk`` cycles, so that exactly one ``aclk`` edge sees it. Every crossing path therefore
+has a full ``clk`` period or more, and none needs a timing exception. The two clock trees
+are built separately. The ``aclk`` tree's insertion delay is matched to the ``clk`` tree's
+at the slow corner after clock tree synthesis, and the crossings are closed by hold repair
+at the fast corner, where the two trees no longer match.
 
 Resets
 ------
@@ -639,11 +736,12 @@ already carried out stays. The solver keeps running and the register map keeps i
 
 No port accepts a transfer while the logic behind it is in reset. ``load_ready``,
 ``bnd_in_ready``, ``result_valid`` and ``bnd_out_valid`` are low while ``core_rst_n`` is
-asserted, and the AXI ready and valid outputs while ``axi_rst_n`` is asserted. Because
-these outputs come straight from flops, they fall at the first edge that samples the
-synchronized reset low, which is the edge at which the logic behind them is reset. The
-interface specification (section Transfers during a reset) gives the outcome for a
-transfer at that edge.
+asserted, and the AXI ready and valid outputs while ``axi_rst_n`` is asserted. These
+outputs come straight from flops, which are reset at the first edge that samples the
+synchronized reset low, the edge at which the logic behind them is reset. A receiver
+therefore sees them low from the next edge on. The interface specification (sections
+Clocks and resets, and Transfers during a reset) gives the edges and the outcome of a
+transfer at the reset edge.
 
 Minimum reset lengths
 ---------------------
@@ -699,8 +797,10 @@ the clock through their test input and the reset synchronizers are bypassed.
 Port budgets
 ============
 
-Every input goes straight into a flop and every output comes straight from a flop, except
-``scan_in``, ``scan_en`` and ``test_mode``. The external delays below are written against
+Every input goes straight into a flop and every output comes straight from a flop, with the
+exceptions that the interface specification lists (section Ports). The four ready inputs
+are among them, so their paths run from the pin to the enables of the output registers that
+they hold, and they must fit the same budget. The external delays below are written against
 the mean clock arrival at the port registers, with a ``BUFx4_ASAP7_75t_L`` driver and a
 5 fF load on every port. The inside budget is the period less the external delay, and the
 path from the pin to the port flop (or from the flop to the pin) must fit it after the
@@ -763,8 +863,8 @@ Core size
 ---------
 
 The outline is 1.5 times as tall as wide and sized for 52% utilization, counted as standard
-cells, tap cells and macros over the core area of the final database. The macro areas come
-from their LEF sizes.
+cells, tap cells and macros over the core area of the final database. The areas of the 14
+macros at one lane (section Memories) come from their LEF sizes.
 
 .. list-table::
    :header-rows: 1
@@ -783,8 +883,8 @@ from their LEF sizes.
    * - ``fakeregfile_128x64``
      - 8.36 x 33.6
      - 280.90
-     - 4
-     - 1,123.58
+     - 2
+     - 561.79
    * - ``fakeram7_64x256``
      - 33.25 x 46.8
      - 1,556.10
@@ -793,34 +893,40 @@ from their LEF sizes.
    * - total
      -
      -
-     - 16
-     - 10,404.32
+     - 14
+     - 9,842.53
 
-With about 7,000 um2 of standard cells and taps after repair, the plan's estimate, the
-core area is (10,404 + 7,000) / 0.52 = 33,470 um2. At an aspect of 1.5 the width is
-sqrt(33,470 / 1.5) = 149.4 um and the height 224.1 um. The first synthesis replaces the
-cell estimate, and the floorplan script computes the core from the same rule.
+With A the area of the standard cells and taps after repair, the core area is (9,842.5 + A)
+/ 0.52. At an aspect of 1.5 the width is the square root of that area divided by 1.5, and
+the height is 1.5 times the width.
+
+The plan estimated A at 7,000 um2 for two lanes, which gave a core of 149.4 by 224.1 um
+with 16 macros. The first synthesis gave far more cell area (section Lane count), so the
+core grows. The floorplan script takes A from the synthesized cell area with allowances for
+the scan flop swap, repair and the clock tree, measures the taps of a first outline, and
+sizes the core with the same rule.
 
 .. pending figure: synthesis_cell_area_um2
 .. pending figure: core_size_um
 
-The cell area after the first synthesis, and the core size derived from it, are recorded
-here.
+The cell area of the synthesis at one lane, and the core size derived from it, are
+recorded here.
 
 Column height
 -------------
 
-Each side column holds five 42 um macros with 2 um between them, 5 x 42 + 4 x 2 = 218 um,
-which leaves 6.1 um of the 224.1 um core, about 3 um at each end. The machine state macro
-is 46.8 um tall, and on top of a column it would need 222.8 um and leave 1.3 um for both
-ends, so it never sits above a column. The core must stay at least 218 um tall.
+Each side column holds five 42 um macros with at least 2 um between them, 5 x 42 + 4 x 2 =
+218 um, so the core must be at least 218 um tall. The machine state macro is 46.8 um tall
+and never sits on top of a column, where it would raise the column to 222.8 um, nearly the
+whole height of the plan's first core estimate.
 
 Macro placement
 ---------------
 
 Macros are placed only in R0 or MY, on the placement grid, with halos of at least 2 um and
 soft blockages at channel mouths. Every macro has its signal pins on one edge (west in R0)
-on M4.
+on M4. At one lane the floorplan keeps the plan's columns, and every factor bank belongs to
+lane 0.
 
 .. list-table::
    :header-rows: 1
@@ -829,34 +935,34 @@ on M4.
    * - Group
      - Orientation
      - Position
-   * - lane 0 factor banks and load coefficients
+   * - factor banks 0 to 3 and load coefficients
      - MY
-     - west column, four banks stacked from the south with the load coefficient memory on
-       top, pins facing east, with a 10 um channel to the west edge for the load and AXI
-       port registers
-   * - lane 1 factor banks and sine table
+     - west column, the four banks stacked with the load coefficient memory on top, pins
+       facing east, with a 10 um channel to the west edge for the load and AXI port
+       registers
+   * - factor banks 4 to 7 and sine table
      - R0
-     - east column, four banks with the sine table on top, pins facing west, with a 10 um
-       channel to the east edge for the result and boundary port registers
-   * - solution copies
-     - R0 west, MY east
-     - centre spine, the four register files back to back, lane 0's copy facing west and
-       lane 1's facing east, so that the broadcast crosses only the spine
+     - east column, the four banks with the sine table on top, pins facing west, with a
+       10 um channel to the east edge for the result and boundary port registers
+   * - solution copy
+     - R0
+     - centre spine, the copy's two register files stacked, pins facing west
    * - injections and machine states
      - R0, MY
      - north centre, back to back between the column tops, the injection memory on the west
        facing the load coefficient memory and the machine state memory on the east facing
        the sine table, with the injection unit below them
 
-The lanes fill the space between their factor column and the spine, and the sequencer sits
-in the south-west next to the AXI pins. With the columns' inner edges 26.72 um from each
-side, the space between the columns is 95.9 um wide. The north pair takes 16.72 + 2 + 33.25
-= 52.0 um, which leaves two pin channels of 22.0 um, halos included. The spine is
-8.36 + 2 + 8.36 = 18.7 um wide and 33.6 + 2 + 33.6 = 69.2 um tall, which leaves each lane
-38.6 um of width.
+The lane fills the space between the two factor columns on both sides of the spine, and the
+sequencer sits in the south-west next to the AXI pins. The columns' inner edges are
+26.72 um from each side, so the space between the columns is the core width less 53.4 um.
+The north pair takes 16.72 + 2 + 33.25 = 52.0 um of it, and the rest forms the two pin
+channels on either side, halos included. The spine is 8.36 um wide and 33.6 + 2 + 33.6 =
+69.2 um tall.
 
-This floorplan is for two lanes. If the first synthesis sets LANES to 1, the floorplan is
-derived again from the same rules and this section is revised.
+At two lanes the same rules give lane 0's banks in the west column and lane 1's in the
+east, and four register files back to back in the spine, lane 0's copy facing west and
+lane 1's facing east, so that the broadcast crosses only the spine.
 
 Pins
 ----
@@ -890,14 +996,13 @@ reach their M4 power pins, and M6 and M7 straps. M8 and M9 carry the chip grid, 
 straps are the tile's supply pins. Signals use M1 to M7 and pass over macros on M5 to M7,
 because the macros block M1 to M4.
 
-Static IR drop is at most 3% on each rail. It is analysed from supply bump sites on M9,
-one for each rail every 50 um in both directions, rather than from every M9 strap. The
-drop is thus measured from the bump to the pins of every cell and macro, so that it
-includes the chip grid within the tile, whose drop adds to the tile's own. The integration
-notes state the bump pitch that this assumes. The macros are taken at 1.5 mW each and the
-``fakeram7_64x256`` at 3 mW, 25.5 mW in all, or 0.76 W/mm2 over the base core and 0.82 W/mm2
-over the revision's. The standard cells are taken at the power that the workload run's
-activity gives.
+Static IR drop is at most 3% on each rail. It is analysed from supply bump sites on M9, one
+for each rail every 50 um in both directions, rather than from every M9 strap. The drop is
+thus measured from the bump to the pins of every cell and macro, so that it includes the
+chip grid within the tile, whose drop adds to the tile's own. The integration notes state
+the bump pitch that this assumes. The macros are taken at 1.5 mW each and the
+``fakeram7_64x256`` at 3 mW, which is 22.5 mW for the 14 macros at one lane. The standard
+cells are taken at the power that the workload run's activity gives.
 
 .. pending figure: cell_power_mw
 .. pending figure: ir_drop_base_pct
@@ -910,15 +1015,15 @@ Outline revision
 ================
 
 After base sign-off the east edge moves west until the same netlist reaches 56%
-utilization. The height stays at 224.1 um because the west pins keep their exact
-positions, so the core is 17,404 / 0.56 / 224.1 = 138.7 um wide. The east pins keep their
-order and vertical positions. The netlist and constraints stay frozen and are proved
-equivalent, and added repair cells stay under 2% of the base cell area.
+utilization. The height H stays because the west pins keep their exact positions, so the
+core becomes (9,842.5 + A) / 0.56 / H wide, 52/56 of the base width (about 93%). The east
+pins keep their order and vertical positions. The netlist and constraints stay frozen and
+are proved equivalent, and added repair cells stay under 2% of the base cell area.
 
 The macros may move, and the block is re-placed and re-routed. The east column moves west
-with the edge, so the space between the columns narrows to 85.3 um. The north pair then
-leaves two pin channels of 16.6 um, halos included, and each lane keeps 33.3 um of width.
-The columns keep their height, so the height check above still holds.
+with the edge, and the space between the columns narrows by as much as the core. It must
+still hold the 52.0 um north pair with its halos and pin channels. The columns keep their
+height, so the height check above still holds.
 
 .. pending figure: revision_core_width_um
 .. pending figure: revision_repair_area_pct
@@ -937,9 +1042,10 @@ The chains enter on ``scan_in[7:0]`` at the west edge and leave on ``scan_out[7:
 east edge. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0.
 
 Clock gates are ``ICGx1`` cells behind ``nsol_clock_gate``, with ``scan_en`` on the test
-enable, so every gated register shifts. The project's own scripts simulate a shift through
-every chain and run a short four-state simulation in which no control output is unknown
-after reset.
+enable, so every gated register shifts. There are 74 of them, one for the load port, one
+for the result port and 72 in the injection unit (one for each queue entry and register
+group). The project's own scripts simulate a shift through every chain and run a short
+four-state simulation in which no control output is unknown after reset.
 
 .. pending figure: scan_chain_lengths
 

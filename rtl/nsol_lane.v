@@ -164,6 +164,22 @@ module nsol_lane #(
       decode_word <= factor_word;
   end
 
+  // Twelve-cycle rule: a row's broadcast leaves the write register eight cycles after its last
+  // entry issues, and that entry was read at most two cycles before it issued
+  reg [7:0] last_issue_history;
+
+  always @(posedge clk) begin
+    if (!rst_n || iteration_start)
+      last_issue_history <= 8'd0;
+    else
+      last_issue_history <= {last_issue_history[6:0], issue && entry_last};
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !iteration_start)
+      row_close_in_time: assert (close_we == last_issue_history[7]) else $error("row broadcast not at its fixed distance from the last factor read");
+  end
+
   // Stage 2: copy address latched, queue word taken
   reg        dispatch_valid;
   reg        dispatch_header;

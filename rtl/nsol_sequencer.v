@@ -279,7 +279,7 @@ module nsol_sequencer #(
       irq_request <= 1'b0;
     end else begin
       step_done <= (step_done && !status_clear[1]) || (state == RESULTS && result_done);
-      cap_end <= (cap_end && !status_clear[2]) || (state == DECIDE && stop && !converged);
+      cap_end <= (cap_end && !status_clear[2]) || (state == DECIDE && stop && cap_reached && !converged);
       overflow_seen <= (overflow_seen && !status_clear[3]) || overflow;
       queue_error_seen <= (queue_error_seen && !status_clear[4]) || queue_error;
       load_done_seen <= (load_done_seen && !status_clear[5]) || load_done;
