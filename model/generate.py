@@ -116,6 +116,7 @@ class System:
         for g, fields in enumerate(self.machines):
             fields["pm"] = self.electrical_power(g) + q20(rng.uniform(-power_offset, power_offset))
         self.initial_voltage = {bus: q20_pair(1.0 + 0j) for bus in range(network.BUSES)}
+        self.start_copy = None
         self.extra_injection = {}
         self.registers = {tile.TOLERANCE: 16, tile.ITERATION_CAP: 32, tile.INBOUND_COUNT: 0,
                           tile.ANGLE_GAIN: round(ANGLE_GAIN * (1 << 24)), tile.CONTROL: 2}
@@ -183,7 +184,10 @@ class System:
         for i, word in enumerate(self.sine):
             beat(11, i, word)
         for slot in range(network.BUSES):
-            beat(12, slot, tile.pack(self.initial_voltage[self.sched.bus_of_slot[slot]]))
+            if self.start_copy is None:
+                beat(12, slot, tile.pack(self.initial_voltage[self.sched.bus_of_slot[slot]]))
+            else:
+                beat(12, slot, tile.pack(self.start_copy[slot]))
         return [(b, n == len(beats) - 1) for n, b in enumerate(beats)]
 
     def make_tile(self):
@@ -201,27 +205,6 @@ class QuietPartner:
 
     def respond(self, step, iteration, words, unit):
         return None
-
-
-def run(unit, steps, partner):
-    record = {"outbound": [], "inbound": [], "results": [], "iterations": []}
-    for step in range(steps):
-        unit.start_step()
-        while True:
-            words = unit.solve()
-            iteration = unit.iteration
-            record["outbound"].append((step, iteration, words))
-            reply = partner.respond(step, iteration, words, unit)
-            if reply is None:
-                stop = unit.decide()
-            else:
-                record["inbound"].append((step, iteration, reply))
-                stop = unit.receive(reply)
-            if stop:
-                break
-        record["iterations"].append(unit.iteration)
-        record["results"].append((step, unit.finish_step()))
-    return record
 
 
 def clamp24(value):
@@ -258,6 +241,33 @@ class SourcePartner:
             stop = False
         reply = [tile.inbound_data(slot, current) for slot, current in self.currents()]
         reply += [tile.inbound_data(slot, current) for slot, current in self.extra]
+        return reply + [tile.inbound_end(stop)]
+
+
+def split_current(current, parts, part):
+    # Every part keeps the sign of the whole, so a partial sum never saturates where the whole does not.
+    def share(value):
+        piece = abs(value) // parts if value >= 0 else -(abs(value) // parts)
+        return value - (parts - 1) * piece if part == parts - 1 else piece
+    return share(current[0]), share(current[1])
+
+
+class PartsPartner(SourcePartner):
+    """Sends tie currents in parts, so several inbound words add into one slot."""
+
+    def __init__(self, partner, layout, lost=None):
+        super().__init__(partner.admittance, partner.sources)
+        self.layout = layout
+        self.lost = lost
+
+    def respond(self, step, iteration, words, unit):
+        flags = tile.end_flags(words[-1])
+        stop = bool(flags["converged"] or flags["cap"])
+        currents = dict(self.currents())
+        reply = []
+        for n, (slot, part, parts) in enumerate(self.layout):
+            current = (0, 0) if n == self.lost else split_current(currents[slot], parts, part)
+            reply.append(tile.inbound_data(slot, current))
         return reply + [tile.inbound_end(stop)]
 
 
@@ -471,6 +481,36 @@ def case_late_boundary(context):
     return system, 2, partner, {"last_backward_slots": " ".join(str(sched.slot_of_bus[b]) for b in last_rows)}
 
 
+def case_split_ties(context):
+    system = workload_system(context)
+    slots = sorted(system.sched.slot_of_bus[b] for b in system.net.tie_buses)
+    single = source_partner(system, system.net.tie_buses)
+
+    # words for one slot back to back, one and two words apart, and three right before the end word
+    a, b, c, d, e, f = slots[:6]
+    layout = [(a, 0, 2), (a, 1, 2), (b, 0, 2), (c, 0, 1), (b, 1, 2), (d, 0, 2), (e, 0, 1), (f, 0, 1), (d, 1, 2)]
+    layout += [(s, 0, 1) for s in slots[6:-1]]
+    layout += [(slots[-1], k, 3) for k in range(3)]
+    partner = PartsPartner(single, layout)
+    system.registers[tile.INBOUND_COUNT] = len(layout)
+    return system, 2, partner, {"inbound_words": len(layout), "tie_slots": len(slots)}
+
+
+def case_first_iteration(context):
+    # The copies start from the first iteration's own result, so that iteration changes no
+    # voltage. The step then converges at once only if every initial voltage was loaded.
+    system = workload_system(context)
+    system.registers[tile.TOLERANCE] = 0
+    system.registers[tile.ITERATION_CAP] = 1
+    unit = system.make_tile()
+    unit.start_step()
+    unit.solve()
+    system.start_copy = list(unit.copy)
+    moved = sum(1 for slot in range(network.BUSES)
+                if system.start_copy[slot] != system.initial_voltage[system.sched.bus_of_slot[slot]])
+    return system, 1, QuietPartner(), {"slots_moved_from_workload_start": moved}
+
+
 def case_boundary_saturate(context):
     system = workload_system(context)
     sched = system.sched
@@ -558,6 +598,8 @@ CASES = [
     ("angle_step", case_angle_step),
     ("boundary_saturate", case_boundary_saturate),
     ("late_boundary", case_late_boundary),
+    ("split_ties", case_split_ties),
+    ("first_iteration", case_first_iteration),
 ]
 
 
@@ -658,6 +700,21 @@ def check_case(name, system, steps, partner, notes, unit, record):
             seen = {(w >> 48) & 0xFF: tile.unpack(w) for w in words[:-1]}
             if seen != expected:
                 problems.append("step %d first iteration differs from the independent path" % step)
+    if name == "first_iteration":
+        if unit.max_delta != 0 or not bit("converged") or bit("cap_end") or record["iterations"] != [1]:
+            problems.append("the first iteration moves a voltage or the step does not converge at once")
+    if name == "split_ties":
+        slots = [(w >> 48) & 0xFF for w in record["inbound"][0][2][:-1]]
+        if slots[0] != slots[1] or not slots[-1] == slots[-2] == slots[-3]:
+            problems.append("no words for one slot back to back")
+        if bit("exchange_error") or bit("overflow") or len(record["iterations"]) != steps:
+            problems.append("exchange error or overflow")
+        # a lost add (second word of the first pair, or the last word) must show at the ports
+        for lost in (1, len(slots) - 1):
+            lossy = PartsPartner(partner, partner.layout, lost)
+            other = run(system.make_tile(), steps, lossy)
+            if other["outbound"] == record["outbound"] and other["results"] == record["results"]:
+                problems.append("losing inbound word %d changes no outbound word or result" % lost)
     if problems:
         raise RuntimeError("case %s: %s" % (name, "; ".join(problems)))
 

@@ -2513,12 +2513,12 @@ module nsol_tile_tb;
         "registers":     test_registers();
         "directed": begin
           watchdog_cycles = 400000;
-          names = '{"header_level", "root_turn", "late_boundary"};
+          names = '{"header_level", "root_turn", "late_boundary", "split_ties"};
           test_cases(names);
         end
         "limits": begin
           watchdog_cycles = 400000;
-          names = '{"cap", "saturation", "boundary_saturate"};
+          names = '{"cap", "saturation", "boundary_saturate", "first_iteration"};
           test_cases(names);
         end
         default: begin
