@@ -1,0 +1,96 @@
+# nsol_tile implementation flow
+
+DESIGN ?= nsol_tile
+LANES ?= 1
+NUM_THREADS ?= 8
+BUILD_DIR ?= build/$(DESIGN)
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+export DESIGN LANES NUM_THREADS BUILD_DIR FLOW_HOME PYTHON_EXE
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place ci-flow FORCE
+
+# stage inputs
+SETUP := flow/$(DESIGN)/setup.tcl flow/scripts/flow.tcl
+SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) $(SETUP) flow/scripts/synth.tcl
+FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v $(SETUP) $(SDC) flow/scripts/floorplan.tcl \
+  flow/scripts/scan_swap.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl
+GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/floorplan.odb $(SETUP) $(SDC) flow/scripts/global_place.tcl
+PLACE_INPUTS := $(BUILD_DIR)/global_place.odb $(SETUP) $(SDC) flow/scripts/place.tcl \
+  flow/scripts/path_summary.tcl flow/scripts/layout_image.py
+
+# A stage's stamp holds the sha256 of its inputs and settings, and is rewritten only when that
+# changes. Stages therefore rerun on content, never on file dates.
+define stamp
+	@mkdir -p $(BUILD_DIR)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+place: $(BUILD_DIR)/place.odb
+
+$(BUILD_DIR)/synth.stamp: FORCE
+	$(call stamp,$(SYNTH_INPUTS),LANES=$(LANES))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
+	$(YOSYS) -c flow/scripts/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
+	@cat $(BUILD_DIR)/synth_report.txt
+
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),NUM_THREADS=$(NUM_THREADS))
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
+	$(OPENROAD) -exit -no_init flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log | sed "/^\[INFO/d"
+
+$(BUILD_DIR)/global_place.stamp: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call stamp,$(GLOBAL_PLACE_INPUTS),NUM_THREADS=$(NUM_THREADS))
+
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.stamp
+	$(OPENROAD) -exit -no_init flow/scripts/global_place.tcl 2>&1 | tee $(BUILD_DIR)/global_place.log | sed "/^\[INFO/d"
+
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/global_place.odb FORCE
+	$(call stamp,$(PLACE_INPUTS),NUM_THREADS=$(NUM_THREADS))
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
+	$(OPENROAD) -exit -no_init flow/scripts/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log | sed "/^\[INFO/d"
+
+# Through global placement, then the checks: constraints that match nothing, unconstrained
+# endpoints, illegal macros, open supplies, and the floorplan and scan targets.
+ci-flow: $(BUILD_DIR)/global_place.odb
+	$(OPENROAD) -exit -no_init flow/scripts/ci_checks.tcl 2>&1 | tee $(BUILD_DIR)/ci_checks.log | sed "/^\[INFO/d"
+	CHECK_DB=$(BUILD_DIR)/global_place.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/check_floorplan.log | sed "/^\[INFO/d"
+
+FORCE:
+
+# reference model and generated cases
+.PHONY: model test-model test ci signoff-function signoff-early
+
+model:
+	python3 model/generate.py --out tests/cases
+
+test-model:
+	python3 model/test_model.py
+
+# sign-off of the sources: bench, coverage and mutants
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) \
+	  --out build/signoff/function
+
+# constraints and taps on the placed database
+signoff-early: $(BUILD_DIR)/global_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb -j $(NUM_THREADS)
+
+# the test command: model, sign-off of the sources, flow through global placement with its checks
+test: test-model signoff-function ci-flow signoff-early
+
+ci: test
