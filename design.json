@@ -84,8 +84,7 @@
  "flow": {
   "config": "flow/nsol_tile/setup.tcl",
   "sdc": [
-   "constraints/nsol_tile_func.sdc",
-   "constraints/nsol_tile_shift.sdc"
+   "constraints/nsol_tile_func.sdc"
   ]
  },
  "goal": {

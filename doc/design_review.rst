@@ -132,7 +132,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
        no missing-path warning.
      - sign-off timing reports of both modes, read for the warning and for the crossing
        paths
-     - not run yet
+     - ``signoff run --early`` on the placed database passes sdc, constrained and
+       exceptions (run place-1lane); the routed sign-off is not run yet
    * - 11
      - Four 42 um banks under the 46.8 um machine state macro need 222.8 um in a 221 um
        core, and at 56% four band macros leave no room for halos between the columns.
@@ -140,7 +141,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - Only 42 um macros go on top of a column. The injection and machine state memories
        sit back to back in the north centre. The core stays at least 218 um tall.
      - the floorplan check script on both outlines
-     - not run yet
+     - passes on the base outline (run place-1lane: core 252.18 um tall, macros in R0 or
+       MY with 2 um halos); the 56% outline is not built yet
    * - 12
      - With every M9 strap as a source the IR check sees only the tile's own drop and hides
        the chip grid's drop within the tile, which adds to it.
@@ -164,7 +166,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - The plan quotes 149.4 by 224.1 um and 138.7 um. The specification derives the core
        from the same rule for the built tile and counts tap cells.
      - the floorplan check script's utilization on both outlines
-     - not run yet
+     - base outline 168.10 by 252.18 um, 49.6% placed and 52.9% with the allowances still
+       to come (run place-1lane); the 56% outline is not built yet
    * - 15
      - On a tie line of y = -j10 the tiles send boundary voltages but add what they receive
        as currents, so tile B adds 1.0 where yV = -j10 is needed.

@@ -653,9 +653,9 @@ exact carry-save trees. The injection unit holds exact complex arithmetic, close
 At one lane the budget is 3,200 cycles against 2,048 of issue, and the port does not bind.
 The tile has 14 macros instead of the statement of work's 16, which assumed two lanes.
 
-.. pending figure: synthesis_cells_one_lane
-
-The cell count of the synthesis at one lane is recorded here.
+The synthesis at one lane (``make synth``, run place-1lane) gave 75,944 cells, 71,694
+without buffers and ties, with 7,946 flops and 9,771 um2 of cell area, against 130,084
+cells at two lanes.
 
 
 Clocks and resets
@@ -906,11 +906,11 @@ core grows. The floorplan script takes A from the synthesized cell area with all
 the scan flop swap, repair and the clock tree, measures the taps of a first outline, and
 sizes the core with the same rule.
 
-.. pending figure: synthesis_cell_area_um2
-.. pending figure: core_size_um
-
-The cell area of the synthesis at one lane, and the core size derived from it, are
-recorded here.
+At one lane (run place-1lane) the floorplan counts 9,994.8 um2 of synthesized cells and
+579.3 um2 for the scan flop swap, the allowances are 1,199.4 um2 for repair (12%) and 199.9 um2 for the clock tree
+(2%), and the taps take 227.3 um2. With the 9,842.5 um2 of macros that gives a core of
+168.10 by 252.18 um at 52.0%. After placement the utilization is 49.6%, and 52.9% with the
+allowances still to come.
 
 Column height
 -------------

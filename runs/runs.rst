@@ -1,0 +1,45 @@
+=============
+nsol_tile runs
+=============
+
+Each row is one run of the flow at the stage it reached. Slacks are in ps at SS for setup
+and at FF for hold, with ideal clocks before the clock tree. Area is the design area that
+OpenROAD reports (standard cells, taps and macros). A record of each run that decided
+something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial-2lanes
+     - 9225e89
+     - 2
+     - detailed placement
+     - -201.9
+     - -57,079
+     - -11.7
+     - not routed
+     - not routed
+     - 29,611 (53%)
+     - `trial_two_lanes.rst`
+   * - place-1lane
+     - 84156bd
+     - 1
+     - detailed placement
+     - -9.5
+     - -160
+     - -11.7
+     - not routed
+     - not routed
+     - 21,101 (50%)
+     - `place_one_lane.rst`
