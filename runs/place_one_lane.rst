@@ -58,4 +58,9 @@ The layout picture is ``images/place_lanes1.png``: the factor banks form the wes
 columns, the register files the spine, and the injection and machine-state memories the
 north centre. The lane's logic fills the middle; the injection unit and control sit south.
 
+The same synthesis inputs (the stamp's hashes match) gave 76,579 cells (72,070 without
+buffers and ties, 7.2% SLVT) in a CI run of ``.ci/run`` in a fresh clone, which took 9.5
+minutes in all. We have not found why the two syntheses differ; until we do, cell counts are
+quoted with the run that made them.
+
 Not run yet: clock tree, routing, extraction, sign-off timing, power and IR.
