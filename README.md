@@ -32,7 +32,7 @@ otherwise. Nothing has been routed yet, so the sign-off rows are open.
 | pins | west and east edges only | 459 signal pins on their edges (floorplan check) | place-1lane |
 | static IR drop | 3% per rail | not run | |
 | port budgets and modes | func and shift SDC | `signoff run --early` passes sdc, constrained, exceptions | place-1lane |
-| bench, coverage, mutants | sign-off bars | pass; coverage and mutants 28/30 and 19/20 | `signoff run --only lock,design,bench,coverage,mutants` |
+| bench, coverage, mutants | sign-off bars | pass: lines 99.4%, branches 97.9%, mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants` in a CI run of `.ci/run` |
 | outline revision at 56% | both revisions signed off | not started | |
 
 ## Building and testing
