@@ -64,3 +64,27 @@ minutes in all. We have not found why the two syntheses differ; until we do, cel
 quoted with the run that made them.
 
 Not run yet: clock tree, routing, extraction, sign-off timing, power and IR.
+
+Second run, smaller repair allowance
+------------------------------------
+
+Repair in this run added about 6% of the cell area with setup within 10 ps (9% at two
+lanes), not the 12% allowed, so the core came out at 49.6% before the tree. The allowance is
+now 7%, repair_design keeps a 10% slew and capacitance margin, and the floorplan check counts
+timing-driven global placement as repaired. Run place-1lane-b (same RTL, ``make place``)::
+
+    repair allowance            699.6 um2 (7% of cells)
+    core                    166.32 x 249.48 um
+    planned utilization     51.9%
+
+    tns max -75.16
+    wns max -8.38
+    Design area 21243 um^2 51% utilization.
+    cells 82112, SLVT 2441 (3.0%, limit 35%)
+
+    -8.4  23  g_lane[0].u_lane.limit_pivot[11] -> g_lane[0].u_lane.u_close_multiplier.re_im_low[44]
+    -5.9  22  g_lane[0].u_lane.operand_coefficient[24] -> g_lane[0].u_lane.u_entry_multiplier.re_im_low[34]
+
+Utilization after placement is 51.2%, 51.7% with the clock-tree allowance still to come. The
+remaining misses sit where the sat32 and pivot registers fan out to every Booth row of the
+close multiplier. The layout picture is this run's.

@@ -43,3 +43,14 @@ something follows the table.
      - not routed
      - 21,101 (50%)
      - `place_one_lane.rst`
+   * - place-1lane-b
+     - this commit
+     - 1
+     - detailed placement
+     - -8.4
+     - -75
+     - -11.7
+     - not routed
+     - not routed
+     - 21,243 (51%)
+     - `place_one_lane.rst`

@@ -70,7 +70,8 @@ check {abs($aspect - $target_aspect) < 0.01} \
 
 # utilization
 # The core is sized for the final database. Before repair and before the clock tree, their
-# allowances (kept in the database by the floorplan) are still to come.
+# allowances (kept in the database by the floorplan) are still to come. Timing-driven global
+# placement keeps its buffers and sizes, so it counts as repaired.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -84,7 +85,7 @@ foreach inst [$block getInsts] {
 }
 set still_to_come 0.0
 foreach {allowance stages} {
-  repair_allowance_um2 {floorplan global_place}
+  repair_allowance_um2 {floorplan}
   clock_tree_allowance_um2 {floorplan global_place place}
 } {
   set property [odb::dbDoubleProperty_find $block $allowance]

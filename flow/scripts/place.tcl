@@ -18,7 +18,7 @@ set_dont_use $repair_dont_use
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
 # Setup repair in functional mode. The scan enable is held again: its budget is the shift
 # mode's, reported below.
