@@ -141,7 +141,7 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - Only 42 um macros go on top of a column. The injection and machine state memories
        sit back to back in the north centre. The core stays at least 218 um tall.
      - the floorplan check script on both outlines
-     - passes on the base outline (run place-1lane: core 252.18 um tall, macros in R0 or
+     - passes on the base outline (run place-1lane-b: core 249.48 um tall, macros in R0 or
        MY with 2 um halos); the 56% outline is not built yet
    * - 12
      - With every M9 strap as a source the IR check sees only the tile's own drop and hides
@@ -166,8 +166,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - The plan quotes 149.4 by 224.1 um and 138.7 um. The specification derives the core
        from the same rule for the built tile and counts tap cells.
      - the floorplan check script's utilization on both outlines
-     - base outline 168.10 by 252.18 um, 49.6% placed and 52.9% with the allowances still
-       to come (run place-1lane); the 56% outline is not built yet
+     - base outline 166.32 by 249.48 um, 51.2% placed and 51.7% with the clock tree still
+       to come (run place-1lane-b); the 56% outline is not built yet
    * - 15
      - On a tie line of y = -j10 the tiles send boundary voltages but add what they receive
        as currents, so tile B adds 1.0 where yV = -j10 is needed.

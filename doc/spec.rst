@@ -906,11 +906,12 @@ core grows. The floorplan script takes A from the synthesized cell area with all
 the scan flop swap, repair and the clock tree, measures the taps of a first outline, and
 sizes the core with the same rule.
 
-At one lane (run place-1lane) the floorplan counts 9,994.8 um2 of synthesized cells and
-579.3 um2 for the scan flop swap, the allowances are 1,199.4 um2 for repair (12%) and 199.9 um2 for the clock tree
-(2%), and the taps take 227.3 um2. With the 9,842.5 um2 of macros that gives a core of
-168.10 by 252.18 um at 52.0%. After placement the utilization is 49.6%, and 52.9% with the
-allowances still to come.
+At one lane (run place-1lane-b) the floorplan counts 9,994.8 um2 of synthesized cells
+and 579.3 um2 for the scan flop swap, the allowances are 699.6 um2 for repair (7%, from the
+growth measured in placement) and 199.9 um2 for the clock tree (2%), and the taps take
+225.8 um2. With the 9,842.5 um2 of macros that gives a core of 166.32 by 249.48 um at
+51.9%. After placement the utilization is 51.2%, and 51.7% with the clock tree still to
+come.
 
 Column height
 -------------

@@ -17,19 +17,19 @@ notes for chip integration in `doc/integration.rst`, and the plan review in
 
 ## Targets and results
 
-Figures come from commit 84156bd, run `place-1lane` (`make place`), unless the row says
+Figures come from commit 65f6199, run `place-1lane-b` (`make place`), unless the row says
 otherwise. Nothing has been routed yet, so the sign-off rows are open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.176 ns (850 MHz) at SS | WNS -9.5 ps, TNS -160 ps after placement, ideal clocks | place-1lane |
-| hold | met at SS and FF | -11.7 ps at FF on input port registers, before the clock tree | place-1lane |
+| core clock | 1.176 ns (850 MHz) at SS | WNS -8.4 ps, TNS -75 ps after placement, ideal clocks | place-1lane-b |
+| hold | met at SS and FF | -11.7 ps at FF on input port registers, before the clock tree | place-1lane-b |
 | iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1 (goal figure 2,150) | bench +test=workload, `signoff run --only bench` |
 | lane count | 1 or 2, nearest 50,000 cells | LANES=1: 75,944 cells (71,694 without buffers and ties); two lanes gave 130,084 | `make synth` |
-| utilization | 52% at aspect 1.5 | 49.6% placed, 52.9% with repair and clock tree allowances; core 168.10 x 252.18 um | place-1lane |
-| SLVT share | at most 35% of cells | 3.0% | place-1lane |
+| utilization | 52% at aspect 1.5 | 51.2% placed, 51.7% with the clock tree allowance; core 166.32 x 249.48 um | place-1lane-b |
+| SLVT share | at most 35% of cells | 3.0% | place-1lane-b |
 | signal layers | M1 to M7 | M2 to M7 set for routing; not routed | |
-| pins | west and east edges only | 459 signal pins on their edges (floorplan check) | place-1lane |
+| pins | west and east edges only | 459 signal pins on their edges (floorplan check) | place-1lane-b |
 | static IR drop | 3% per rail | not run | |
 | port budgets and modes | func and shift SDC | `signoff run --early` passes sdc, constrained, exceptions | place-1lane |
 | bench, coverage, mutants | sign-off bars | pass: lines 99.4%, branches 97.9%, mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants` in a CI run of `.ci/run` |
