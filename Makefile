@@ -3,6 +3,8 @@
 DESIGN ?= nsol_tile
 LANES ?= 1
 NUM_THREADS ?= 8
+# Detailed routing is most of the run time and scales with threads, so it gets more.
+ROUTE_THREADS ?= 12
 BUILD_DIR ?= build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
@@ -14,7 +16,7 @@ export DESIGN LANES NUM_THREADS BUILD_DIR FLOW_HOME PYTHON_EXE
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci-flow FORCE
+.PHONY: synth floorplan place cts grt route eco ci-flow FORCE
 
 # stage inputs
 SETUP := flow/$(DESIGN)/setup.tcl flow/scripts/flow.tcl
@@ -23,7 +25,12 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) $(SETUP) flow/scripts/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v $(SETUP) $(SDC) flow/scripts/floorplan.tcl \
   flow/scripts/scan_swap.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/floorplan.odb $(SETUP) $(SDC) flow/scripts/global_place.tcl
-PLACE_INPUTS := $(BUILD_DIR)/global_place.odb $(SETUP) $(SDC) flow/scripts/place.tcl \
+CTS_INPUTS := $(BUILD_DIR)/place.odb $(SETUP) $(SDC) flow/scripts/cts.tcl flow/$(DESIGN)/clock.tcl
+GRT_INPUTS := $(BUILD_DIR)/cts.odb $(SETUP) $(SDC) flow/scripts/grt.tcl flow/$(DESIGN)/clock.tcl
+ROUTE_INPUTS := $(BUILD_DIR)/grt.odb $(SETUP) $(SDC) flow/scripts/route.tcl
+ECO_INPUTS := $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(SETUP) $(SDC) flow/scripts/eco.tcl \
+  flow/$(DESIGN)/eco.tcl
+PLACE_INPUTS := $(BUILD_DIR)/global_place.odb $(SETUP) $(SDC) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/path_summary.tcl flow/scripts/layout_image.py
 
 # A stage's stamp holds the sha256 of its inputs and settings, and is rewritten only when that
@@ -37,6 +44,10 @@ endef
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/synth.stamp: FORCE
 	$(call stamp,$(SYNTH_INPUTS),LANES=$(LANES))
@@ -62,6 +73,30 @@ $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/global_place.odb FORCE
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	$(OPENROAD) -exit -no_init flow/scripts/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log | sed "/^\[INFO/d"
+
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),NUM_THREADS=$(NUM_THREADS))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
+	$(OPENROAD) -exit -no_init flow/scripts/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log | sed "/^\[INFO/d"
+
+$(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$(GRT_INPUTS),NUM_THREADS=$(NUM_THREADS))
+
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.stamp
+	$(OPENROAD) -exit -no_init flow/scripts/grt.tcl 2>&1 | tee $(BUILD_DIR)/grt.log | sed "/^\[INFO/d"
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/grt.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef &: $(BUILD_DIR)/route.stamp
+	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init flow/scripts/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log | sed "/^\[INFO/d"
+
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$(ECO_INPUTS),NUM_THREADS=$(NUM_THREADS))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
+	$(OPENROAD) -exit -no_init flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log | sed "/^\[INFO/d"
 
 # Through global placement, then the checks: constraints that match nothing, unconstrained
 # endpoints, illegal macros, open supplies, and the floorplan and scan targets.
@@ -94,3 +129,27 @@ signoff-early: $(BUILD_DIR)/global_place.odb
 test: test-model signoff-function ci-flow signoff-early
 
 ci: test
+
+# final stage, GDS, hand-off views, and the project's own checks and simulations
+include flow/finish.mk
+include flow/checks.mk
+include flow/sims.mk
+
+# Power sources for the IR analysis, at the bump sites over the final layout
+.PHONY: bumps bumps-check signoff
+bumps: $(BUILD_DIR)/final.odb
+	BUMP_DB=$< $(OPENROAD) -exit -no_init scripts/bump_sources.tcl 2>&1 | sed "/^\[INFO/d"
+
+bumps-check: $(BUILD_DIR)/final.odb
+	BUMP_DB=$< BUMP_TOML=$(BUILD_DIR)/bumps.toml $(OPENROAD) -exit -no_init scripts/bump_sources.tcl 2>&1 \
+	  | sed "/^\[INFO/d"
+	diff signoff/$(DESIGN).bumps.toml $(BUILD_DIR)/bumps.toml
+
+# The whole sign-off: every stage from this checkout to GDS and the views, the sign-off command,
+# then the project's own scripts. It takes hours and runs outside CI. Every part runs even
+# after a failure, and the target fails if any part did.
+signoff: final views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k bumps-check check-layout four-state scan-shift || status=1; \
+	exit $$status

@@ -105,9 +105,14 @@ Power
 =====
 
 M8 and M9 over the tile belong to the chip grid, and the tile's M9 straps are its supply
-pins. The tile's static IR analysis takes its sources at supply bump sites on M9, one for
-each rail every 50 um in both directions over the tile. The chip must place its bumps at
-this pitch or closer over every tile, or the tile's IR results do not hold.
+pins. Both layers carry 1.8 um straps of each rail at a 6 um pitch, M8 horizontal and M9
+vertical. The tile's static IR analysis takes its sources at supply bump sites on M9, one for
+each rail every 50 um in both directions over the tile. Counted from the die's lower left
+corner, the VDD bumps sit at (25 + 50i, 25 + 50j) um and the VSS bumps half a pitch further
+in both directions, at (50 + 50i, 50 + 50j) um. Each bump is taken as a 16 um pad that feeds
+every M9 strap of its rail under it. The chip must place its bumps at this pitch or closer
+over every tile, or the tile's IR results do not hold. The feed points are generated from the
+final layout by ``make bumps`` into ``signoff/nsol_tile.bumps.toml``.
 
 The tile's limit is 3% on each rail, measured from the bump to the pins of every cell and
 macro, so it includes the chip grid's M8 and M9 within the tile. The chip's own IR budget

@@ -1,5 +1,5 @@
 # nsol_tile sign-off: paths and lists that follow the implementation
-include = "signoff/nsol_tile.limits.toml"
+include = ["signoff/nsol_tile.limits.toml", "signoff/nsol_tile.bumps.toml"]
 design = "design.json"
 patience = 4
 # clk and aclk come from one source, aclk rising on every other clk rising edge

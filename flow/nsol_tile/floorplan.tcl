@@ -185,12 +185,18 @@ proc tap_area {} {
   return $area
 }
 
-# Core size for the target utilization at the aspect ratio, snapped to sites and rows
+# Core size for the target utilization, with the die (the outline) at the aspect ratio. The
+# core sits inside the die by the margin on every side, so with m twice the margin and a the
+# aspect, the die width w solves (w - m)(a w - m) = area / utilization.
 proc core_for {area} {
-  set height [expr {sqrt($area / $::utilization * $::aspect_ratio)}]
-  set height [expr {max($height, $::core_height_floor)}]
+  set margin [expr {2 * $::core_margin}]
+  set a $::aspect_ratio
+  set b [expr {$margin * (1 + $a)}]
+  set c [expr {$margin * $margin - $area / $::utilization}]
+  set die_width [expr {($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+  set height [expr {max($a * $die_width - $margin, $::core_height_floor)}]
   set height [snap $height $::row_height ceil]
-  set width [snap [expr {$height / $::aspect_ratio}] $::site_width]
+  set width [snap [expr {($height + $margin) / $a - $margin}] $::site_width]
   return [list $width $height]
 }
 
@@ -213,6 +219,7 @@ puts $sizing "clock tree allowance    [format %9.1f [expr {$cell_area * $clock_t
 puts $sizing "macro area              [format %9.1f $macro_area] um2"
 puts $sizing "tap area                [format %9.1f [tap_area]] um2"
 puts $sizing "core                    [format %.2f $core_width] x [format %.2f $core_height] um"
+puts $sizing "die                     [format %.2f [expr {$core_width + 2 * $core_margin}]] x [format %.2f [expr {$core_height + 2 * $core_margin}]] um"
 puts $sizing "planned utilization     [format %.1f [expr {100 * ($fixed_area + [tap_area]) / $core_area}]]%"
 close $sizing
 puts [exec cat $build_dir/floorplan_sizing.txt]

@@ -40,10 +40,11 @@ set macro_halo 2.0
 set macro_gap 2.0
 set edge_channel 10.0
 # Cell area still to come after the floorplan, as fractions of the synthesized cell area. Scan
-# flops are swapped in at the floorplan and counted exactly. Buffering and setup repair in
-# placement added 6% at LANES=1 and 9% at LANES=2, with setup within 10 ps.
-set repair_allowance 0.07
-set clock_tree_allowance 0.02
+# flops are swapped in at the floorplan and counted exactly. In the first run to global route,
+# port buffers, electrical and setup repair added 6.4% (6.0% in placement, 0.4% at global
+# route), and the two clock trees with hold repair 6.6%.
+set repair_allowance 0.065
+set clock_tree_allowance 0.065
 set tap_cell TAPCELL_ASAP7_75t_R
 # the platform's tap distance
 set tap_distance 25

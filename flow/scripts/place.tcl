@@ -11,12 +11,17 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $repair_dont_use
 
-# electrical repair
-# Case analysis holds scan_en in both modes, so repair would leave its 11,000-pin net alone. It
-# is freed for this step, with a fanout limit so that the enable gets a tree and not a chain of
-# slew buffers.
+# scan chains
+source flow/scripts/scan_stitch.tcl
+read_constraints $func_sdc
+
+# port buffers and electrical repair
+# Case analysis holds scan_en and test_mode in both modes, so buffer_ports and repair would
+# leave them alone. They are freed for this step, with a fanout limit so that the enable gets a
+# tree and not a chain of slew buffers.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 

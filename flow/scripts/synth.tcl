@@ -55,7 +55,8 @@ abc -D $clock_period -script $abc_script -constr $build_dir/abc.constr \
 # clean-up
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+# One tie cell for each constant input, so that no tie net crosses the die
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$pass_buffer
 opt_clean -purge
 check -assert -mapped

@@ -1,0 +1,37 @@
+# Layout, floorplan and scan targets on a database of any stage
+
+LAYOUT_DB ?= $(BUILD_DIR)/final.odb
+LAYOUT_BAD_DIR ?= $(BUILD_DIR)/layout_checks
+LAYOUT_CASES := tests/cases/layout_checks
+
+.PHONY: check-layout check-layout-bad
+
+check-layout:
+	CHECK_DB=$(LAYOUT_DB) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/check_layout.log | sed "/^\[INFO/d"
+
+# Damaged copies of LAYOUT_DB, which must be a clock tree or later stage with its chain list
+# beside it. The check must fail on each copy with every FAIL line that the case expects.
+check-layout-bad:
+	@mkdir -p $(LAYOUT_BAD_DIR)
+	@status=0; \
+	for bad_case in damaged unstaged; do \
+	  log=$(LAYOUT_BAD_DIR)/$$bad_case.log; \
+	  GOOD_DB=$(LAYOUT_DB) BAD_DIR=$(LAYOUT_BAD_DIR) BAD_CASE=$$bad_case \
+	    $(OPENROAD) -exit -no_init $(LAYOUT_CASES)/make_bad.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  if CHECK_DB=$(LAYOUT_BAD_DIR)/$$bad_case/$(notdir $(LAYOUT_DB)) $(OPENROAD) -exit -no_init \
+	      scripts/check_floorplan.tcl >> $$log 2>&1; then \
+	    echo "$$bad_case: check_floorplan passed a damaged database"; \
+	    status=1; \
+	  fi; \
+	  while read -r pattern; do \
+	    case "$$pattern" in "#"* | "") continue ;; esac; \
+	    if grep -qE "^FAIL  $$pattern" $$log; then \
+	      echo "$$bad_case: fails as expected: $$pattern"; \
+	    else \
+	      echo "$$bad_case: no FAIL line for: $$pattern"; \
+	      status=1; \
+	    fi; \
+	  done < $(LAYOUT_CASES)/$$bad_case.expected; \
+	done; \
+	exit $$status

@@ -1,0 +1,22 @@
+# nsol_tile clock tree settings
+
+# tree cells and clustering
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 16
+set clock_cluster_diameter 30
+set clock_estimate_layer M5
+
+# The SRAM and register file clock pins, which are hung on the register tree's leaves
+set macro_clock_pin_names {clk rclk wclk}
+
+# aclk's root gets buffers of about 20 ps each at SS until its mean insertion is within half
+# of that of clk's.
+set clock_match_buffer BUFx4_ASAP7_75t_L
+set clock_match_step 20
+
+# repair after the tree
+# In the first run to global route, legalization and rerouting after repair took 14 ps of
+# setup slack back, so repair aims 10 ps above the target.
+set setup_margin 10
+set hold_margin 10
