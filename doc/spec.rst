@@ -709,6 +709,23 @@ are built separately. The ``aclk`` tree's insertion delay is matched to the ``cl
 at the slow corner after clock tree synthesis, and the crossings are closed by hold repair
 at the fast corner, where the two trees no longer match.
 
+Clock trees
+-----------
+
+The two trees are built separately, since each clock has its own port. They use LVT buffers
+(``BUFx4``, ``BUFx8`` and ``BUFx12``, ``BUFx12`` at the root) in clusters of at most 16
+sinks within 30 um. The tree builder would put the 16 macro clock pins on a tree of their
+own, clocked well ahead of the registers, so the pins are taken off the clock net before the
+tree is built and each is joined afterwards to the nearest leaf of the register tree from
+the same clock. The macros are then clocked with the registers that feed them and take their
+data.
+
+``aclk`` clocks 137 registers and ``clk`` 7,809, so the ``aclk`` tree comes out shallower.
+``BUFx4`` buffers of about 20 ps each are added at its root until the two mean insertion
+delays at SS are within 10 ps. In run pass2 the means were 322.5 ps for ``clk`` and 126.5
+ps for ``aclk`` before matching, and eight buffers gave 322.0 ps and 323.5 ps after repair
+at SS, and 198.8 ps and 189.3 ps at FF. The crossings are then closed by hold repair at FF.
+
 Resets
 ------
 
@@ -897,8 +914,10 @@ macros at one lane (section Memories) come from their LEF sizes.
      - 9,842.53
 
 With A the area of the standard cells and taps after repair, the core area is (9,842.5 + A)
-/ 0.52. At an aspect of 1.5 the width is the square root of that area divided by 1.5, and
-the height is 1.5 times the width.
+/ 0.52. The outline is the die, which is 1.5 times as tall as wide and holds the core with a
+2.16 um margin on every side (the macro grid), so with m = 4.32 um the die width w solves
+(w - m)(1.5 w - m) = (9,842.5 + A) / 0.52. The core height is then rounded up to whole rows
+and the width to whole sites.
 
 The plan estimated A at 7,000 um2 for two lanes, which gave a core of 149.4 by 224.1 um
 with 16 macros. The first synthesis gave far more cell area (section Lane count), so the
@@ -906,12 +925,13 @@ core grows. The floorplan script takes A from the synthesized cell area with all
 the scan flop swap, repair and the clock tree, measures the taps of a first outline, and
 sizes the core with the same rule.
 
-At one lane (run place-1lane-b) the floorplan counts 9,994.8 um2 of synthesized cells
-and 579.3 um2 for the scan flop swap, the allowances are 699.6 um2 for repair (7%, from the
-growth measured in placement) and 199.9 um2 for the clock tree (2%), and the taps take
-225.8 um2. With the 9,842.5 um2 of macros that gives a core of 166.32 by 249.48 um at
-51.9%. After placement the utilization is 51.2%, and 51.7% with the clock tree still to
-come.
+In the first pass to global route the cells grew by 13.2% of the synthesized cell area after
+the scan swap, 6.4% in placement and global route repair and 6.6% for the two clock trees
+and hold repair, so both allowances are 6.5%. At one lane (run pass2) the floorplan counts
+10,002.4 um2 of synthesized cells and 579.3 um2 for the scan flop swap, 650.2 um2 for repair
+and 650.2 um2 for the clock trees, and the taps take 228.1 um2. With the 9,842.5 um2 of
+macros that gives a core of 167.24 by 252.99 um in a die of 171.56 by 257.31 um at a planned
+51.9%. After the clock trees the utilization is 52%.
 
 Column height
 -------------
@@ -1038,16 +1058,36 @@ Test
 
 The tile has full scan with eight chains, seven on ``clk`` and one on ``aclk``, so that no
 chain changes clock. Chain 7 is the ``aclk`` chain. Synthesis maps flops to non-scan cells,
-which are swapped for ``SDFH`` scan cells in the database and stitched in placement order.
-The chains enter on ``scan_in[7:0]`` at the west edge and leave on ``scan_out[7:0]`` at the
-east edge. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0.
+which are swapped for ``SDFHx1`` scan cells after the floorplan. Placement stitches them by
+location: the ``clk`` flops are cut into seven horizontal bands of equal flop count, and each
+band is walked from west to east in 4 um columns that alternate up and down, so that a chain
+enters on ``scan_in[k]`` at the west edge and leaves on ``scan_out[k]`` at the east edge. The
+``aclk`` flops form chain 7 the same way. A reset synchronizer's second stage follows its
+first stage directly, so that the first stage feeds only the second in both modes and never
+ends a chain. ``SDFHx1`` has only an inverted output, so every flop inverts the shifted data,
+and a chain of odd length returns the stream inverted. In the RTL ``scan_in`` is unused and
+``scan_out`` is tied to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Chain
+     - Clock
+     - Flops (run pass2)
+   * - 0, 2, 4, 6
+     - ``clk``
+     - 1,116
+   * - 1, 3, 5
+     - ``clk``
+     - 1,115
+   * - 7
+     - ``aclk``
+     - 137
 
 Clock gates are ``ICGx1`` cells behind ``nsol_clock_gate``, with ``scan_en`` on the test
 enable, so every gated register shifts. There are 74 of them, one for the load port, one
 for the result port and 72 in the injection unit (one for each queue entry and register
 group). The project's own scripts simulate a shift through every chain and run a short
-four-state simulation in which no control output is unknown after reset.
-
-.. pending figure: scan_chain_lengths
-
-The chain lengths after stitching are recorded here.
+four-state simulation in which no control output is unknown after reset (``make scan-shift``
+and ``make four-state``).

@@ -1,4 +1,4 @@
-# Final stage, GDS and hand-off views, from the routed database
+# Final stage, GDS and hand-off views, from the routed database after its ECO
 
 .PHONY: final views check-stream-gds
 
@@ -8,7 +8,7 @@ MODE_NAMES = func shift
 # macros that have no layout and stay black boxes in the GDS
 BLACK_BOXES = fake.*
 
-FINAL_INPUTS = $(BUILD_DIR)/route.odb $(SETUP) flow/scripts/final.tcl flow/scripts/layout_image.py
+FINAL_INPUTS = $(BUILD_DIR)/eco.odb $(SETUP) flow/scripts/final.tcl flow/scripts/layout_image.py
 GDS_INPUTS = $(BUILD_DIR)/final.def flow/scripts/stream_gds.py
 LAYOUT_VIEW_INPUTS = $(BUILD_DIR)/final.odb $(SETUP) flow/scripts/views_layout.tcl
 TIMING_VIEW_INPUTS = $(BUILD_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(BUILD_DIR)/model.sdc $(SETUP) \
@@ -25,7 +25,7 @@ final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 views: $(VIEW_FILES)
 
 # final stage
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,$(FINAL_INPUTS),NUM_THREADS=$(NUM_THREADS))
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/final.stamp

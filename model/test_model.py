@@ -336,15 +336,18 @@ def test_generated_cases_are_current():
         import subprocess
         subprocess.run([sys.executable, os.path.join(REPOSITORY, "model", "generate.py"), "--out", folder],
                        check=True, stdout=subprocess.DEVNULL)
-        for lanes in sorted(os.listdir(committed)):
-            for case in sorted(os.listdir(os.path.join(committed, lanes))):
+        # tests/cases also holds the inputs of other checks, beside the model's lanes folders
+        for lanes in sorted(os.listdir(folder)):
+            assert os.path.isdir(os.path.join(committed, lanes)), lanes
+            generated = sorted(os.listdir(os.path.join(folder, lanes)))
+            assert generated == sorted(os.listdir(os.path.join(committed, lanes))), lanes
+            for case in generated:
                 left = os.path.join(committed, lanes, case)
                 right = os.path.join(folder, lanes, case)
                 names = sorted(os.listdir(left))
                 assert names == sorted(os.listdir(right)), case
                 match, mismatch, errors = filecmp.cmpfiles(left, right, names, shallow=False)
                 assert not mismatch and not errors, (lanes, case, mismatch, errors)
-        assert sorted(os.listdir(folder)) == sorted(os.listdir(committed))
 
 
 def main():

@@ -4,7 +4,7 @@ source flow/$::env(DESIGN)/setup.tcl
 set_thread_count $threads
 set start [clock milliseconds]
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # The picture is taken before the fill. save_picture would draw the fillers as logic over every gap.
 save_picture $build_dir/final.png 800
