@@ -3,7 +3,8 @@ nsol_tile runs
 =============
 
 Each row is one run of the flow at the stage it reached. Slacks are in ps at SS for setup
-and at FF for hold, with ideal clocks before the clock tree. Area is the design area that
+and at FF for hold, with ideal clocks before the clock tree, and from sign-off's timing for a
+run that reached it. DRC counts sign-off's markers beyond a stock block's. Area is the design area that
 OpenROAD reports (standard cells, taps and macros). A record of each run that decided
 something follows the table.
 
@@ -44,7 +45,7 @@ something follows the table.
      - 21,101 (50%)
      - `place_one_lane.rst`
    * - place-1lane-b
-     - this commit
+     - 65f6199
      - 1
      - detailed placement
      - -8.4
@@ -54,3 +55,25 @@ something follows the table.
      - not routed
      - 21,243 (51%)
      - `place_one_lane.rst`
+   * - pass1
+     - 791da8c
+     - 1
+     - global route (detailed route stopped)
+     - -14.4
+     - -479
+     - -1.6
+     - 0
+     - not routed
+     - 21,966 (53%)
+     - `first_pass.rst`
+   * - pass2
+     - 791da8c
+     - 1
+     - ECO and GDS, sign-off FAIL on hold and clock slew
+     - +7.5
+     - 0
+     - -3.7
+     - 0
+     - 0
+     - 21,967 (51.9%)
+     - `second_pass.rst`

@@ -33,11 +33,33 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# stronger leaves for the macro clock pins
+set leaf_master [[ord::get_db] findMaster $macro_leaf_buffer]
+set resized_leaves 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pin_names} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set leaf [$driver getInst]
+      if {[$driver isOutputSignal] && [[$leaf getMaster] getName] ne $macro_leaf_buffer} {
+        $leaf swapMaster $leaf_master
+        incr resized_leaves
+      }
+    }
+  }
+}
+puts "eco: $resized_leaves macro clock leaves resized to $macro_leaf_buffer"
+
 # repair
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_margin -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $eco_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 read_constraints $func_sdc
 
 # Only new and resized cells may move in legalization, so every other wire stays valid.
