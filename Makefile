@@ -137,11 +137,11 @@ include flow/sims.mk
 
 # Power sources for the IR analysis, at the bump sites over the final layout
 .PHONY: bumps bumps-check signoff
-bumps: $(BUILD_DIR)/final.odb
-	BUMP_DB=$< $(OPENROAD) -exit -no_init scripts/bump_sources.tcl 2>&1 | sed "/^\[INFO/d"
+bumps:
+	BUMP_DB=$(BUILD_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/bump_sources.tcl 2>&1 | sed "/^\[INFO/d"
 
-bumps-check: $(BUILD_DIR)/final.odb
-	BUMP_DB=$< BUMP_TOML=$(BUILD_DIR)/bumps.toml $(OPENROAD) -exit -no_init scripts/bump_sources.tcl 2>&1 \
+bumps-check:
+	BUMP_DB=$(BUILD_DIR)/final.odb BUMP_TOML=$(BUILD_DIR)/bumps.toml $(OPENROAD) -exit -no_init scripts/bump_sources.tcl 2>&1 \
 	  | sed "/^\[INFO/d"
 	diff signoff/$(DESIGN).bumps.toml $(BUILD_DIR)/bumps.toml
 

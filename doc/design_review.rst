@@ -120,8 +120,9 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
        length counts the gate's latch cycle.
      - ``+test=reset_min``, ``+test=core_reset``, ``+test=axi_reset``, the four-state
        simulation, gate-level simulation from random starts
-     - bench run passes (``signoff --only bench``) for the RTL runs. The four-state and
-       gate-level simulations are not run yet.
+     - bench run passes (``signoff --only bench``) for the RTL runs. ``make four-state``
+       passes, and sign-off's gatesim passes every run on both netlists from three random
+       starts and from all ones (run pass2).
    * - 10
      - A generated ``aclk`` on its own port has no path from ``clk``. OpenSTA warns and
        takes zero source latency, so a 20 ps offset at the pins goes unseen in the crossing
@@ -132,8 +133,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
        no missing-path warning.
      - sign-off timing reports of both modes, read for the warning and for the crossing
        paths
-     - ``signoff run --early`` on the placed database passes sdc, constrained and
-       exceptions (run place-1lane); the routed sign-off is not run yet
+     - the routed sign-off passes sdc, constrained, exceptions and crossings in both modes
+       (run pass2); its crossing paths meet setup and hold at every corner
    * - 11
      - Four 42 um banks under the 46.8 um machine state macro need 222.8 um in a 221 um
        core, and at 56% four band macros leave no room for halos between the columns.
@@ -141,8 +142,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - Only 42 um macros go on top of a column. The injection and machine state memories
        sit back to back in the north centre. The core stays at least 218 um tall.
      - the floorplan check script on both outlines
-     - passes on the base outline (run place-1lane-b: core 249.48 um tall, macros in R0 or
-       MY with 2 um halos); the 56% outline is not built yet
+     - passes on the base outline (run pass2: core 252.99 um tall, macros in R0 or MY with
+       2 um halos); the 56% outline is not built yet
    * - 12
      - With every M9 strap as a source the IR check sees only the tile's own drop and hides
        the chip grid's drop within the tile, which adds to it.
@@ -150,7 +151,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - The sources are bump sites on M9, each rail every 50 um, and the integration notes
        state that pitch.
      - the sign-off IR check
-     - not run yet
+     - passes on the base outline from 45 bump feed points a rail: 1.30% worst drop at
+       80.0 mW (run pass2)
    * - 13
      - The two clock trees share no path, and trees matched at the slow corner differ at the
        fast corner, where wires do not scale with the cells.
@@ -158,7 +160,10 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - The crossings are closed by hold repair at the fast corner, and the pin offset is
        bounded as in row 10.
      - sign-off timing reports, fast-corner hold of the crossing paths
-     - not run yet
+     - the crossing paths meet hold at FF (run pass2). Hold misses by 3.7 ps at FF on a
+       load port register, which is no crossing, and is open in ``signoff/pending``.
+       After routing the ``aclk`` tree is 10.2 ps later than ``clk`` at SS, against the
+       layout check's bound of 10 ps, also open.
    * - 14
      - 147 by 221 um gives 53.6%, not 52%. At 52% and an aspect of 1.5 the core is 149.4 by
        224.1 um, and 56% needs about 139 um of width.
@@ -166,8 +171,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - The plan quotes 149.4 by 224.1 um and 138.7 um. The specification derives the core
        from the same rule for the built tile and counts tap cells.
      - the floorplan check script's utilization on both outlines
-     - base outline 166.32 by 249.48 um, 51.2% placed and 51.7% with the clock tree still
-       to come (run place-1lane-b); the 56% outline is not built yet
+     - base outline: core 167.24 by 252.99 um in a die of 171.56 by 257.31 um (aspect 1.5
+       on the die), 51.9% after routing (run pass2); the 56% outline is not built yet
    * - 15
      - On a tie line of y = -j10 the tiles send boundary voltages but add what they receive
        as currents, so tile B adds 1.0 where yV = -j10 is needed.

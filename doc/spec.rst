@@ -1025,11 +1025,15 @@ the bump pitch that this assumes. The macros are taken at 1.5 mW each and the
 ``fakeram7_64x256`` at 3 mW, which is 22.5 mW for the 14 macros at one lane. The standard
 cells are taken at the power that the workload run's activity gives.
 
-.. pending figure: cell_power_mw
-.. pending figure: ir_drop_base_pct
-.. pending figure: ir_drop_revision_pct
+Sign-off's extraction takes M9 at 0.4 ohm a square, so M8 and M9 carry 1.8 um straps of each
+rail at a 6 um pitch, as wide as the DRC deck allows long wires with a margin, at the 1 um
+spacing of wide metal. The bumps are 16 um pads, and each feeds every M9 strap of its rail
+that it covers, 45 feed points for each rail on the base outline (``make bumps``).
 
-The cell power and the sign-off IR drop of each rail on both outlines are recorded here.
+On the base outline (run pass2) the workload gives 80.0 mW at TT, 61.0 mW of it in the
+macros as their Liberty views and the figures above give it, and 19.0 mW in the standard
+cells. The worst static drop is 1.30% (9.1 mV), against the 3% limit. The 56% outline is not
+built yet.
 
 
 Outline revision

@@ -13,11 +13,12 @@ four-state:
 four-state-bad:
 	scripts/four_state.sh $(SIMS_DIR)/four_state_bad +skip_reset
 
-scan-shift: $(SCAN_DB) $(SCAN_CHAINS)
+# The database is not a prerequisite, so that the check never starts a flow stage.
+scan-shift:
 	scripts/scan_shift.sh $(SCAN_DB) $(SCAN_CHAINS) $(SIMS_DIR)/scan_shift
 
 # Expected to fail: the chain file has chain 3 one flop shorter than the netlist.
-scan-shift-bad: $(SCAN_DB) $(SCAN_CHAINS)
+scan-shift-bad:
 	mkdir -p $(SIMS_DIR)/scan_shift_bad
 	awk -F '\t' 'NR == FNR { if ($$1 == 3) last = FNR; next } FNR != last' \
 	  $(SCAN_CHAINS) $(SCAN_CHAINS) > $(SIMS_DIR)/scan_shift_bad/scan_chains.tsv

@@ -7,32 +7,50 @@ substitution over precomputed sparse LU factors, updates the injections from vol
 loads and generator Norton currents, and iterates with its neighbours over the boundary
 exchange until the voltages converge. It then integrates the swing equation of its generators
 and streams out the results. The block is one flat level on ASAP7 at 850 MHz, with one solver
-lane and 14 SRAM macros, and is not signed off yet.
+lane and 14 SRAM macros. It has been taken to GDS and through the whole sign-off, and is not
+signed off yet: hold misses by 3.7 ps on one port register and 59 register clock pins see
+too much clock slew (see Open items).
 
-<img src="runs/images/place_lanes1.png" alt="placed nsol_tile" width="300">
+<img src="runs/images/final_pass2.png" alt="nsol_tile after routing" width="300">
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`,
 notes for chip integration in `doc/integration.rst`, and the plan review in
 `doc/design_review.rst`. Run records are in `runs/`.
 
+## RTL freeze
+
+The RTL is frozen as of this revision. Later RTL changes need a reason from a report, a
+review or a failing test, written in the commit. The outline that the final cell area gives
+at 52% utilization and aspect 1.5 (run pass2: 12,124 um2 of cells and taps and 9,842.5 um2
+of macros) is the die of the base revision:
+
+| | width | height | area |
+|---|---|---|---|
+| die (outline) | 171.56 um | 257.31 um | 44,144 um2 |
+| core | 167.24 um | 252.99 um | 42,310 um2 |
+
 ## Targets and results
 
-Figures come from commit 65f6199, run `place-1lane-b` (`make place`), unless the row says
-otherwise. Nothing has been routed yet, so the sign-off rows are open.
+Figures come from run pass2 and its `signoff run` (commit 791da8c flow, `make final`),
+unless the row says otherwise.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.176 ns (850 MHz) at SS | WNS -8.4 ps, TNS -75 ps after placement, ideal clocks | place-1lane-b |
-| hold | met at SS and FF | -11.7 ps at FF on input port registers, before the clock tree | place-1lane-b |
-| iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1 (goal figure 2,150) | bench +test=workload, `signoff run --only bench` |
-| lane count | 1 or 2, nearest 50,000 cells | LANES=1: 75,944 cells (71,694 without buffers and ties); two lanes gave 130,084 | `make synth` |
-| utilization | 52% at aspect 1.5 | 51.2% placed, 51.7% with the clock tree allowance; core 166.32 x 249.48 um | place-1lane-b |
-| SLVT share | at most 35% of cells | 3.0% | place-1lane-b |
-| signal layers | M1 to M7 | M2 to M7 set for routing; not routed | |
-| pins | west and east edges only | 459 signal pins on their edges (floorplan check) | place-1lane-b |
-| static IR drop | 3% per rail | not run | |
-| port budgets and modes | func and shift SDC | `signoff run --early` passes sdc, constrained, exceptions | place-1lane |
-| bench, coverage, mutants | sign-off bars | pass: lines 99.4%, branches 97.9%, mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants` in a CI run of `.ci/run` |
+| core clock | 1.176 ns (850 MHz) at SS | setup slack +7.5 ps at SS, +190.5 ps at TT, +268.7 ps at FF | sign-off slack |
+| hold | met at SS and FF, 10 ps uncertainty | +8.0 ps at SS, -3.7 ps at FF on 2 of 17,148 endpoints | sign-off slack |
+| AXI clock | 2.352 ns, tree matched to clk at SS | 1.5 ps apart after the tree stage; 10.2 ps apart on the routed layout against the own bound of 10 ps (sign-off: 303.6 ps against 291.5 ps) | `make check-layout`, sign-off clocks |
+| clock slew | 60 ps at TT (ASAP7) | 80.3 ps on 59 of 7,946 register clock pins | sign-off clocks |
+| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met, 29.5 ps | sign-off sdc, clocks |
+| iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1 | sign-off bench, goals |
+| lane count | 1 or 2, nearest 50,000 cells | LANES=1: 76,755 cells (72,070 without buffers and ties) | `make synth` |
+| utilization, aspect | 52%, 1.5 | 51.9%, die aspect 1.4998 | sign-off placement, `make check-layout` |
+| SLVT share | at most 35% of cells | 5.3% (4,806 of 90,421) | `make check-layout` |
+| signal layers | M1 to M7 | M2 to M7, nothing above | sign-off routing |
+| pins | west and east edges only | 459 signal pins on their edges, on M4, supplies on M9 | `make check-layout` |
+| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.1 mV) at 80.0 mW | sign-off ir, power |
+| DRC, LVS, routing | no marker beyond a stock block's | none | sign-off drc, lvs, routing |
+| scan | 8 chains, 7 on clk and 1 on aclk | 7 x 1,115 or 1,116 and 1 x 137, shift simulation passes | `make scan-shift` |
+| bench, coverage, mutants | sign-off bars | pass: lines 99.4%, branches 97.9%, mutants 28 of 30 and 19 of 20 | sign-off function |
 | outline revision at 56% | both revisions signed off | not started | |
 
 ## Building and testing
@@ -44,16 +62,27 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (`make ci-flow`), and `signoff run --early` on the placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each writes its database under `build/nsol_tile/`, `final` also the GDS |
+| `make views` | hand-off views in `build/nsol_tile/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
+| `make signoff` | every stage from the checkout to GDS and the views, `signoff run signoff/nsol_tile.toml`, then the project's own checks below; it takes about three hours on 8 threads |
+| `make check-layout`, `scan-shift`, `four-state`, `bumps-check` | the project's own checks: outline, utilization, SLVT share, pins, chains and clock insertion of a database; a shift through every chain of the final netlist; a four-state RTL simulation with no control output unknown after reset; the committed IR sources against the final layout |
+| `make check-layout-bad`, `scan-shift-bad`, `four-state-bad` | each own check run on a damaged input, where it must fail |
 | `make model` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `make floorplan`, `make place` | flow stages; each writes its database under `build/nsol_tile/` |
 
 `.ci/run` installs what the checks use and runs `make test`. A stage is redone when the
 content of its inputs changes. `LANES` (default 1) selects the lane count.
 
+Port skew at the port registers and the signal layers are judged by `signoff` itself
+(checks clocks and routing), so the project's scripts leave them out.
+
 ## Open items
 
-The tile is not signed off. Open: scan chain stitching, the clock trees, hold repair,
-routing, GDS, the hand-off views, power and IR analysis, the full `signoff run`, and the
-56% outline revision. The limits file states a planned size of 100,000 cells, twice the
-statement of work's estimate of 50,000; the synthesis report's count stands against both
-(see `signoff/pending`).
+The tile is not signed off. `signoff/pending` lists each open check with its figure: hold
+at FF on the load port register of `load_data[61]` (-3.7 ps) and the clock slew at TT under
+the tree leaves that also drive macro clock pins (80.3 ps against 60 ps). The ECO stage has
+been changed for both, and its run is the next step. The project's own layout check finds the
+`aclk` tree 10.2 ps later than `clk` on the routed layout, against its bound of 10 ps. The 56% outline revision is not
+started. The limits file states a planned size of 100,000 cells, twice the statement of
+work's estimate of 50,000; the synthesis report's count stands against both (see
+`signoff/pending`). The SRAM and register file views are typical-only fakeram models, so
+timing through them and their power are estimates.
