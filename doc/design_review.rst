@@ -160,10 +160,10 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - The crossings are closed by hold repair at the fast corner, and the pin offset is
        bounded as in row 10.
      - sign-off timing reports, fast-corner hold of the crossing paths
-     - the crossing paths meet hold at FF (run pass2). Hold misses by 3.7 ps at FF on a
-       load port register, which is no crossing, and is open in ``signoff/pending``.
-       After routing the ``aclk`` tree is 10.2 ps later than ``clk`` at SS, against the
-       layout check's bound of 10 ps, also open.
+     - hold is met at every corner in both modes, the crossing paths included (run pass2
+       after its second ECO round, +1.1 ps at FF). After routing the ``aclk`` tree is
+       10.4 ps later than ``clk`` at SS, against the layout check's bound of 10 ps, which
+       is open in ``signoff/pending``.
    * - 14
      - 147 by 221 um gives 53.6%, not 52%. At 52% and an aspect of 1.5 the core is 149.4 by
        224.1 um, and 56% needs about 139 um of width.
@@ -172,7 +172,7 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
        from the same rule for the built tile and counts tap cells.
      - the floorplan check script's utilization on both outlines
      - base outline: core 167.24 by 252.99 um in a die of 171.56 by 257.31 um (aspect 1.5
-       on the die), 51.9% after routing (run pass2); the 56% outline is not built yet
+       on the die), 52.0% after routing (run pass2); the 56% outline is not built yet
    * - 15
      - On a tie line of y = -j10 the tiles send boundary voltages but add what they receive
        as currents, so tile B adds 1.0 where yV = -j10 is needed.

@@ -931,7 +931,7 @@ and hold repair, so both allowances are 6.5%. At one lane (run pass2) the floorp
 10,002.4 um2 of synthesized cells and 579.3 um2 for the scan flop swap, 650.2 um2 for repair
 and 650.2 um2 for the clock trees, and the taps take 228.1 um2. With the 9,842.5 um2 of
 macros that gives a core of 167.24 by 252.99 um in a die of 171.56 by 257.31 um at a planned
-51.9%. After the clock trees the utilization is 52%.
+51.9%. After the clock trees the utilization is 52%, and 52.0% on the final layout.
 
 Column height
 -------------

@@ -69,11 +69,22 @@ something follows the table.
    * - pass2
      - 791da8c
      - 1
-     - ECO and GDS, sign-off FAIL on hold and clock slew
+     - first ECO round and GDS, sign-off FAIL on hold and clock slew
      - +7.5
      - 0
      - -3.7
      - 0
      - 0
      - 21,967 (51.9%)
+     - `second_pass.rst`
+   * - pass2-eco2
+     - this commit
+     - 1
+     - second ECO round and GDS, sign-off OPEN on clock slew
+     - +7.5
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 22,004 (52.0%)
      - `second_pass.rst`

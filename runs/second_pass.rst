@@ -129,3 +129,31 @@ parasitics found eight such leaves with register pins over 55 ps. The clock tree
 the 16 macro clock pins to 12 leaves after the tree is built, so the builder never sized those
 leaves for them. A second ECO round gives all 12 leaves BUFx16f and repairs hold with an
 11 ps margin.
+
+Second ECO round
+================
+
+``eco.tcl`` with the new settings ran on the same routed database (its own folder, then
+copied in as ``eco.odb``; ``make final`` and ``make views`` followed). It sized the 12 leaves
+up, repaired hold with 11 ps of margin and routed 1,043 nets again, 49 minutes in all,
+ending with no routing violation::
+
+    eco: 12 macro clock leaves resized to BUFx16f_ASAP7_75t_L
+    eco: 522 cells new, resized or moved, 1043 nets to route again
+    after the ECO
+    worst slack max 7.97
+    worst slack min 6.60
+
+The whole ``signoff run`` on it (20 minutes, ``--record``) passed slack, and the clock slew
+fell from 80.3 ps on 59 pins to 62.2 ps on two::
+
+    PASS  slack        (hold at FF +1.1 ps, at SS +9.5 ps; setup at SS +7.5 ps)
+    OPEN  clocks       14 of 16 items passed
+          fail slew/func/TT: 62.204 ps (at most 60), u_injection.u_integrator.product_carry[8]$_DFF_P_/CLK;
+          2 of 7946 pins over
+
+Every other check passed as before: power 80.0 mW, worst drop 1.30%, utilization 52.0%,
+no routing or DRC marker, lvs, equiv and gatesim. The project's own checks on the final
+database: ``make scan-shift`` and ``make bumps-check`` pass, and ``make check-layout`` fails
+only on the ``aclk`` offset, 10.4 ps against its 10 ps bound (1.5 ps after the clock tree
+stage). The remaining slew and the offset are open in ``signoff/pending``.

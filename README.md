@@ -8,8 +8,8 @@ loads and generator Norton currents, and iterates with its neighbours over the b
 exchange until the voltages converge. It then integrates the swing equation of its generators
 and streams out the results. The block is one flat level on ASAP7 at 850 MHz, with one solver
 lane and 14 SRAM macros. It has been taken to GDS and through the whole sign-off, and is not
-signed off yet: hold misses by 3.7 ps on one port register and 59 register clock pins see
-too much clock slew (see Open items).
+signed off yet: two register clock pins see 62 ps of clock slew against 60 ps (see Open
+items).
 
 <img src="runs/images/final_pass2.png" alt="nsol_tile after routing" width="300">
 
@@ -21,7 +21,7 @@ notes for chip integration in `doc/integration.rst`, and the plan review in
 
 The RTL is frozen as of this revision. Later RTL changes need a reason from a report, a
 review or a failing test, written in the commit. The outline that the final cell area gives
-at 52% utilization and aspect 1.5 (run pass2: 12,124 um2 of cells and taps and 9,842.5 um2
+at 52% utilization and aspect 1.5 (run pass2: 12,161 um2 of cells and taps and 9,842.5 um2
 of macros) is the die of the base revision:
 
 | | width | height | area |
@@ -31,20 +31,20 @@ of macros) is the die of the base revision:
 
 ## Targets and results
 
-Figures come from run pass2 and its `signoff run` (commit 791da8c flow, `make final`),
-unless the row says otherwise.
+Figures come from run pass2 after its second ECO round and the `signoff run` on it, unless
+the row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.176 ns (850 MHz) at SS | setup slack +7.5 ps at SS, +190.5 ps at TT, +268.7 ps at FF | sign-off slack |
-| hold | met at SS and FF, 10 ps uncertainty | +8.0 ps at SS, -3.7 ps at FF on 2 of 17,148 endpoints | sign-off slack |
-| AXI clock | 2.352 ns, tree matched to clk at SS | 1.5 ps apart after the tree stage; 10.2 ps apart on the routed layout against the own bound of 10 ps (sign-off: 303.6 ps against 291.5 ps) | `make check-layout`, sign-off clocks |
-| clock slew | 60 ps at TT (ASAP7) | 80.3 ps on 59 of 7,946 register clock pins | sign-off clocks |
-| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met, 29.5 ps | sign-off sdc, clocks |
+| core clock | 1.176 ns (850 MHz) at SS | setup slack +7.5 ps at SS, +191.6 ps at TT, +269.0 ps at FF | sign-off slack |
+| hold | met at SS and FF, 10 ps uncertainty | +9.5 ps at SS, +1.1 ps at FF | sign-off slack |
+| AXI clock | 2.352 ns, tree matched to clk at SS | 1.5 ps apart after the tree stage; 10.4 ps apart on the routed layout against the own bound of 10 ps (sign-off: 303.6 ps against 291.3 ps) | `make check-layout`, sign-off clocks |
+| clock slew | 60 ps at TT (ASAP7) | 62.2 ps on 2 of 7,946 register clock pins | sign-off clocks |
+| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met, 29.7 ps | sign-off sdc, clocks |
 | iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1 | sign-off bench, goals |
 | lane count | 1 or 2, nearest 50,000 cells | LANES=1: 76,755 cells (72,070 without buffers and ties) | `make synth` |
-| utilization, aspect | 52%, 1.5 | 51.9%, die aspect 1.4998 | sign-off placement, `make check-layout` |
-| SLVT share | at most 35% of cells | 5.3% (4,806 of 90,421) | `make check-layout` |
+| utilization, aspect | 52%, 1.5 | 52.0%, die aspect 1.4998 | sign-off placement, `make check-layout` |
+| SLVT share | at most 35% of cells | 5.3% (4,806 of 90,909) | `make check-layout` |
 | signal layers | M1 to M7 | M2 to M7, nothing above | sign-off routing |
 | pins | west and east edges only | 459 signal pins on their edges, on M4, supplies on M9 | `make check-layout` |
 | static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.1 mV) at 80.0 mW | sign-off ir, power |
@@ -77,11 +77,10 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 
 ## Open items
 
-The tile is not signed off. `signoff/pending` lists each open check with its figure: hold
-at FF on the load port register of `load_data[61]` (-3.7 ps) and the clock slew at TT under
-the tree leaves that also drive macro clock pins (80.3 ps against 60 ps). The ECO stage has
-been changed for both, and its run is the next step. The project's own layout check finds the
-`aclk` tree 10.2 ps later than `clk` on the routed layout, against its bound of 10 ps. The 56% outline revision is not
+The tile is not signed off. The whole `signoff run` on run pass2 after its second ECO round
+passes every check but one: clock slew at TT is 62.2 ps against 60 ps on two register clock
+pins (`signoff/pending`). The project's own layout check finds the `aclk` tree 10.4 ps later
+than `clk` on the routed layout, against its bound of 10 ps. The 56% outline revision is not
 started. The limits file states a planned size of 100,000 cells, twice the statement of
 work's estimate of 50,000; the synthesis report's count stands against both (see
 `signoff/pending`). The SRAM and register file views are typical-only fakeram models, so
