@@ -157,3 +157,7 @@ no routing or DRC marker, lvs, equiv and gatesim. The project's own checks on th
 database: ``make scan-shift`` and ``make bumps-check`` pass, and ``make check-layout`` fails
 only on the ``aclk`` offset, 10.4 ps against its 10 ps bound (1.5 ps after the clock tree
 stage). The remaining slew and the offset are open in ``signoff/pending``.
+
+A second whole run without ``--record``, against the pending list above, ended in SIGNOFF
+OPEN: 28 checks passed (record within 2% of ``runs/signoff.csv``), clocks open, and frozen,
+antenna, rebuilt, levels and faults not applicable.

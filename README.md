@@ -78,7 +78,7 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 ## Open items
 
 The tile is not signed off. The whole `signoff run` on run pass2 after its second ECO round
-passes every check but one: clock slew at TT is 62.2 ps against 60 ps on two register clock
+ends in SIGNOFF OPEN: 28 checks pass (record included) and one is open, clock slew at TT is 62.2 ps against 60 ps on two register clock
 pins (`signoff/pending`). The project's own layout check finds the `aclk` tree 10.4 ps later
 than `clk` on the routed layout, against its bound of 10 ps. The 56% outline revision is not
 started. The limits file states a planned size of 100,000 cells, twice the statement of
