@@ -60,10 +60,16 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - Each lane owns one bank of every copy and closes only its own rows in both passes,
        so each bank has one writer.
      - ``+test=directed`` (header_level, both lanes closing header-only rows every cycle),
-       the assertion in ``nsol_lane``
-     - bench run passes (``signoff --only bench``). At LANES = 1 there is one writer, so
-       the conflict case is exercised only at LANES = 2, where the bench also passes
-       (``signoff --only design,bench`` with the top's LANES set to 2).
+       the assertion in ``nsol_lane``, ``make random-start``. The assertion checks that
+       each row's broadcast comes exactly eight cycles after its last entry issues. Every
+       register powers up random, so the testbench holds assertions off until both resets
+       have acted.
+     - bench run passes (``signoff --only bench``). ``make random-start`` (the workload and
+       reset_min runs from eight random starts and from all ones) passes. Its bad case,
+       ``make random-start-bad``, checks one cycle early and fails at the first row close
+       after reset. At LANES = 1 there is one writer, so the conflict case is exercised only
+       at LANES = 2, where the bench also passes (``signoff --only design,bench`` with the
+       top's LANES set to 2).
    * - 4
      - Boundary words leave with early backward closes, so a tile can vote converged while
        a later leaf bus still changes by 5e-3 against a tolerance of 1e-4. Tiles with

@@ -644,18 +644,20 @@ two-lane count is below 50,000 + d/2. A lane synthesized alone maps to about 35,
 so that bound is near 68,000, and the two-lane count is far above it. **LANES is therefore
 1.** The injection unit also shrinks at one lane, from about 24,800 cells to 21,500.
 
-The planned size is corrected upward to the synthesized count, and no logic is added or
-removed to reach 50,000. Most of the cells are in the exact arithmetic. Each lane has two
-complex 24 by 24 multiply-accumulates and the 32 by 24 reciprocal multiply, all built as
-exact carry-save trees. The injection unit holds exact complex arithmetic, close queues of
-20 entries per lane and the integrator with its shared multiplier.
+The planned size is corrected to 76,755 cells at one lane, the count that ``make synth``
+gives (72,070 without buffers and ties). One lane is kept because the two-lane count of
+130,084 is far above the bound of about 68,000. No logic is added or removed to reach
+50,000. Most of the cells are in the exact arithmetic. Each lane has two complex 24 by 24
+multiply-accumulates and the 32 by 24 reciprocal multiply, all built as exact carry-save
+trees. The injection unit holds exact complex arithmetic, close queues of 20 entries per
+lane and the integrator with its shared multiplier.
 
 At one lane the budget is 3,200 cycles against 2,048 of issue, and the port does not bind.
 The tile has 14 macros instead of the statement of work's 16, which assumed two lanes.
 
-The synthesis at one lane (``make synth``, run place-1lane) gave 75,944 cells, 71,694
-without buffers and ties, with 7,946 flops and 9,771 um2 of cell area, against 130,084
-cells at two lanes.
+The locked limits give cells = 100,000. That figure is not the planned size but a ceiling
+for the size check, set at twice the planned 50,000 because synthesis settings alone move
+the count by about half.
 
 
 Clocks and resets

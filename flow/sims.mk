@@ -4,7 +4,7 @@ SIMS_DIR ?= build/sims
 SCAN_DB ?= $(BUILD_DIR)/final.odb
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad random-start random-start-bad
 
 four-state:
 	scripts/four_state.sh $(SIMS_DIR)/four_state
@@ -24,3 +24,47 @@ scan-shift-bad:
 	  $(SCAN_CHAINS) $(SCAN_CHAINS) > $(SIMS_DIR)/scan_shift_bad/scan_chains.tsv
 	scripts/scan_shift.sh $(SCAN_DB) $(SIMS_DIR)/scan_shift_bad/scan_chains.tsv \
 	  $(SIMS_DIR)/scan_shift_bad
+
+# Testbench in Verilator from random and all-ones register and memory values
+RANDOM_START_TESTS ?= workload reset_min
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+RANDOM_START_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RANDOM_START_BENCH = $(wildcard tb/models/*.v) tb/cells/ICGx1_ASAP7_75t_R.v tb/nsol_tile_tb.sv
+
+# A run passes on BENCH PASS with no failed assertion, no error line and a clean exit.
+define random_start
+	verilator --binary --timing --assert -Wno-fatal --x-assign unique --x-initial unique -j 4 \
+	  -Mdir $(1)/obj --top-module nsol_tile_tb -o nsol_tile_tb $(2) $(RANDOM_START_BENCH) \
+	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	@passed=0; failed=0; \
+	for test in $(RANDOM_START_TESTS); do \
+	  for start in $(RANDOM_START_SEEDS) ones; do \
+	    if [ $$start = ones ]; then init="+verilator+rand+reset+1"; else init="+verilator+rand+reset+2 +verilator+seed+$$start"; fi; \
+	    log=$(1)/$${test}_$$start.log; \
+	    status=0; \
+	    timeout 120 $(1)/obj/nsol_tile_tb $$init +test=$$test +period_ns=1.176 > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && \
+	       ! grep -q -E 'Assertion failed|BENCH FAIL|^ERROR|%Error' $$log; then \
+	      passed=$$((passed + 1)); echo "random-start: $$test from $$start: pass"; \
+	    else \
+	      failed=$$((failed + 1)); echo "random-start: $$test from $$start: FAIL (exit $$status), log in $$log"; \
+	      grep -m 3 -E 'Assertion failed|BENCH FAIL|^ERROR|%Error' $$log || true; \
+	    fi; \
+	  done; \
+	done; \
+	echo "random-start: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+random-start:
+	@mkdir -p $(SIMS_DIR)/random_start
+	$(call random_start,$(SIMS_DIR)/random_start,$(RANDOM_START_RTL))
+
+# Expected to fail: the lane's twelve-cycle check looks one cycle too early, so it fires at
+# the first row close after reset.
+random-start-bad: RANDOM_START_SEEDS = 1
+random-start-bad:
+	@mkdir -p $(SIMS_DIR)/random_start_bad
+	sed 's/== last_issue_history\[7\]/== last_issue_history[6]/' rtl/nsol_lane.v > $(SIMS_DIR)/random_start_bad/nsol_lane.v
+	grep -q '== last_issue_history\[6\]' $(SIMS_DIR)/random_start_bad/nsol_lane.v
+	$(call random_start,$(SIMS_DIR)/random_start_bad,$(subst rtl/nsol_lane.v,$(SIMS_DIR)/random_start_bad/nsol_lane.v,$(RANDOM_START_RTL)))

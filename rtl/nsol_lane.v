@@ -175,6 +175,9 @@ module nsol_lane #(
       last_issue_history <= {last_issue_history[6:0], issue && entry_last};
   end
 
+  // Every register here powers up random, an arming flag included, so the testbench keeps
+  // assertions off until its core reset has reached the lane. The check is safe from then on
+  // because that reset clears the history and the pipeline flags at the same edge.
   always @(posedge clk) begin
     if (rst_n && !iteration_start)
       row_close_in_time: assert (close_we == last_issue_history[7]) else $error("row broadcast not at its fixed distance from the last factor read");

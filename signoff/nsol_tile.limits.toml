@@ -80,3 +80,9 @@ load_ff = 5.0
 figure = "iteration_cycles_times_lanes"
 value = "bench_iteration_cycles * bench_lanes"
 max = 3200
+
+# outline of the base revision at RTL freeze: die 171.56 um wide and 257.31 um tall (aspect
+# 1.5) at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44150

@@ -152,6 +152,7 @@ module nsol_tile_tb;
   int     lanes;
   bit     lanes_printed;
   bit     random_inputs;
+  bit     assertions_on;
   longint unsigned watchdog_cycles;
 
   task automatic fail(input string message);
@@ -163,6 +164,8 @@ module nsol_tile_tb;
   endtask
 
   task automatic finish_run();
+    if (!assertions_on)
+      fail("the design's assertions never came on, because a reset never acted");
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -264,6 +267,13 @@ module nsol_tile_tb;
         if (s_axi_bvalid === 1'b1 && !write_busy && (cycle + 1) > write_done_edge)
           fail("bvalid without a write in flight");
       end
+    end
+
+    // Assertions in the design stay off from time 0 until both resets have acted, because
+    // every register, an assertion's own history included, powers up random.
+    if (core_acted && axi_acted && !assertions_on) begin
+      assertions_on = 1'b1;
+      $asserton;
     end
   end
 
@@ -2434,6 +2444,8 @@ module nsol_tile_tb;
   initial begin : main
     string names[$];
 
+    $assertoff;
+    assertions_on = 1'b0;
     error_count = 0;
     lanes = 2;
     lanes_printed = 1'b0;
