@@ -23,10 +23,12 @@ SETUP := flow/$(DESIGN)/setup.tcl flow/scripts/flow.tcl
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) $(SETUP) flow/scripts/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v $(SETUP) $(SDC) flow/scripts/floorplan.tcl \
-  flow/scripts/scan_swap.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl
+  flow/scripts/scan_swap.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/pins.tsv
 GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/floorplan.odb $(SETUP) $(SDC) flow/scripts/global_place.tcl
-CTS_INPUTS := $(BUILD_DIR)/place.odb $(SETUP) $(SDC) flow/scripts/cts.tcl flow/$(DESIGN)/clock.tcl
-GRT_INPUTS := $(BUILD_DIR)/cts.odb $(SETUP) $(SDC) flow/scripts/grt.tcl flow/$(DESIGN)/clock.tcl
+CTS_INPUTS := $(BUILD_DIR)/place.odb $(SETUP) $(SDC) flow/scripts/cts.tcl flow/$(DESIGN)/clock.tcl \
+  flow/scripts/scan_reorder.tcl flow/scripts/timing_report.tcl
+GRT_INPUTS := $(BUILD_DIR)/cts.odb $(SETUP) $(SDC) flow/scripts/grt.tcl flow/$(DESIGN)/clock.tcl \
+  flow/scripts/timing_report.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/grt.odb $(SETUP) $(SDC) flow/scripts/route.tcl
 ECO_INPUTS := $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(SETUP) $(SDC) flow/scripts/eco.tcl \
   flow/$(DESIGN)/eco.tcl
@@ -39,6 +41,13 @@ define stamp
 	@mkdir -p $(BUILD_DIR)
 	@{ sha256sum $(1); echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Clock slew at TT and the insertion of both trees after a stage, in a session of its own
+define clock_report
+	REPORT_DB=$(BUILD_DIR)/$(1).odb MODE=func CORNER=TT REPORT_OUT=$(BUILD_DIR)/$(1)_func_tt.txt \
+	  $(OPENROAD) -exit -no_init flow/scripts/timing_report.tcl > $(BUILD_DIR)/$(1)_func_tt.log 2>&1
+	@grep '^summary' $(BUILD_DIR)/$(1)_func_tt.txt
 endef
 
 synth: $(BUILD_DIR)/synth.v
@@ -79,12 +88,14 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(OPENROAD) -exit -no_init flow/scripts/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log | sed "/^\[INFO/d"
+	$(call clock_report,cts)
 
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/cts.odb FORCE
 	$(call stamp,$(GRT_INPUTS),NUM_THREADS=$(NUM_THREADS))
 
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.stamp
 	$(OPENROAD) -exit -no_init flow/scripts/grt.tcl 2>&1 | tee $(BUILD_DIR)/grt.log | sed "/^\[INFO/d"
+	$(call clock_report,grt)
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/grt.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS))
@@ -126,7 +137,7 @@ signoff-early: $(BUILD_DIR)/global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb -j $(NUM_THREADS)
 
 # the test command: model, sign-off of the sources, flow through global placement with its checks
-test: test-model signoff-function ci-flow signoff-early
+test: test-model signoff-function random-start ci-flow signoff-early
 
 ci: test
 
@@ -151,5 +162,5 @@ bumps-check:
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k bumps-check check-layout four-state scan-shift || status=1; \
+	$(MAKE) --no-print-directory -k timing-reports bumps-check check-layout four-state scan-shift || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
 # Final stage, GDS and hand-off views, from the routed database after its ECO
 
-.PHONY: final views check-stream-gds
+.PHONY: final views timing-reports check-stream-gds
 
 VIEWS_DIR = $(BUILD_DIR)/views
 CORNER_NAMES = ss tt ff
@@ -86,3 +86,28 @@ $(SDC_STAMPS): $(BUILD_DIR)/sdc_%.stamp: $(VIEWS_DIR)/$(DESIGN).spef FORCE
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/sdc_%.stamp
 	MODE=$* $(OPENROAD) -exit -no_init flow/scripts/views_constraints.tcl 2>&1 \
 	  | tee $(BUILD_DIR)/sdc_$*.log | sed "/^\[INFO/d"
+
+# Timing of each mode at each corner on the final layout, one session each as sign-off times
+# it, with the worst paths and a summary line apiece
+TIMING_REPORT_DIR = $(BUILD_DIR)/timing
+TIMING_REPORT_INPUTS = $(BUILD_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(SETUP) $(SDC) flow/scripts/timing_report.tcl
+
+timing-reports: $(TIMING_REPORT_DIR)/summary.txt
+
+$(BUILD_DIR)/timing_reports.stamp: $(VIEWS_DIR)/$(DESIGN).spef FORCE
+	$(call stamp,$(TIMING_REPORT_INPUTS),NUM_THREADS=$(NUM_THREADS))
+
+$(TIMING_REPORT_DIR)/summary.txt: $(BUILD_DIR)/timing_reports.stamp
+	@mkdir -p $(TIMING_REPORT_DIR)
+	for mode in $(MODE_NAMES); do \
+	  for corner in SS TT FF; do \
+	    REPORT_DB=$(BUILD_DIR)/final.odb REPORT_SPEF=$(VIEWS_DIR)/$(DESIGN).spef MODE=$$mode CORNER=$$corner \
+	      REPORT_OUT=$(TIMING_REPORT_DIR)/$${mode}_$$corner.txt \
+	      $(OPENROAD) -exit -no_init flow/scripts/timing_report.tcl > $(TIMING_REPORT_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(TIMING_REPORT_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	grep -h '^summary' $(TIMING_REPORT_DIR)/*_*.txt > $@.part
+	test "$$(wc -l < $@.part)" = 6
+	mv $@.part $@
+	@cat $@

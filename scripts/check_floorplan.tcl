@@ -247,6 +247,15 @@ dict for {name layers} $supply_layers {
 check {[dict size $supply_layers] >= 2 && [llength $supply_faults] == 0} \
   "supply pins [join [dict keys $supply_layers] {, }] on $supply_pin_layer[first_few $supply_faults]"
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # scan
 # Clock and scan enable nets are traced back through clock gates and buffers to their ports.
 proc source_port {net input_pins} {
@@ -521,14 +530,22 @@ if {$stage in {floorplan global_place place}} {
       set net [$iterm getNet]
       set root [source_port $net {CLK A}]
 
-      # A macro hangs on a leaf of the register tree: a buffered net that also clocks registers.
+      # A macro has a leaf of its own at the register level: its buffer is fed by the net that
+      # also feeds a leaf whose net clocks registers.
       if {$kind eq "macro"} {
         incr macro_pins
         set leaf 0
-        if {$net ne "NULL"} {
-          foreach other [$net getITerms] {
-            if {[is_register [$other getInst]] && [[$other getMTerm] getSigType] eq "CLOCK"} {
-              set leaf 1
+        set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          foreach sibling [[[[$driver getInst] findITerm A] getNet] getITerms] {
+            if {[$sibling isOutputSignal] || [[$sibling getMTerm] getName] ne "A"} {
+              continue
+            }
+            set sibling_net [[[$sibling getInst] findITerm Y] getNet]
+            foreach other [expr {$sibling_net eq "NULL" ? {} : [$sibling_net getITerms]}] {
+              if {[is_register [$other getInst]] && [[$other getMTerm] getSigType] eq "CLOCK"} {
+                set leaf 1
+              }
             }
           }
         }
@@ -537,7 +554,7 @@ if {$stage in {floorplan global_place place}} {
         } elseif {$root ne "clk"} {
           lappend macro_faults "$name from $root"
         } elseif {!$leaf} {
-          lappend macro_faults "$name off the register leaves"
+          lappend macro_faults "$name off the register level"
         }
       }
 
@@ -554,7 +571,7 @@ if {$stage in {floorplan global_place place}} {
   }
   check {[llength $unreached] == 0} "clock pins reached by the clk or aclk tree[first_few $unreached]"
   check {$macro_pins > 0 && [llength $macro_faults] == 0} \
-    "$macro_pins macro clock pins on leaves of the clk register tree[first_few $macro_faults]"
+    "$macro_pins macro clock pins on leaves of their own at the register level of the clk tree[first_few $macro_faults]"
 
   foreach clock {clk aclk} {
     set values [dict get $arrivals $clock]
@@ -569,9 +586,10 @@ if {$stage in {floorplan global_place place}} {
     check {$registers > 0} "$clock tree, $registers register and $macros macro clock pins$figures"
   }
 
-  # The aclk tree is matched to the clk tree at SS. A mean offset shifts every crossing between
-  # the two clocks the same way, so we hold it to 10 ps, under 1% of the clk period and no more
-  # than the hold uncertainty. Hold repair at FF covers what the corners add.
+  # The aclk tree is matched to the clk tree at SS. The integration notes let the chip deliver
+  # the two pins up to 20 ps apart, and the tile's own offset comes on top of that at its
+  # registers. We hold it to half of the pin alignment, so that the registers of the two
+  # clocks stay within 30 ps, the hold uncertainty of the crossings.
   set offset_limit 10.0
   if {![info exists mean(clk)] || ![info exists mean(aclk)]} {
     check 0 "offset between the aclk and clk trees measured"

@@ -20,3 +20,6 @@ set clock_match_step 20
 # setup slack back, so repair aims 10 ps above the target.
 set setup_margin 10
 set hold_margin 10
+
+# Each macro clock pin gets a leaf buffer of its own.
+set macro_clock_buffer BUFx12_ASAP7_75t_L

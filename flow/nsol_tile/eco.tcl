@@ -1,13 +1,16 @@
 # nsol_tile ECO settings
 
-# Repair on the flow's extracted parasitics aims this far (ps) above the target, for the
-# difference to sign-off's timing. After the first ECO the flow read +3.1 ps of hold slack at FF
-# on a load port register where sign-off read -3.7 ps, so hold gets that difference and a bit.
-set eco_setup_margin 5
+# Repair on the flow's extracted parasitics aims this far (ps) above the target. The session
+# holds SS and FF together, and there the port budgets count from another reference register
+# than in sign-off's sessions of one corner each. On run pass2 that made the hold of a load
+# port path read 8.5 ps kinder at FF (9.6 ps against 1.1 ps), while register paths read the
+# same. Hold repair therefore aims 11 ps high, the residual and 2.5 ps for the wires that the
+# ECO routes. Setup at SS read the same in both, so setup keeps 3 ps for those wires.
+set eco_setup_margin 3
 set eco_hold_margin 11
 
-# The tree's leaf buffers that also drive macro clock pins carry two macro pins on top of their
-# registers. Their registers' clock slew reached 80 ps at TT against the 60 ps limit, so these
-# leaves get a buffer twice as strong as the tree's leaf cell.
-set macro_clock_pin_names {clk rclk wclk}
-set macro_leaf_buffer BUFx16f_ASAP7_75t_L
+# aclk match buffers move between threshold voltages until the mean insertion of aclk is this
+# close to that of clk at SS (ps).
+set aclk_match_tolerance 2.0
+set aclk_fast_flavour SL
+set aclk_slow_flavour R

@@ -90,7 +90,6 @@ proc stack_pitch {height} {
 }
 
 set column_height [expr {4 * [stack_pitch [macro_height $coefficient_memory]] + [macro_height $coefficient_memory]}]
-set core_height_floor [expr {max($min_core_height, $column_height)}]
 
 # Place one macro with its lower left corner at core coordinates (x, y), on the site and
 # macro grids, and give it its halo.
@@ -185,29 +184,10 @@ proc tap_area {} {
   return $area
 }
 
-# Core size for the target utilization, with the die (the outline) at the aspect ratio. The
-# core sits inside the die by the margin on every side, so with m twice the margin and a the
-# aspect, the die width w solves (w - m)(a w - m) = area / utilization.
-proc core_for {area} {
-  set margin [expr {2 * $::core_margin}]
-  set a $::aspect_ratio
-  set b [expr {$margin * (1 + $a)}]
-  set c [expr {$margin * $margin - $area / $::utilization}]
-  set die_width [expr {($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-  set height [expr {max($a * $die_width - $margin, $::core_height_floor)}]
-  set height [snap $height $::row_height ceil]
-  set width [snap [expr {($height + $margin) / $a - $margin}] $::site_width]
-  return [list $width $height]
-}
-
-# sizing
-# A first outline measures how much of the core the taps take, and the second one is sized
-# with that share.
+# The outline is frozen at the size that the first passes derived for 52% utilization at an
+# aspect of 1.5 on the die, so that a change of cell count no longer moves it.
 set fixed_area [expr {$planned_cell_area + $macro_area}]
-lassign [core_for $fixed_area] core_width core_height
-build_floorplan $core_width $core_height
-set tap_share [expr {[tap_area] / ($core_width * $core_height)}]
-lassign [core_for [expr {$fixed_area / (1 - $tap_share / $utilization)}]] core_width core_height
+lassign $core_size core_width core_height
 build_floorplan $core_width $core_height
 
 set core_area [expr {$core_width * $core_height}]
@@ -228,51 +208,30 @@ puts [exec cat $build_dir/floorplan_sizing.txt]
 odb::dbDoubleProperty_create $block repair_allowance_um2 [expr {$cell_area * $repair_allowance}]
 odb::dbDoubleProperty_create $block clock_tree_allowance_um2 [expr {$cell_area * $clock_tree_allowance}]
 
-# pins
-# Each group is spread evenly over its share of the edge, next to the logic it serves: the AXI
-# slave and sequencer in the south-west, the load port registers along the west channel, the
-# boundary and result port registers along the east channel.
-set pin_groups {
-  west {s_axi_* irq aclk aresetn}                    0.02 0.30
-  west {clk rst_n test_mode scan_en scan_in*}        0.32 0.38
-  west {load_*}                                      0.40 0.98
-  east {scan_out*}                                   0.02 0.08
-  east {bnd_in_* bnd_out_*}                          0.10 0.60
-  east {result_*}                                    0.62 0.98
-}
-set track_pitch 0.048
-set track_offset 0.012
-set pin_length 0.24
+# pins at their frozen positions
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set placed_pins {}
-foreach {side patterns low high} $pin_groups {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
+set channel [open $pin_table]
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+    continue
   }
-  set names [lsort -dictionary $names]
-  set bottom [expr {$core_y + $low * $core_height}]
-  set step [expr {($high - $low) * $core_height / [llength $names]}]
-  set x [expr {$side eq "west" ? $pin_length / 2 : $core_width + 2 * $core_margin - $pin_length / 2}]
-  set index 0
-  foreach name $names {
-    set y [expr {$track_offset + [snap [expr {$bottom + ($index + 0.5) * $step - $track_offset}] $track_pitch]}]
-    place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size [list $pin_length 0.024]
-    lappend placed_pins $name
-    incr index
+  lassign [split $line \t] name layer x_min y_min x_max y_max
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]] \
+    -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set wanted [lmap value [list $x_min $y_min $x_max $y_max] { expr {round($value * $dbu)} }]
+  if {$placed ne $wanted} {
+    error "pin $name placed at $placed, frozen at $wanted"
   }
+  lappend placed_pins $name
 }
+close $channel
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {SIGNAL CLOCK} && [$bterm getName] ni $placed_pins} {
-    error "port [$bterm getName] belongs to no pin group"
+    error "port [$bterm getName] has no frozen pin"
   }
 }
 

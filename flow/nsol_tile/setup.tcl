@@ -35,7 +35,10 @@ set slvt_share_limit 0.35
 # floorplan
 set utilization 0.52
 set aspect_ratio 1.5
-set min_core_height 218.0
+# The base outline is frozen: die 171.558 by 257.310 um, with the core inside a margin of
+# 2.16 um, and every pin at its position in the table.
+set core_size {167.238 252.990}
+set pin_table flow/nsol_tile/pins.tsv
 set macro_halo 2.0
 set macro_gap 2.0
 set edge_channel 10.0

@@ -49,9 +49,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 
-# macros on the nearest leaf
-# A leaf is a tree buffer's net that clocks scan flops and comes from the macro's own clock net
-# through buffers only, the builder's balancing delay buffers included.
+# macros on leaves of their own
+# Each macro clock pin gets its own buffer beside the macro, driven by the net that feeds the
+# nearest register leaf, so it sits at the register level of the tree. Hung directly on a
+# register leaf, two macro pins and their wire raised that leaf's register clock slew to 80 ps
+# at TT, against the limit of 60 ps.
 proc tree_source {net} {
   while {1} {
     if {[llength [$net getBTerms]]} {
@@ -86,31 +88,56 @@ foreach net [$block getNets] {
     }
   }
   if {$driver ne "NULL" && $flops > 0 && [string match *clkbuf* [$driver getName]]} {
-    lappend leaves [list $net [tree_source $net] {*}[box_centre [$driver getBBox]]]
+    lappend leaves [list $net [tree_source $net] {*}[box_centre [$driver getBBox]] $driver]
   }
 }
+
+set macro_leaf_master [[ord::get_db] findMaster $macro_clock_buffer]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaf_offset [expr {round(($macro_halo + 1.0) * $dbu)}]
+set index 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm source
   lassign [box_centre [$iterm getBBox]] x y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
-    lassign $leaf net leaf_source leaf_x leaf_y
+    lassign $leaf net leaf_source leaf_x leaf_y driver
     if {$leaf_source ne $source} {
       continue
     }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "no register leaf of $source for [[$iterm getInst] getName], leaves come from [lsort -unique [lmap leaf $leaves { lindex $leaf 1 }]]"
   }
-  $iterm connect $best
+
+  set buffer [odb::dbInst_create $block $macro_leaf_master macro_clock_leaf_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # beside the pin, outside the halo
+  set macro_box [[$iterm getInst] getBBox]
+  if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
+    set buffer_x [expr {[$macro_box xMin] - $leaf_offset - [$macro_leaf_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $leaf_offset}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  incr index
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins joined to register leaves"
+puts "cts: [llength $macro_clock_pins] macro clock pins on leaves of their own"
+
+# scan chains regrouped by leaf
+source flow/scripts/scan_reorder.tcl
 
 # propagated clocks
 set ::clock_tree_built 1
@@ -180,9 +207,5 @@ report_to $build_dir/cts_area.txt report_design_area
 report_to $build_dir/cts_drv.txt report_check_types -max_slew -max_capacitance -max_fanout -violators
 save_picture $build_dir/cts.png 800
 
-# shift mode
-read_constraints $shift_sdc
-report_to $build_dir/cts_shift.txt report_worst_slack -max
-report_to $build_dir/cts_shift.txt -append report_worst_slack -min
 save_stage cts
 puts "clock trees: [elapsed_since $start]"

@@ -23,37 +23,50 @@ proc timing_summary {label} {
 }
 
 # routed parasitics, extracted after the route stage saved its database
-read_spef $build_dir/route.spef
+# Each corner reads the SPEF for itself. On run pass2 a register path then read at FF what a
+# session of that corner alone reads (5.13 ps of hold), where one read for both gave 5.46 ps.
+proc read_routed_parasitics {spef} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+read_routed_parasitics $build_dir/route.spef
 file delete $build_dir/eco_timing.txt
 timing_summary "routed"
+
+# aclk matched again on the routed parasitics
+# The tree stage matched the trees on estimated wires. Its match buffers change threshold
+# voltage here, which keeps their footprint and pins, so no wire changes.
+set match_buffers [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match aclk_match_* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+set offset [expr {[mean_clock_arrival aclk ss] - [mean_clock_arrival clk ss]}]
+report_to $build_dir/eco_timing.txt -append puts [format "aclk offset at SS before matching: %.1f ps" $offset]
+foreach name $match_buffers {
+  if {abs($offset) <= $aclk_match_tolerance} {
+    break
+  }
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set flavour [expr {$offset > 0 ? $aclk_fast_flavour : $aclk_slow_flavour}]
+  regsub {_[A-Z]+$} $master _$flavour swapped
+  $inst swapMaster [[ord::get_db] findMaster $swapped]
+  set next [expr {[mean_clock_arrival aclk ss] - [mean_clock_arrival clk ss]}]
+  if {abs($next) >= abs($offset)} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    break
+  }
+  puts [format "eco: %s to %s, aclk offset %.1f ps" $name $swapped $next]
+  set offset $next
+}
+report_to $build_dir/eco_timing.txt -append puts [format "aclk offset at SS after matching: %.1f ps" \
+  [expr {[mean_clock_arrival aclk ss] - [mean_clock_arrival clk ss]}]]
 
 # cells before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-# stronger leaves for the macro clock pins
-set leaf_master [[ord::get_db] findMaster $macro_leaf_buffer]
-set resized_leaves 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni $macro_clock_pin_names} {
-      continue
-    }
-    foreach driver [[$iterm getNet] getITerms] {
-      set leaf [$driver getInst]
-      if {[$driver isOutputSignal] && [[$leaf getMaster] getName] ne $macro_leaf_buffer} {
-        $leaf swapMaster $leaf_master
-        incr resized_leaves
-      }
-    }
-  }
-}
-puts "eco: $resized_leaves macro clock leaves resized to $macro_leaf_buffer"
 
 # repair
 global_route -start_incremental
@@ -110,5 +123,6 @@ save_stage eco
 # saved database.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
+read_routed_parasitics $build_dir/eco.spef
 timing_summary "after the ECO"
 puts "eco: [elapsed_since $start]"

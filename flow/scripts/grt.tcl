@@ -53,9 +53,6 @@ report_to $build_dir/grt_setup_ss.txt report_checks -path_delay max -scenes ss \
 report_to $build_dir/grt_hold_ff.txt report_checks -path_delay min -scenes ff -format end -group_path_count 20
 report_to $build_dir/grt_area.txt report_design_area
 report_to $build_dir/grt_drv.txt report_check_types -max_slew -max_capacitance -max_fanout -violators
-read_constraints $shift_sdc
-report_to $build_dir/grt_shift.txt report_worst_slack -max
-report_to $build_dir/grt_shift.txt -append report_worst_slack -min
 save_picture $build_dir/grt.png 800
 save_stage grt
 puts "global route: [elapsed_since $start]"

@@ -67,9 +67,5 @@ set share [format %.1f [expr {100.0 * $slvt / $cells}]]
 report_to $build_dir/place_area.txt -append puts "cells $cells, SLVT $slvt ($share%, limit [expr {round(100 * $slvt_share_limit)}]%)"
 save_picture $build_dir/place.png 800
 
-# shift mode
-read_constraints $shift_sdc
-report_to $build_dir/place_shift.txt report_worst_slack -max
-report_to $build_dir/place_shift.txt -append report_worst_slack -min
 save_stage place
 puts "placement: repair [expr {($repaired - $start) / 1000}] s, total [elapsed_since $start]"

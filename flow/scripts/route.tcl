@@ -21,13 +21,13 @@ save_stage route
 # database.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/route.spef
+}
 report_to $build_dir/route_timing.txt report_worst_slack -max
 report_to $build_dir/route_timing.txt -append report_worst_slack -min
 report_to $build_dir/route_timing.txt -append report_tns
 report_to $build_dir/route_setup_ss.txt report_checks -path_delay max -scenes ss \
   -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew}
 report_to $build_dir/route_hold_ff.txt report_checks -path_delay min -scenes ff -format end -group_path_count 20
-read_constraints $shift_sdc
-report_to $build_dir/route_shift.txt report_worst_slack -max
-report_to $build_dir/route_shift.txt -append report_worst_slack -min
 puts "detailed route: [elapsed_since $start]"
