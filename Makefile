@@ -137,7 +137,7 @@ signoff-early: $(BUILD_DIR)/global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb -j $(NUM_THREADS)
 
 # the test command: model, sign-off of the sources, flow through global placement with its checks
-test: test-model signoff-function random-start ci-flow signoff-early
+test: test-model signoff-function random-start pin-table-bad ci-flow signoff-early
 
 ci: test
 
@@ -145,6 +145,7 @@ ci: test
 include flow/finish.mk
 include flow/checks.mk
 include flow/sims.mk
+include flow/revision.mk
 
 # Power sources for the IR analysis, at the bump sites over the final layout
 .PHONY: bumps bumps-check signoff
