@@ -158,10 +158,14 @@ bumps-check:
 	diff signoff/$(DESIGN).bumps.toml $(BUILD_DIR)/bumps.toml
 
 # The whole sign-off: every stage from this checkout to GDS and the views, the sign-off command,
-# then the project's own scripts. It takes hours and runs outside CI. Every part runs even
-# after a failure, and the target fails if any part did.
+# then the project's own scripts, first for the base outline and then for the revision, which
+# starts from the base's final database. It takes hours and runs outside CI. Every part runs
+# even after a failure, and the target fails if any part did. The sign-off command writes the
+# run's figures to runs/signoff.csv (SIGNOFF_FLAGS), which a later run is compared with.
+SIGNOFF_FLAGS ?= --record
 signoff: final views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k timing-reports bumps-check check-layout four-state scan-shift || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
 	exit $$status

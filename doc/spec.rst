@@ -718,15 +718,22 @@ The two trees are built separately, since each clock has its own port. They use 
 (``BUFx4``, ``BUFx8`` and ``BUFx12``, ``BUFx12`` at the root) in clusters of at most 16
 sinks within 30 um. The tree builder would put the 16 macro clock pins on a tree of their
 own, clocked well ahead of the registers, so the pins are taken off the clock net before the
-tree is built and each is joined afterwards to the nearest leaf of the register tree from
-the same clock. The macros are then clocked with the registers that feed them and take their
-data.
+tree is built. Afterwards each macro clock pin gets a ``BUFx12`` leaf of its own beside the
+macro, fed by the net that feeds the nearest register leaf of the same clock, so the macro
+is clocked at the register level of the tree. Hung directly on a register leaf, a macro pin
+(25 fF, as much as some 50 flop clock pins) and its wire raised that leaf's register clock
+slew to 80 ps at TT, against the limit of 60 ps.
 
 ``aclk`` clocks 137 registers and ``clk`` 7,809, so the ``aclk`` tree comes out shallower.
 ``BUFx4`` buffers of about 20 ps each are added at its root until the two mean insertion
-delays at SS are within 10 ps. In run pass2 the means were 322.5 ps for ``clk`` and 126.5
-ps for ``aclk`` before matching, and eight buffers gave 322.0 ps and 323.5 ps after repair
-at SS, and 198.8 ps and 189.3 ps at FF. The crossings are then closed by hold repair at FF.
+delays at SS are within 10 ps, on wires estimated from placement. After routing, the match
+is made again on the extracted parasitics: the match buffers move between threshold voltage
+flavours (``SL`` for faster, ``R`` for slower, about 3.5 ps each at SS), which keeps their
+footprint and wires, until the means at SS are within 2 ps. The integration notes let the
+chip deliver the two pins up to 20 ps apart. The tile holds its own offset between the trees
+to half of that, 10 ps, so that the registers of the two clocks stay within 30 ps of each
+other, the hold uncertainty of the crossings. The crossings are then closed by hold repair
+at FF.
 
 Resets
 ------
@@ -923,17 +930,22 @@ and the width to whole sites.
 
 The plan estimated A at 7,000 um2 for two lanes, which gave a core of 149.4 by 224.1 um
 with 16 macros. The first synthesis gave far more cell area (section Lane count), so the
-core grows. The floorplan script takes A from the synthesized cell area with allowances for
-the scan flop swap, repair and the clock tree, measures the taps of a first outline, and
-sizes the core with the same rule.
+core grows. The floorplan script of the first passes took A from the synthesized cell area
+with allowances for the scan flop swap, repair and the clock tree, measured the taps of a
+first outline, and sized the core with the same rule.
 
 In the first pass to global route the cells grew by 13.2% of the synthesized cell area after
 the scan swap, 6.4% in placement and global route repair and 6.6% for the two clock trees
 and hold repair, so both allowances are 6.5%. At one lane (run pass2) the floorplan counts
 10,002.4 um2 of synthesized cells and 579.3 um2 for the scan flop swap, 650.2 um2 for repair
 and 650.2 um2 for the clock trees, and the taps take 228.1 um2. With the 9,842.5 um2 of
-macros that gives a core of 167.24 by 252.99 um in a die of 171.56 by 257.31 um at a planned
-51.9%. After the clock trees the utilization is 52%, and 52.0% on the final layout.
+macros that gives a core of 167.238 by 252.990 um in a die of 171.558 by 257.310 um
+(44,143.6 um2) at a planned 51.9%.
+
+That outline is now frozen. The floorplan settings give the core size, and every pin is
+placed at its position in ``flow/nsol_tile/pins.tsv``, which ``scripts/freeze_pins.tcl`` wrote
+from the pass2 floorplan. A change of cell count can no longer move the outline or a pin,
+and the outline revision keeps the west pins exactly where they are.
 
 Column height
 -------------
@@ -1068,9 +1080,13 @@ which are swapped for ``SDFHx1`` scan cells after the floorplan. Placement stitc
 location: the ``clk`` flops are cut into seven horizontal bands of equal flop count, and each
 band is walked from west to east in 4 um columns that alternate up and down, so that a chain
 enters on ``scan_in[k]`` at the west edge and leaves on ``scan_out[k]`` at the east edge. The
-``aclk`` flops form chain 7 the same way. A reset synchronizer's second stage follows its
-first stage directly, so that the first stage feeds only the second in both modes and never
-ends a chain. ``SDFHx1`` has only an inverted output, so every flop inverts the shifted data,
+``aclk`` flops form chain 7 the same way. Once the clock trees are built, every chain keeps
+its flops, its head and its tail, and its flops are regrouped leaf by leaf: the leaves follow
+in the order of their first flop in the placed chain, and the flops under one leaf keep
+their placed order. Neighbours in a chain then share a leaf, except at about 890 leaf
+changes, so a shift path rarely spans the skew between two leaves and needs a hold buffer. A
+reset synchronizer's second stage follows its first stage directly, so that the first stage
+feeds only the second in both modes and never ends a chain. ``SDFHx1`` has only an inverted output, so every flop inverts the shifted data,
 and a chain of odd length returns the stream inverted. In the RTL ``scan_in`` is unused and
 ``scan_out`` is tied to 0.
 

@@ -136,7 +136,8 @@ pin-table-bad:
 # then the project's own checks. Every part runs even after a failure.
 signoff-b: final_b views_b
 	@status=0; \
-	signoff run signoff/$(REVISION).toml -j $(NUM_THREADS) || status=1; \
+	signoff run signoff/$(REVISION).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(REVISION_FLAGS) -k timing-reports || status=1; \
 	$(MAKE) --no-print-directory -k bumps-b-check check-revision scan-shift SCAN_DB=$(REVISION_DIR)/final.odb \
 	  SCAN_CHAINS=$(REVISION_DIR)/scan_chains.tsv SIMS_DIR=$(REVISION_DIR)/sims || status=1; \
 	exit $$status
