@@ -78,7 +78,7 @@ something follows the table.
      - 21,967 (51.9%)
      - `second_pass.rst`
    * - pass2-eco2
-     - this commit
+     - 7fdf376
      - 1
      - second ECO round and GDS, sign-off OPEN on clock slew
      - +7.5
@@ -88,3 +88,58 @@ something follows the table.
      - 0
      - 22,004 (52.0%)
      - `second_pass.rst`
+   * - cts-a
+     - 76f0df8
+     - 1
+     - clock tree (macro leaves of their own, chains regrouped by leaf)
+     - +7.2
+     - 0
+     - +7.1
+     - not routed
+     - not routed
+     - 2,946 hold buffers
+     - `closure.rst`
+   * - cts-b
+     - 76f0df8
+     - 1
+     - clock tree (BUFx12 macro leaves, -balance_levels)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 2,535 hold buffers
+     - `closure.rst`
+   * - grt-a
+     - 76f0df8
+     - 1
+     - global route from cts-a, estimated parasitics
+     - -17.5
+     - -170
+     - +4.5
+     - 0
+     - not routed
+     - not read
+     - `closure.rst`
+   * - route-a
+     - 76f0df8
+     - 1
+     - detailed route of grt-a, extracted, no ECO
+     - +2.8
+     - 0
+     - -14.6
+     - 0
+     - 0 (router)
+     - not read
+     - `closure.rst`
+   * - base-3
+     - 70c8294
+     - 1
+     - detailed route (clean run of make signoff, stopped before its ECO)
+     - +1.5
+     - 0
+     - -3.6
+     - 0
+     - 0 (router)
+     - not read
+     - `base3.rst`
