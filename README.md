@@ -77,11 +77,14 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 
 ## Open items
 
-The tile is not signed off. The whole `signoff run` on run pass2 after its second ECO round
-ends in SIGNOFF OPEN: 28 checks pass (record included) and one is open, clock slew at TT is 62.2 ps against 60 ps on two register clock
-pins (`signoff/pending`). The project's own layout check finds the `aclk` tree 10.4 ps later
-than `clk` on the routed layout, against its bound of 10 ps. The 56% outline revision is not
-started. The limits file states a planned size of 100,000 cells, twice the statement of
-work's estimate of 50,000; the synthesis report's count stands against both (see
-`signoff/pending`). The SRAM and register file views are typical-only fakeram models, so
-timing through them and their power are estimates.
+The tile is not signed off. The last whole `signoff run` (run pass2 after its second ECO
+round) ended in SIGNOFF OPEN on clock slew at TT, 62.2 ps against 60 ps on two register clock
+pins. The flow has since changed: the tree stage gives the macro clock pins leaves of their
+own and regroups the scan chains by leaf, and the ECO matches `aclk` again on extracted
+wires. A clean `make signoff` of the changed flow (run base-3, `runs/base3.rst`) reached
+detailed routing with no violation, setup +1.5 ps at SS, hold -3.6 ps at FF before its ECO
+and clock slew 29.8 ps at TT, and was stopped before its ECO, so no sign-off has judged the
+changed flow yet and `signoff/pending` holds no row from it. The ECO stage still routes the
+whole die again, which takes about as long as detailed routing. The 56% outline revision has
+stages to global route only. The SRAM and register file views are typical-only fakeram
+models, so timing through them and their power are estimates.
