@@ -206,3 +206,34 @@ path reads 8.5 ps more hold. The flow's final figures therefore come from sessio
 mode and one corner (``make timing-reports``), which read sign-off's slacks to 0.1 ps, and
 the ECO, whose repair needs both corners in one session, aims 11 ps high for hold (8.5 ps
 and 2.5 ps for the wires it routes) and 3 ps for setup.
+
+Setup margin at global route
+============================
+
+At global route of run base-3 all twelve worst paths start at the copy's read register
+``rd_data[22]`` or the pivot ``limit_pivot[22]``. Each bit drives 52 to 174 partial-product
+gates, and placement left these registers 36 to 40 um on average from the middle of their
+loads, so 206 ps pass between QN and the first gate. Trial t1 (from base-3's global placement,
+4 threads, not committed) moves the 96 registers to the middle of their loads before scan
+stitching and lets repair buffer their nets again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base-3
+     - t1
+   * - after the tree, setup / hold
+     - +7.2 / +7.2
+     - +8.6 / +6.5
+   * - global route after repair, setup / hold / TNS
+     - -14.9 / +7.3 / -197.7
+     - -8.9 / +6.9 / -12.9
+   * - hold buffers at the tree stage
+     - 2,535
+     - 2,519
+
+The worst path of t1 then starts at ``limit_re[2]``, a register with the same cause. A
+second trial that also moves ``limit_re`` and ``limit_im`` reached the tree stage only
+(+7.1 / +7.7). Neither trial was routed, and the launching registers stay clocked about
+40 ps after the capturing ones.
