@@ -32,7 +32,8 @@ GRT_INPUTS := $(BUILD_DIR)/cts.odb $(SETUP) $(SDC) flow/scripts/grt.tcl flow/$(D
 ROUTE_INPUTS := $(BUILD_DIR)/grt.odb $(SETUP) $(SDC) flow/scripts/route.tcl
 ECO_INPUTS := $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(SETUP) $(SDC) flow/scripts/eco.tcl \
   flow/$(DESIGN)/eco.tcl
-PLACE_INPUTS := $(BUILD_DIR)/global_place.odb $(SETUP) $(SDC) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+PLACE_INPUTS := $(BUILD_DIR)/global_place.odb $(SETUP) $(SDC) flow/scripts/place.tcl flow/$(DESIGN)/place.tcl \
+  flow/scripts/scan_stitch.tcl \
   flow/scripts/path_summary.tcl flow/scripts/layout_image.py
 
 # A stage's stamp holds the sha256 of its inputs and settings, and is rewritten only when that

@@ -9,6 +9,9 @@
 set eco_setup_margin 3
 set eco_hold_margin 11
 
+# Repair by threshold voltage looks at every path below its margin this many times at most.
+set eco_repair_rounds 8
+
 # aclk match buffers move between threshold voltages until the mean insertion of aclk is this
 # close to that of clk at SS (ps).
 set aclk_match_tolerance 2.0

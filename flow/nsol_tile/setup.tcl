@@ -57,6 +57,8 @@ set pin_layer M4
 set place_density 0.70
 set max_fanout 24
 set signal_layers {M2 M7}
+# global route capacity reductions by layer (flow/scripts/grt.tcl gives the reason)
+set routing_adjustments {M2 0.55 M3 0.45 M4-M7 0.25}
 set clock_layers {M4 M7}
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*}
 

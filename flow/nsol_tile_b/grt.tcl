@@ -13,8 +13,10 @@ read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# the platform's stock capacity reduction, as in the base
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# capacity reductions by layer, as in the base
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $repair_dont_use
 
 # routes

@@ -1,5 +1,7 @@
 # ECO stage: the last setup and hold misses of the routed database, repaired on extracted
-# parasitics, with only new and resized cells moved and only their nets routed again
+# parasitics. Cells move to their twins of another threshold voltage, which changes no wire;
+# only where that leaves hold short do buffers go in, and then only new and resized cells move
+# and only their nets are routed again.
 source flow/scripts/flow.tcl
 source flow/$::env(DESIGN)/setup.tcl
 source flow/$::env(DESIGN)/eco.tcl
@@ -68,37 +70,165 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# repair
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $eco_hold_margin
-read_constraints $func_sdc
+# A master's twin at the next slower (SL to L to R) or faster threshold voltage, or "" at the end
+# of the list. Twins share their footprint and pin shapes, so a swap between them changes no wire.
+proc threshold_twin {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $flavour] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set twin $stem[lindex $order $index]
+  return [expr {[[ord::get_db] findMaster $twin] eq "NULL" ? "" : $twin}]
+}
 
-# Only new and resized cells may move in legalization, so every other wire stays valid.
-set fixed {}
+# Repair by threshold voltage, which needs no new wire. For hold, on every path below the hold
+# margin, the data-path cell with the most setup slack moves to its slower twin; for setup, on
+# every path below the setup margin, the cell with the most hold slack moves to its faster twin.
+# A swap that takes the other check at that cell below its margin is undone, and the cell is not
+# tried again. Returns the number of swaps kept.
+proc repair_by_threshold_voltage {check hold_margin setup_margin rounds} {
+  set block [ord::get_db_block]
+  if {$check eq "hold"} {
+    lassign [list min $hold_margin slack_max $setup_margin slower] path_delay margin other other_margin direction
+  } else {
+    lassign [list max $setup_margin slack_min $hold_margin faster] path_delay margin other other_margin direction
+  }
+  set own [expr {$check eq "hold" ? "slack_min" : "slack_max"}]
+  set swaps 0
+  set refused [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Paths are read out first: a swap updates the timing, and the path objects die with it.
+    set work {}
+    foreach end [find_timing_paths -path_delay $path_delay -slack_max $margin -group_path_count 100000 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      set pins {}
+      foreach point [lrange [get_property $end points] 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend pins $pin
+        }
+      }
+      lappend work [list [get_property $end endpoint] $pins]
+    }
+    set progress 0
+    foreach item $work {
+      lassign $item endpoint pins
+      set slack [get_property $endpoint $own]
+      if {[string is double -strict $slack] && $slack >= $margin} {
+        continue
+      }
+      set best ""
+      set best_slack -1e30
+      foreach pin $pins {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [dict exists $refused [$inst getName]] || [[$inst getMaster] isSequential]
+            || [[$inst getMaster] isBlock] || [threshold_twin [[$inst getMaster] getName] $direction] eq ""} {
+          continue
+        }
+        set slack [get_property $pin $other]
+        if {[string is double -strict $slack] && $slack > $best_slack} {
+          set best_slack $slack
+          set best [list $inst $pin]
+        }
+      }
+      if {$best eq "" || $best_slack < $other_margin} {
+        continue
+      }
+      lassign $best inst pin
+      set master [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster [threshold_twin $master $direction]]
+      set slack [get_property $pin $other]
+      if {![string is double -strict $slack] || $slack < $other_margin} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        dict set refused [$inst getName] 1
+        continue
+      }
+      incr swaps
+      incr progress
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Repair without new wires first: setup in the functional mode, then hold with scan_en and
+# test_mode free as in the earlier stages, both by threshold voltage. (repair_timing -sequence
+# vt_swap, tried for setup on the routed database of run base-3, stopped with signal 11.)
+set setup_swaps [repair_by_threshold_voltage setup $eco_hold_margin $eco_setup_margin $eco_repair_rounds]
+report_to $build_dir/eco_timing.txt -append puts "setup repair by threshold voltage: $setup_swaps cells to faster twins"
+unset_case_analysis [get_ports {scan_en test_mode}]
+set hold_swaps [repair_by_threshold_voltage hold $eco_hold_margin $eco_setup_margin $eco_repair_rounds]
+report_to $build_dir/eco_timing.txt -append puts "hold repair by threshold voltage: $hold_swaps cells to slower twins"
+report_to $build_dir/eco_timing.txt -append puts "hold endpoints still below $eco_hold_margin ps (scan_en and test_mode free):"
+report_to $build_dir/eco_timing.txt -append report_checks -path_delay min -format end -slack_max $eco_hold_margin \
+  -group_path_count 200
+
+# Only where that leaves hold below the margin do buffers go in, and their nets are routed.
+set buffered 0
+if {[worst_slack -min] < $eco_hold_margin} {
+  set buffered 1
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+read_constraints $func_sdc
+timing_summary "after repair"
+
+# Every cell that is new, moved or changed in footprint. Twins by threshold voltage don't count.
+proc footprint {master} {
+  regsub {_(SL|L|R)$} $master "" stem
+  return $stem
+}
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master x y
+      if {[footprint $master] eq [footprint [[$inst getMaster] getName]]
+          && [list $x $y] eq [$inst getLocation]} {
+        continue
+      }
+    }
+    lappend changed $inst
+  }
+  return $changed
+}
+
+set threshold_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr threshold_swaps
   }
 }
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
+
+if {$buffered} {
+  # Only new and resized cells may move in legalization, so every other wire stays valid.
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # nets of the changed cells lose their wires and are routed again
-set changed 0
+set changed [changed_cells $before]
 set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  incr changed
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -106,16 +236,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+puts "eco: $threshold_swaps cells changed threshold voltage, [llength $changed] cells new, resized or moved, [dict size $nets] nets to route again"
+report_to $build_dir/eco_timing.txt -append puts "cells to threshold voltage twins: $threshold_swaps"
+report_to $build_dir/eco_timing.txt -append puts "cells new, resized or moved: [llength $changed], nets routed again: [dict size $nets]"
+if {!$buffered && [llength $changed]} {
+  error "eco: [llength $changed] cells changed footprint or place without hold buffers, first [[lindex $changed 0] getName]"
 }
-puts "eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-global_connect
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {$buffered} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  global_connect
+  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_placement -verbose
 save_stage eco
 

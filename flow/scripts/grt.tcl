@@ -12,9 +12,15 @@ read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# The platform's stock capacity reduction on every routing layer
-set routing_adjustment 0.25
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+# Capacity reductions by layer. With the platform's stock 0.25 on every layer, run base-3's global
+# route put 70% of its demand on M2 and M3 (22.5% and 32.8% used, M4 to M7 1 to 12%), and the
+# detailed router's first iteration took 39.7 minutes on 12 threads and left 19,698 violations,
+# most of them end-of-line keep-out and spacing on M2 and M3. The same database routed again with
+# these reductions (trial drt-adj) moved a quarter of the M2 and M3 demand up, had no overflow,
+# and its first detailed iteration took 27.1 minutes and left 15,123.
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $repair_dont_use
 
 # routes
@@ -32,7 +38,7 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 
 # Hold repair with scan_en and test_mode free, as after the tree
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 30
 read_constraints $func_sdc
 
 # legalization and routes of the repaired nets

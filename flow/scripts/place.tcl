@@ -1,6 +1,7 @@
 # Placement stage: electrical and setup repair at SS, legalization, reports
 source flow/scripts/flow.tcl
 source flow/$::env(DESIGN)/setup.tcl
+source flow/$::env(DESIGN)/place.tcl
 set_thread_count $threads
 set start [clock milliseconds]
 
@@ -10,6 +11,84 @@ read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $repair_dont_use
+
+# operand registers beside their loads
+# The buffers that timing-driven global placement put on their outputs are removed, and repair
+# buffers those nets again from the new positions. Loads are found through buffers and inverters.
+proc net_loads {net} {
+  set buffers {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm Y]
+    if {[regexp {^(BUF|INV)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lassign [net_loads [$output getNet]] inner_buffers inner_loads
+      if {[string match BUF* $master]} {
+        lappend buffers [$inst getName]
+      }
+      lappend buffers {*}$inner_buffers
+      lappend loads {*}$inner_loads
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $buffers $loads]
+}
+
+set block [ord::get_db_block]
+set moves {}
+set buffers {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  set matched 0
+  foreach pattern $operand_registers {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  lassign [net_loads [[$inst findITerm QN] getNet]] register_buffers loads
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm $loads {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  set master [$inst getMaster]
+  lappend moves [list $inst [expr {round($x / $count - [$master getWidth] / 2.0)}] \
+    [expr {round($y / $count - [$master getHeight] / 2.0)}]]
+  lappend buffers {*}$register_buffers
+}
+if {![llength $moves]} {
+  error "no register matches $operand_registers"
+}
+set buffers [lsort -unique $buffers]
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+}
+set distance 0
+foreach move $moves {
+  lassign $move inst x y
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr {$distance + abs($x - $old_x) + abs($y - $old_y)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+puts [format "place: %d operand registers moved %.1f um on average, %d buffers removed" \
+  [llength $moves] [expr {$distance / double([llength $moves]) / $dbu}] [llength $buffers]]
 
 # scan chains
 source flow/scripts/scan_stitch.tcl
