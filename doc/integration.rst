@@ -14,6 +14,44 @@ solution copy, and the injection, machine state, load coefficient and sine table
 The statement of work's 16 macros assumed two lanes.
 
 
+Outlines
+========
+
+The tile comes in two outlines from one netlist. The base fills its core to 52%. In
+revision b the east edge moves west until the same cells fill 56% of the core, which leaves
+room for the larger east ring stop of the next stepping. The height, the west edge and every
+west pin stay where they are, and the east pins keep their order and their y positions, so
+only the east-side connections move, by the width that the die loses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Die (um)
+     - Core (um)
+     - Utilization
+     - Views
+   * - base
+     - 171.558 x 257.310
+     - 167.238 x 252.990
+     - 52%
+     - ``build/nsol_tile/views/``
+   * - b
+     - 159.516 x 257.310 (run revision-b-grt)
+     - 155.196 x 252.990 (run revision-b-grt)
+     - 56%
+     - ``build/nsol_tile_b/views/``
+
+The base outline is fixed. The core sits 2.16 um inside the die on every side. The width of
+revision b follows from the base's final cell area; the figures above come from its first
+pass through global route, on the base database of run pass2, and move with the signed-off
+base's cell area. In revision b the macro columns and the logic between them are placed
+again for the narrower core (specification, section Outline revision): the east column and
+the east pins move west with the edge. The pin table of the base, generated from its LEF view by
+``make pin-tables``, is ``doc/pins_base.rst``; the same command writes ``doc/pins_b.rst``
+from revision b's LEF view, which has not been built yet.
+
+
 Clocks
 ======
 
@@ -54,6 +92,11 @@ asserted and released asynchronously, and are synchronized inside the tile.
 
 Because an access in flight gets no response when ``aresetn`` is asserted, the AXI master
 and interconnect path to the tile must be reset with it.
+
+The two resets need no order between them. Either may be asserted or released first, or
+both together: the specification (section Resets) gives the outcome of each reset alone, and
+both together reset both sides. Both resets are synchronous inside the tile, so each clock
+must run while its reset is low, for the minimum length above.
 
 A core reset leaves the SRAMs as they were. The factors, load coefficients and sine table
 need no reload unless a load was under way. The injection words, machine states and initial
@@ -121,6 +164,11 @@ takes each 256x64 SRAM and each register file at 1.5 mW and the 64x256 SRAM at 3
 22.5 mW for the 14 macros, and the standard cells at the power of the workload run's
 activity.
 
+On the base outline the workload drew 80.0 mW at TT, 61.0 mW of it in the macros and
+19.0 mW in the standard cells, and the worst static drop was 1.30% (9.1 mV) (sign-off power
+and ir on run pass2, whose layout has since been rebuilt; the SRAM and register file views
+are typical-only models, so the macro share is an estimate).
+
 
 Pins and routing
 ================
@@ -163,6 +211,38 @@ a 5 fF load at every pin, and the chip's wiring and logic outside the tile must 
 Two outlines are delivered from one netlist. In the second, at 56% utilization, the east
 edge moves west. The west pins keep their exact positions, and the east pins keep their
 order and vertical positions, so only the east-side connections shift horizontally.
+
+
+Reading the views
+=================
+
+``make views`` writes each revision's hand-off views into its build folder's ``views/``
+(``build/nsol_tile/views/`` for the base, ``build/nsol_tile_b/views/`` for revision b):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``nsol_tile.gds``
+     - the layout, with the SRAM and register file macros as empty cells of their names
+   * - ``nsol_tile.lef``
+     - the abstract: outline, pins on M4 (signals) and M9 (supplies), obstructions
+   * - ``nsol_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models, one corner each, each written in a session of its own from the
+       functional constraints without their driving cell
+   * - ``nsol_tile.v``
+     - the final netlist, without fillers and taps
+   * - ``nsol_tile.spef``
+     - the extracted parasitics of the final layout
+   * - ``nsol_tile_func.sdc``, ``nsol_tile_shift.sdc``
+     - the constraints of each mode as OpenSTA resolves them on the final layout
+       (``write_sdc`` after reading the mode's constraints)
+
+A timing model's clock-to-output and setup values include the tile's own clock insertion,
+so the chip balances its clock to the tile's ``clk`` and ``aclk`` pins, not to registers
+inside. The revision b views are not built yet.
 
 
 Scan

@@ -143,3 +143,25 @@ something follows the table.
      - 0 (router)
      - not read
      - `base3.rst`
+   * - drt-adj
+     - 89115dc
+     - 1
+     - base-3's global route again with capacity by layer, first detailed iteration only
+     - not read
+     - not read
+     - not read
+     - 0
+     - 15,123 after iteration 0 (base-3: 19,698)
+     - not read
+     - `base4.rst`
+   * - eco-vt
+     - 4ed0511
+     - 1
+     - ECO stage on base-3's routed database, stopped before its detailed route
+     - not read
+     - not read
+     - +1.2 (flow, SS and FF, scan_en free)
+     - not routed
+     - not routed
+     - 20 hold and 3 setup swaps, 77 cells to place
+     - `base4.rst`

@@ -20,11 +20,6 @@ set clock_match_step 20
 # setup slack back, so repair aims 10 ps above the target.
 set setup_margin 10
 set hold_margin 10
-# Hold repair at global route aims higher. On run base-3, the worst hold read 7.3 ps at global
-# route and -1.8 ps on the routed parasitics, with some 60 endpoints between 1 and 11 ps, short of
-# the ECO's 11 ps margin; the ECO's threshold-voltage swaps could not lift them, since their
-# cells are at the slowest flavour already, and buffers there cost a detailed route.
-set grt_hold_margin 20
 
 # Each macro clock pin gets a leaf buffer of its own.
 set macro_clock_buffer BUFx12_ASAP7_75t_L

@@ -107,28 +107,6 @@ proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
 }
 
-# Mean arrival (ps) of a clock's rising edge at the clock pins of the registers and macros that
-# it clocks. In a session of SS and FF together, scene ss gives the late arrival, which is the
-# SS one, and scene ff the early arrival, which is the FF one; in a session of one corner, the
-# late arrival of that corner.
-proc mean_clock_arrival {clock {scene ss}} {
-  set property [dict get {ss arrival_max_rise ff arrival_min_rise} $scene]
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin $property]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e5} {
-      error "mean_clock_arrival: no $scene arrival of $clock at [get_full_name $pin]"
-    }
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  if {$count == 0} {
-    error "mean_clock_arrival: no clock pin of $clock"
-  }
-  return [expr {$sum / $count}]
-}
-
 proc elapsed_since {start} {
   return [format "%.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 }

@@ -38,7 +38,7 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 
 # Hold repair with scan_en and test_mode free, as after the tree
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 read_constraints $func_sdc
 
 # legalization and routes of the repaired nets

@@ -1,0 +1,125 @@
+==========================================
+Run base-4: clean run of the base outline
+==========================================
+
+Three trials on run base-3's databases decided what changed in the flow before this run
+(commit 4ed0511). The run itself follows them.
+
+Trial drt-adj: global route capacity by layer
+=============================================
+
+Run base-3's detailed routing took 2 h 28 min on 12 threads. Its global route had put 70% of
+the demand on M2 and M3 (22.5% and 32.8% used; M4 10.9%, M5 12.2%, M6 4.7%, M7 1.3%), with the
+platform's stock capacity reduction of 0.25 on every layer. The first detailed iteration
+took 39.7 minutes and left 19,698 violations, most of them end-of-line keep-out (5,949 on M2),
+spacing and shorts on M2 and M3.
+
+The trial read base-3's ``grt.odb``, routed it globally again with reductions of 0.55 on M2,
+0.45 on M3 and 0.25 on M4 to M7, and ran the detailed router's first iteration on 12
+threads (script outside the repository, stopped in the second iteration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base-3
+     - drt-adj
+   * - global route use of M2 / M3 / M4 / M5
+     - 22.5 / 32.8 / 10.9 / 12.2%
+     - 29.8 / 36.5 / 16.7 / 20.5% (of the reduced capacity)
+   * - global route demand on M2 / M3
+     - 204,947 / 389,499
+     - 150,551 / 295,503
+   * - overflow
+     - 0
+     - 0
+   * - global route wire length
+     - 629,989 um
+     - 644,472 um
+   * - first detailed iteration
+     - 39.7 min, 19,698 violations
+     - 27.1 min, 15,123 violations
+   * - of them end-of-line keep-out on M2
+     - 5,949
+     - 4,284
+
+The flow's global route now uses these reductions (``routing_adjustments`` in the flow
+settings). The gain is a third of the first iteration; the later iterations were not run in
+the trial.
+
+Trial eco-vt: an ECO that needs no routing
+==========================================
+
+The ECO stage on base-3's ``route.odb`` and ``route.spef`` (4 threads, stopped before its
+detailed route), in the committed form after two failed tries:
+
+- ``repair_timing -setup -sequence vt_swap`` stopped with signal 11 after finding 3 setup
+  endpoints below the 3 ps margin. Setup is now repaired by the stage's own swaps.
+- The first own repair held every path object across swaps and crashed in
+  ``getProperty(PathEnd)``; it now reads the paths out before it swaps.
+- Setup repair with ``scan_en`` free read -405 ps on the scan enable's paths and swapped 1,521
+  cells to faster twins; it now runs in the functional mode, and only hold repair runs with
+  ``scan_en`` and ``test_mode`` free.
+
+The committed form then gave::
+
+    aclk offset at SS before matching: 11.4 ps
+    aclk offset at SS after matching: 1.8 ps
+    setup repair by threshold voltage: 3 cells to faster twins
+    hold repair by threshold voltage: 20 cells to slower twins
+
+Hold then read 1.21 ps at worst and about 60 endpoints stayed below the ECO's 11 ps margin,
+mostly scan inputs and the load port's registers. Their cells are RVT already, so no slower
+twin exists, and the stage fell back to 77 new or moved cells and 153 nets to route. Run
+base-3 had read +7.3 ps of hold at global route and -1.8 ps on the routed parasitics, so
+global route's hold repair now aims at 20 ps instead of 10, and the ECO's buffers remain the
+fallback only.
+
+The tree stage, the ECO and the timing reports call ``mean_clock_arrival``. A test session
+for the ECO that had not read the constraints found no such command, and commit 4ed0511
+added a procedure of that name to ``flow.tcl``. The command comes with sign-off's port budget
+helper, which the constraints source; every stage reads the constraints before the call, and
+their definition then replaces the flow's. Run base-4 therefore used sign-off's, and the
+flow's copy, which also counted the macros' clock pins, was taken out again.
+
+The run
+=======
+
+``make signoff NUM_THREADS=8 ROUTE_THREADS=12`` from a clean clone of commit 4ed0511, with
+``build/`` an empty link, started at 16:21 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Setup SS
+     - Hold
+     - Notes
+   * - global placement
+     - 370 s
+     -
+     -
+     -
+   * - placement
+     - 409 s
+     -
+     -
+     - 96 operand registers moved 37.8 um on average, 757 of their buffers removed
+   * - clock tree
+     - 1,271 s
+     - +8.6
+     - +6.5 (SS and FF)
+     - 2,519 hold buffers, as in trial t1; mean insertion at SS clk 322.7 ps, aclk 323.6 ps
+   * - global route
+     - 4,800 s
+     - -12.2
+     - +8.1 (SS and FF)
+     - before repair -34.1 and -3.0; 155 repair buffers and 6,109 hold buffers; 0 overflow,
+       18.6%; design area 22,177 um2 (52%)
+
+Global route's hold repair at a 20 ps margin was a mistake. It put in 6,109 hold buffers
+(base-3: 45 at 10 ps), took the stage from 41 to 80 minutes and setup from the -8.9 ps of
+trial t1 to -12.2 ps, and still ended at +8.1 ps, since repair stops short where a buffer
+would cost setup. The flow's margin at global route is back at 10 ps. The run went on, for
+its routing figures.
