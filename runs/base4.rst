@@ -123,3 +123,25 @@ Global route's hold repair at a 20 ps margin was a mistake. It put in 6,109 hold
 trial t1 to -12.2 ps, and still ended at +8.1 ps, since repair stops short where a buffer
 would cost setup. The flow's margin at global route is back at 10 ps. The run went on, for
 its routing figures.
+
+Trial eco-margins: hold margins by path class
+=============================================
+
+The ECO's 11 ps hold margin covers an error of the session of two corners on port paths only
+(runs/closure.rst, correlation). With 3 ps on register paths and 11 ps on paths from or to a
+port, the ECO stage on base-3's routed database (4 threads, stopped before its detailed route)
+gave::
+
+    setup repair by threshold voltage: 3 cells to faster twins
+    hold repair by threshold voltage: 13 cells to slower twins
+    hold endpoints still below their margins, 3 ps or 11 ps on port paths (scan_en and test_mode free): 9
+      u_axi.araddr_port[3]$_DFF_P_/SI        1.21  (margin 11)
+      u_load_port.word_port[60]$_DFF_P_/D    1.85  (margin 11)
+      u_load_port.word_port[57]$_DFF_P_/D    4.14  (margin 11)
+      u_load_port.valid_port$_DFF_P_/D       6.23  (margin 11)
+      ...
+
+Every register path then met its margin without a new cell. The nine port paths, whose input
+cells have no slower twin, still need buffers, so the stage still falls back to
+``repair_timing -hold`` and a detailed route (81 cells, 161 nets). The flow now uses these
+margins; the buffers for port paths remain open.

@@ -90,10 +90,39 @@ proc threshold_twin {master direction} {
 # every path below the setup margin, the cell with the most hold slack moves to its faster twin.
 # A swap that takes the other check at that cell below its margin is undone, and the cell is not
 # tried again. Returns the number of swaps kept.
-proc repair_by_threshold_voltage {check hold_margin setup_margin rounds} {
+# A path that starts or ends at a port takes the port margin for hold, others the register
+# margin: the port budgets count from a reference register that this session of two corners
+# picks differently from sign-off's sessions of one corner.
+proc is_port_path {end} {
+  foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
+    if {[llength [get_ports -quiet [get_full_name $point]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Hold endpoints below their margins, as {endpoint slack margin}
+proc hold_shortfall {register_margin port_margin} {
+  set short {}
+  foreach end [find_timing_paths -path_delay min -slack_max [expr {max($register_margin, $port_margin)}] \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set margin [expr {[is_port_path $end] ? $port_margin : $register_margin}]
+    if {[get_property $end slack] < $margin} {
+      lappend short [list [get_full_name [get_property $end endpoint]] [get_property $end slack] $margin]
+    }
+  }
+  return $short
+}
+
+proc repair_by_threshold_voltage {check hold_margin setup_margin rounds {port_hold_margin ""}} {
+  if {$port_hold_margin eq ""} {
+    set port_hold_margin $hold_margin
+  }
   set block [ord::get_db_block]
   if {$check eq "hold"} {
-    lassign [list min $hold_margin slack_max $setup_margin slower] path_delay margin other other_margin direction
+    lassign [list min [expr {max($hold_margin, $port_hold_margin)}] slack_max $setup_margin slower] \
+      path_delay margin other other_margin direction
   } else {
     lassign [list max $setup_margin slack_min $hold_margin faster] path_delay margin other other_margin direction
   }
@@ -112,11 +141,15 @@ proc repair_by_threshold_voltage {check hold_margin setup_margin rounds} {
           lappend pins $pin
         }
       }
-      lappend work [list [get_property $end endpoint] $pins]
+      set end_margin $margin
+      if {$check eq "hold"} {
+        set end_margin [expr {[is_port_path $end] ? $port_hold_margin : $hold_margin}]
+      }
+      lappend work [list [get_property $end endpoint] $pins $end_margin]
     }
     set progress 0
     foreach item $work {
-      lassign $item endpoint pins
+      lassign $item endpoint pins margin
       set slack [get_property $endpoint $own]
       if {[string is double -strict $slack] && $slack >= $margin} {
         continue
@@ -163,18 +196,22 @@ proc repair_by_threshold_voltage {check hold_margin setup_margin rounds} {
 set setup_swaps [repair_by_threshold_voltage setup $eco_hold_margin $eco_setup_margin $eco_repair_rounds]
 report_to $build_dir/eco_timing.txt -append puts "setup repair by threshold voltage: $setup_swaps cells to faster twins"
 unset_case_analysis [get_ports {scan_en test_mode}]
-set hold_swaps [repair_by_threshold_voltage hold $eco_hold_margin $eco_setup_margin $eco_repair_rounds]
+set hold_swaps [repair_by_threshold_voltage hold $eco_hold_margin $eco_setup_margin $eco_repair_rounds \
+  $eco_port_hold_margin]
 report_to $build_dir/eco_timing.txt -append puts "hold repair by threshold voltage: $hold_swaps cells to slower twins"
-report_to $build_dir/eco_timing.txt -append puts "hold endpoints still below $eco_hold_margin ps (scan_en and test_mode free):"
-report_to $build_dir/eco_timing.txt -append report_checks -path_delay min -format end -slack_max $eco_hold_margin \
-  -group_path_count 200
+set short [hold_shortfall $eco_hold_margin $eco_port_hold_margin]
+report_to $build_dir/eco_timing.txt -append puts "hold endpoints still below their margins, $eco_hold_margin ps or\
+  $eco_port_hold_margin ps on port paths (scan_en and test_mode free): [llength $short]"
+foreach item [lrange $short 0 49] {
+  report_to $build_dir/eco_timing.txt -append puts [format "  %-90s %7.2f  (margin %g)" {*}$item]
+}
 
-# Only where that leaves hold below the margin do buffers go in, and their nets are routed.
+# Only where that leaves hold below a margin do buffers go in, and their nets are routed.
 set buffered 0
-if {[worst_slack -min] < $eco_hold_margin} {
+if {[llength $short]} {
   set buffered 1
   global_route -start_incremental
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_port_hold_margin
 }
 read_constraints $func_sdc
 timing_summary "after repair"
