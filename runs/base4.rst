@@ -69,8 +69,8 @@ The committed form then gave::
     hold repair by threshold voltage: 20 cells to slower twins
 
 Hold then read 1.21 ps at worst and about 60 endpoints stayed below the ECO's 11 ps margin,
-mostly scan inputs and the load port's registers. Their cells are RVT already, so no slower
-twin exists, and the stage fell back to 77 new or moved cells and 153 nets to route. Run
+mostly scan inputs and the load port's registers. No swap on their paths was kept (why,
+cell by cell, was not read), and the stage fell back to 77 new or moved cells and 153 nets to route. Run
 base-3 had read +7.3 ps of hold at global route and -1.8 ps on the routed parasitics, so
 global route's hold repair now aims at 20 ps instead of 10, and the ECO's buffers remain the
 fallback only.
@@ -141,7 +141,60 @@ gave::
       u_load_port.valid_port$_DFF_P_/D       6.23  (margin 11)
       ...
 
-Every register path then met its margin without a new cell. The nine port paths, whose input
-cells have no slower twin, still need buffers, so the stage still falls back to
+Every register path then met its margin without a new cell. The nine port paths, on which
+no swap was kept, still need buffers, so the stage still falls back to
 ``repair_timing -hold`` and a detailed route (81 cells, 161 nets). The flow now uses these
 margins; the buffers for port paths remain open.
+
+The port margin measured
+------------------------
+
+Sign-off times each corner in a session of its own, and the constraints' port budgets count
+from the register nearest the mean clock arrival of that corner. In the flow's session of SS
+and FF together they count from the register nearest the mean at both. On base-3's routed
+database that register's arrival at FF (``::clock_arrival`` of sign-off's helper, read in the
+ECO's session) was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference register
+     - Its arrival at FF
+     - Mean at FF
+     - Difference
+   * - clk
+     - ``u_load_port.machine_quarters[0]``
+     - 184.59 ps
+     - 179.21 ps
+     - +5.38 ps
+   * - aclk
+     - ``u_axi.araddr_port[0]``
+     - 180.93 ps
+     - 178.88 ps
+     - +2.05 ps
+
+Input port paths of ``clk`` therefore read about 5.4 ps more hold in the flow than in
+sign-off on that database (8.5 ps on run pass2), and the difference changes from database to
+database. Between global and detailed route of base-3 the scan input path into
+``u_axi.araddr_port[3]`` fell from 12.1 ps to 1.2 ps of hold.
+
+Trial port-hold: hold buffers for port paths at global route
+============================================================
+
+Global route now buffers paths from or to a port up to 22 ps of hold, one ``BUFx2_ASAP7_75t_R``
+at a time at the capturing pin, and takes a buffer out again where setup at that pin falls
+below the 10 ps setup margin. The step was run alone (3 threads) on base-3's ``grt.odb``, after
+a new global route with the layer reductions above and no other repair, so its hold figures
+are not those of a flow stage:
+
+- before: 176 endpoints below their margins (10 ps, or 22 ps on port paths), the worst
+  ``u_load_port.word_port[60]`` D at -2.3 ps;
+- the step kept 156 buffers in 62 s;
+- after: 25 endpoints below their margins, all of them register or macro paths below 10 ps,
+  which the stage's ``repair_timing -hold`` ahead of this step takes care of in the flow.
+
+Two faults were found on the way: ``insert_buffer`` stopped with signal 8 in the legalizer
+until a ``detailed_placement`` had read the rows, and it may add a number to the buffer's
+name, so the step finds the new buffer as the pin's driver. A full global route stage with
+the step, and its effect on hold after detailed routing, were not run.

@@ -20,6 +20,10 @@ set clock_match_step 20
 # setup slack back, so repair aims 10 ps above the target.
 set setup_margin 10
 set hold_margin 10
+# Hold on paths from or to a port aims at this margin at global route, with buffers of this
+# cell at the capturing pins (flow/scripts/grt.tcl gives the reason).
+set grt_port_hold_margin 22
+set port_hold_buffer BUFx2_ASAP7_75t_R
 
 # Each macro clock pin gets a leaf buffer of its own.
 set macro_clock_buffer BUFx12_ASAP7_75t_L

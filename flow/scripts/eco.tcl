@@ -90,31 +90,6 @@ proc threshold_twin {master direction} {
 # every path below the setup margin, the cell with the most hold slack moves to its faster twin.
 # A swap that takes the other check at that cell below its margin is undone, and the cell is not
 # tried again. Returns the number of swaps kept.
-# A path that starts or ends at a port takes the port margin for hold, others the register
-# margin: the port budgets count from a reference register that this session of two corners
-# picks differently from sign-off's sessions of one corner.
-proc is_port_path {end} {
-  foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
-    if {[llength [get_ports -quiet [get_full_name $point]]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Hold endpoints below their margins, as {endpoint slack margin}
-proc hold_shortfall {register_margin port_margin} {
-  set short {}
-  foreach end [find_timing_paths -path_delay min -slack_max [expr {max($register_margin, $port_margin)}] \
-      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-    set margin [expr {[is_port_path $end] ? $port_margin : $register_margin}]
-    if {[get_property $end slack] < $margin} {
-      lappend short [list [get_full_name [get_property $end endpoint]] [get_property $end slack] $margin]
-    }
-  }
-  return $short
-}
-
 proc repair_by_threshold_voltage {check hold_margin setup_margin rounds {port_hold_margin ""}} {
   if {$port_hold_margin eq ""} {
     set port_hold_margin $hold_margin
@@ -157,7 +132,7 @@ proc repair_by_threshold_voltage {check hold_margin setup_margin rounds {port_ho
       set best ""
       set best_slack -1e30
       foreach pin $pins {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {$inst eq "NULL" || [dict exists $refused [$inst getName]] || [[$inst getMaster] isSequential]
             || [[$inst getMaster] isBlock] || [threshold_twin [[$inst getMaster] getName] $direction] eq ""} {
           continue

@@ -107,6 +107,90 @@ proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
 }
 
+# A path that starts or ends at a port takes the port margin for hold, others the register
+# margin: the port budgets count from a reference register that this session of two corners
+# picks differently from sign-off's sessions of one corner.
+proc is_port_path {end} {
+  foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
+    if {[llength [get_ports -quiet [get_full_name $point]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Hold endpoints below their margins, as {endpoint slack margin}
+proc hold_shortfall {register_margin port_margin} {
+  set short {}
+  foreach end [find_timing_paths -path_delay min -slack_max [expr {max($register_margin, $port_margin)}] \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set margin [expr {[is_port_path $end] ? $port_margin : $register_margin}]
+    if {[get_property $end slack] < $margin} {
+      lappend short [list [get_full_name [get_property $end endpoint]] [get_property $end slack] $margin]
+    }
+  }
+  return $short
+}
+
+# Hold on port paths by delay buffers at the capturing pins, one buffer a pin and round, while
+# setup at the pin keeps the setup margin. A buffer that breaks it is taken out again. Output
+# ports get none. Returns the number of buffers kept.
+proc port_hold_buffers {port_margin setup_margin buffer_cell rounds} {
+  set block [ord::get_db_block]
+  set kept 0
+  set refused [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -slack_max $port_margin -group_path_count 100000 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      set endpoint [get_property $end endpoint]
+      set name [get_full_name $endpoint]
+      if {![is_port_path $end] || [llength [get_ports -quiet $name]] || [dict exists $refused $name]} {
+        continue
+      }
+      lappend pins $endpoint
+    }
+    set progress 0
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack >= $port_margin} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set buffer port_hold_[incr ::port_hold_count]
+      lassign [$inst getLocation] x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name $buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      # insert_buffer may add a number to the name: the new buffer is the pin's driver now.
+      set driver "NULL"
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match ${buffer}* [$driver getName]]} {
+        error "port_hold_buffers: no buffer $buffer drives $name"
+      }
+      set buffer [$driver getName]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $setup_margin} {
+        # remove_buffers with a name that matches nothing would strip every buffer
+        remove_buffers $buffer
+        dict set refused $name 1
+        continue
+      }
+      incr kept
+      incr progress
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  return $kept
+}
+
 proc elapsed_since {start} {
   return [format "%.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 }

@@ -39,6 +39,17 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 # Hold repair with scan_en and test_mode free, as after the tree
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+# Port paths aim higher. Their budgets count from a reference register that a session of two
+# corners picks differently from sign-off's sessions of one corner (5.4 ps later at FF for clk
+# on run base-3's routed database), and on base-3 an input path lost 10.9 ps of hold from global
+# to detailed route. Buffers for them after routing would cost another detailed route.
+# insert_buffer legalizes each new buffer, and the legalizer needs its rows read first (without
+# that it stopped with signal 8 in pointOffMacro); the placement is legal, so nothing moves.
+detailed_placement
+set port_buffers [port_hold_buffers $grt_port_hold_margin $setup_margin $port_hold_buffer 4]
+report_to $build_dir/grt_timing.txt -append puts "port paths: $port_buffers hold buffers to $grt_port_hold_margin ps"
+report_to $build_dir/grt_timing.txt -append puts "hold endpoints below their margins after repair, $hold_margin ps or\
+  $grt_port_hold_margin ps on port paths: [llength [hold_shortfall $hold_margin $grt_port_hold_margin]]"
 read_constraints $func_sdc
 
 # legalization and routes of the repaired nets

@@ -79,12 +79,22 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 
 The tile is not signed off. The last whole `signoff run` (run pass2 after its second ECO
 round) ended in SIGNOFF OPEN on clock slew at TT, 62.2 ps against 60 ps on two register clock
-pins. The flow has since changed: the tree stage gives the macro clock pins leaves of their
-own and regroups the scan chains by leaf, and the ECO matches `aclk` again on extracted
-wires. A clean `make signoff` of the changed flow (run base-3, `runs/base3.rst`) reached
-detailed routing with no violation, setup +1.5 ps at SS, hold -3.6 ps at FF before its ECO
-and clock slew 29.8 ps at TT, and was stopped before its ECO, so no sign-off has judged the
-changed flow yet and `signoff/pending` holds no row from it. The ECO stage still routes the
-whole die again, which takes about as long as detailed routing. The 56% outline revision has
-stages to global route only. The SRAM and register file views are typical-only fakeram
-models, so timing through them and their power are estimates.
+pins. The flow has changed since: the tree stage gives the macro clock pins leaves of their
+own, operand registers sit beside their multipliers, global routing reserves more of M2 and
+M3, and the ECO repairs setup and hold by threshold-voltage twins first, which needs no
+routing. No sign-off has judged the changed flow yet, so `signoff/pending` holds no row from
+it.
+
+- Run base-3 (`runs/base3.rst`) reached detailed routing with no violation, setup +1.5 ps at
+  SS, hold -3.6 ps at FF before its ECO and clock slew 29.8 ps at TT, and was stopped before
+  its ECO.
+- Run base-4 (`runs/base4.rst`, commit 4ed0511) aimed hold at 20 ps at global route and put
+  in 6,109 hold buffers; the margin is back at 10 ps.
+- Hold on nine input port paths stays short of the ECO's 11 ps port margin on base-3's
+  routed database, and their cells have no slower twin, so the ECO still adds buffers there
+  and routes again. Its detailed route still makes passes over the whole die.
+- Detailed routing takes well over an hour on 12 threads, so a whole `make signoff` of base
+  and revision takes longer than one working session on this machine.
+- The 56% outline revision has stages to global route only and no signed-off views.
+- The SRAM and register file views are typical-only fakeram models, so timing through them
+  and their power are estimates.
