@@ -117,12 +117,31 @@ The run
      - +8.1 (SS and FF)
      - before repair -34.1 and -3.0; 155 repair buffers and 6,109 hold buffers; 0 overflow,
        18.6%; design area 22,177 um2 (52%)
+   * - detailed route
+     - 7,293 s
+     - +14.2
+     - +4.1 (SS and FF)
+     - 0 violations; first iterations 26.5, 37.0, 25.8, 14.6 and 8.0 min on 12 threads,
+       leaving 16,266, 1,865, 1,063, 29 and 0; peak 37.2 GB
 
 Global route's hold repair at a 20 ps margin was a mistake. It put in 6,109 hold buffers
 (base-3: 45 at 10 ps), took the stage from 41 to 80 minutes and setup from the -8.9 ps of
 trial t1 to -12.2 ps, and still ended at +8.1 ps, since repair stops short where a buffer
 would cost setup. The flow's margin at global route is back at 10 ps. The run went on, for
 its routing figures.
+
+Detailed routing took 2 h 2 min, against 2 h 28 min for base-3, with 7% more cells; its
+iterations converged faster (1,865 violations after the second, against 2,501). Setup on the
+routed parasitics is +14.2 ps at SS in the flow's session of SS and FF (base-3: +1.5 ps), and
+hold +4.1 ps, below the ECO's 11 ps, so the ECO of this commit adds buffers and routes again.
+The ECO, the final stage, the views and the ``signoff run`` had not finished when this record
+was written; no sign-off has judged run base-4.
+
+.. image:: images/grt_base4.png
+   :width: 300
+
+Layout after global route (hold buffers dark blue, most of them in the upper half of the
+logic area).
 
 Trial eco-margins: hold margins by path class
 =============================================

@@ -165,3 +165,38 @@ something follows the table.
      - not routed
      - 20 hold and 3 setup swaps, 77 cells to place
      - `base4.rst`
+   * - eco-margins
+     - d59e9e8
+     - 1
+     - ECO stage on base-3's routed database, hold margins by path class, stopped before its
+       detailed route
+     - not read
+     - not read
+     - +1.2 on a port path (flow, SS and FF, scan_en free)
+     - not routed
+     - not routed
+     - 13 hold and 3 setup swaps, 9 port endpoints short
+     - `base4.rst`
+   * - port-hold
+     - 0a47520
+     - 1
+     - port-path hold step alone on base-3's global route
+     - not read
+     - not read
+     - no port path below 22
+     - not read
+     - not routed
+     - 156 buffers
+     - `base4.rst`
+   * - base-4
+     - 4ed0511
+     - 1
+     - detailed route (clean run of make signoff, its ECO and sign-off not finished when
+       recorded)
+     - +14.2 (flow)
+     - 0
+     - +4.1 (flow, SS and FF)
+     - 0
+     - 0 (router)
+     - 22,177 (52%) at global route
+     - `base4.rst`
