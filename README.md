@@ -90,9 +90,14 @@ it.
   its ECO.
 - Run base-4 (`runs/base4.rst`, commit 4ed0511) aimed hold at 20 ps at global route and put
   in 6,109 hold buffers; the margin is back at 10 ps.
-- Hold on nine input port paths stays short of the ECO's 11 ps port margin on base-3's
-  routed database, and their cells have no slower twin, so the ECO still adds buffers there
-  and routes again. Its detailed route still makes passes over the whole die.
+- Hold on nine input port paths stayed short of the ECO's 11 ps port margin on base-3's
+  routed database, and no threshold-voltage swap on them was kept, so the ECO added buffers
+  there and routed again. Global route now buffers port paths up to 22 ps beforehand; that
+  step was tried alone on base-3's global route, not in a whole run. The ECO's detailed
+  route, where it is needed, still makes passes over the whole die.
+- The flow's session of SS and FF reads hold on input port paths of `clk` about 5.4 ps
+  kinder than sign-off does (base-3's routed database), because the port budgets count from
+  another reference register; the ECO's port margin covers it, the cause stays.
 - Detailed routing takes well over an hour on 12 threads, so a whole `make signoff` of base
   and revision takes longer than one working session on this machine.
 - The 56% outline revision has stages to global route only and no signed-off views.
