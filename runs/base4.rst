@@ -134,8 +134,23 @@ Detailed routing took 2 h 2 min, against 2 h 28 min for base-3, with 7% more cel
 iterations converged faster (1,865 violations after the second, against 2,501). Setup on the
 routed parasitics is +14.2 ps at SS in the flow's session of SS and FF (base-3: +1.5 ps), and
 hold +4.1 ps, below the ECO's 11 ps, so the ECO of this commit adds buffers and routes again.
-The ECO, the final stage, the views and the ``signoff run`` had not finished when this record
-was written; no sign-off has judged run base-4.
+The run's ECO stage (uniform 11 ps hold margin, as in commit 4ed0511) then read::
+
+    aclk offset at SS before matching: 10.4 ps
+    aclk offset at SS after matching: 1.0 ps
+    setup repair by threshold voltage: 0 cells to faster twins
+    hold repair by threshold voltage: 2 cells to slower twins
+    hold endpoints still below 11 ps (scan_en and test_mode free):
+      u_load_port.word_port[58]$_DFF_P_/D     4.09
+      u_load_port.word_port[60]$_DFF_P_/D     7.28
+      u_load_port.write_data[61]$_DFF_P_/SI  10.09
+      u_boundary.in_word_port[7]$_DFF_P_/D   10.98
+    cells new, resized or moved: 4, nets routed again: 8
+
+All four are port paths, the class that global route now buffers up to 22 ps. For these
+four cells the stage went on into a detailed route of the whole die. That route, the final
+stage, the views and the ``signoff run`` had not finished when this record was written; no
+sign-off has judged run base-4.
 
 .. image:: images/grt_base4.png
    :width: 300
