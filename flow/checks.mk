@@ -35,3 +35,21 @@ check-layout-bad:
 	  done < $(LAYOUT_CASES)/$$bad_case.expected; \
 	done; \
 	exit $$status
+
+# Hold buffers by path class (at FF) and clock arrivals by group (at FF and SS) on a database
+# with clock trees, one corner a session. A report, not a check; it fails if a section cannot
+# be computed.
+BREAKDOWN_DB ?= $(BUILD_DIR)/cts.odb
+BREAKDOWN_DIR ?= $(BUILD_DIR)/breakdown
+.PHONY: hold-breakdown
+hold-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	for corner in FF SS; do \
+	  CORNER=$$corner BREAKDOWN_DB=$(BREAKDOWN_DB) \
+	    BREAKDOWN_OUT=$(BREAKDOWN_DIR)/$(basename $(notdir $(BREAKDOWN_DB)))_$$corner.txt \
+	    $(OPENROAD) -exit -no_init -threads 2 scripts/hold_breakdown.tcl \
+	    > $(BREAKDOWN_DIR)/$(basename $(notdir $(BREAKDOWN_DB)))_$$corner.log 2>&1 \
+	    || { tail -5 $(BREAKDOWN_DIR)/$(basename $(notdir $(BREAKDOWN_DB)))_$$corner.log; exit 1; }; \
+	done
+	grep -h '^hold_class\|^skew_group clk \(all\|macro_pins\|register_pins\|gated_registers\|ungated_registers\)\|^skew_group aclk all' \
+	  $(BREAKDOWN_DIR)/$(basename $(notdir $(BREAKDOWN_DB)))_*.txt
