@@ -240,6 +240,7 @@ proc save_picture {image height} {
     }
   }
   close $shapes
-  exec $::env(PYTHON_EXE) flow/scripts/layout_image.py $image.shapes $image $height
+  # A Qt warning on stderr is no failure; a non-zero exit still is.
+  exec -ignorestderr $::env(PYTHON_EXE) flow/scripts/layout_image.py $image.shapes $image $height
   file delete $image.shapes
 }
