@@ -27,3 +27,6 @@ set port_hold_buffer BUFx2_ASAP7_75t_R
 
 # Each macro clock pin gets a leaf buffer of its own.
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+# That leaf hangs this many tree levels above the nearest register leaf, so that the macro is
+# clocked before its registers.
+set macro_clock_levels_up 1

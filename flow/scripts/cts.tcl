@@ -96,6 +96,7 @@ set macro_leaf_master [[ord::get_db] findMaster $macro_clock_buffer]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set leaf_offset [expr {round(($macro_halo + 1.0) * $dbu)}]
 set index 0
+set macro_levels_climbed 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm source
   lassign [box_centre [$iterm getBBox]] x y
@@ -116,10 +117,30 @@ foreach entry $macro_clock_pins {
     error "no register leaf of $source for [[$iterm getInst] getName], leaves come from [lsort -unique [lmap leaf $leaves { lindex $leaf 1 }]]"
   }
 
+  # Climb from the leaf towards the root by macro_clock_levels_up tree buffers, staying below
+  # the tree's source net, so that the macro is clocked that much before its registers.
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_levels_up} {incr level} {
+    if {[net_key $feed] eq $source} {
+      break
+    }
+    set driver NULL
+    foreach feed_iterm [$feed getITerms] {
+      if {[$feed_iterm isOutputSignal]} {
+        set driver [$feed_iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+  incr macro_levels_climbed $level
+
   set buffer [odb::dbInst_create $block $macro_leaf_master macro_clock_leaf_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
@@ -134,7 +155,7 @@ foreach entry $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   incr index
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins on leaves of their own"
+puts "cts: [llength $macro_clock_pins] macro clock pins on leaves of their own, $macro_levels_climbed tree levels above their register leaves in all"
 
 # scan chains regrouped by leaf
 source flow/scripts/scan_reorder.tcl
