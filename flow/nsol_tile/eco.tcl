@@ -11,7 +11,12 @@ set eco_setup_margin 3
 set eco_hold_margin 3
 set eco_port_hold_margin 11
 
-# Repair by threshold voltage looks at every path below its margin this many times at most.
+# Delay buffer for port paths still short after the threshold-voltage swaps, one at a capturing
+# pin and round, as at global route
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+
+# Repair by threshold voltage, and the buffering of port paths, look at every path below its
+# margin this many times at most.
 set eco_repair_rounds 8
 
 # aclk match buffers move between threshold voltages until the mean insertion of aclk is this

@@ -182,11 +182,32 @@ foreach item [lrange $short 0 49] {
 }
 
 # Only where that leaves hold below a margin do buffers go in, and their nets are routed.
+# Register paths get repair_timing at their own margin; port paths get one delay buffer at a
+# time at their capturing pins, as at global route. (repair_timing at the port margin, as run
+# base-5's ECO did, buffered every endpoint below 11 ps: 82 buffers for 2 short port paths.)
 set buffered 0
 if {[llength $short]} {
   set buffered 1
   global_route -start_incremental
-  repair_timing -hold -hold_margin $eco_port_hold_margin
+  # insert_buffer's legalizer needs the rows read; the placement is legal, so nothing moves.
+  detailed_placement
+  set register_short 0
+  foreach item $short {
+    if {[lindex $item 2] == $eco_hold_margin} {
+      incr register_short
+    }
+  }
+  if {$register_short} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  set port_buffers [port_hold_buffers $eco_port_hold_margin $eco_setup_margin $eco_hold_buffer $eco_repair_rounds]
+  report_to $build_dir/eco_timing.txt -append puts "hold buffers: repair_timing for $register_short register\
+    endpoints below $eco_hold_margin ps, $port_buffers at port path pins"
+  set still_short [hold_shortfall $eco_hold_margin $eco_port_hold_margin]
+  report_to $build_dir/eco_timing.txt -append puts "hold endpoints below their margins after buffering: [llength $still_short]"
+  foreach item [lrange $still_short 0 49] {
+    report_to $build_dir/eco_timing.txt -append puts [format "  %-90s %7.2f  (margin %g)" {*}$item]
+  }
 }
 read_constraints $func_sdc
 timing_summary "after repair"
