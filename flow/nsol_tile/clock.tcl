@@ -21,8 +21,12 @@ set clock_match_step 20
 set setup_margin 10
 set hold_margin 10
 # Hold on paths from or to a port aims at this margin at global route, with buffers of this
-# cell at the capturing pins (flow/scripts/grt.tcl gives the reason).
-set grt_port_hold_margin 22
+# cell at the capturing pins (flow/scripts/grt.tcl gives the reason). On run base-5 the worst
+# input path, load_data[62] to u_load_port.word_port[62], had 22.2 ps at FF at global route and
+# 4.9 ps after detailed route: the global-route estimate gave its port wire 18.8 fF, extraction
+# 11.5 fF, and the data arrived 17.3 ps earlier against a capture clock as early as before. The
+# margin covers that loss and the ECO's 11 ps port margin.
+set grt_port_hold_margin 30
 set port_hold_buffer BUFx2_ASAP7_75t_R
 
 # Each macro clock pin gets a leaf buffer of its own.
