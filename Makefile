@@ -104,11 +104,12 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/grt.odb FORCE
 $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef &: $(BUILD_DIR)/route.stamp
 	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init flow/scripts/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log | sed "/^\[INFO/d"
 
+# The ECO may route the die again, so it runs on the routing threads.
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(ECO_INPUTS),NUM_THREADS=$(NUM_THREADS))
+	$(call stamp,$(ECO_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
-	$(OPENROAD) -exit -no_init flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log | sed "/^\[INFO/d"
+	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log | sed "/^\[INFO/d"
 
 # Through global placement, then the checks: constraints that match nothing, unconstrained
 # endpoints, illegal macros, open supplies, and the floorplan and scan targets.

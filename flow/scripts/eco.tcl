@@ -275,14 +275,25 @@ report_to $build_dir/eco_timing.txt -append puts "cells new, resized or moved: [
 if {!$buffered && [llength $changed]} {
   error "eco: [llength $changed] cells changed footprint or place without hold buffers, first [[lindex $changed 0] getName]"
 }
+# With buffers, every signal and clock wire is taken out and the die is routed again from the
+# guides, which keep their global routes. On runs base-4 and base-5 a detailed route of only the
+# changed nets over the kept wires stalled at about 450 markers (M1 and M2 spacing, the same
+# count for 4 buffers as for 82), which the router could not clear; the route stage from the
+# same guides ends with none.
 if {$buffered} {
-  dict for {name net} $nets {
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  puts "eco: wires of $destroyed nets taken out for the detailed route"
   global_connect
   detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
