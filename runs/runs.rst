@@ -200,3 +200,25 @@ something follows the table.
      - 0 (router)
      - 22,177 (52%) at global route
      - `base4.rst`
+   * - base-5
+     - 190a3f7
+     - 1
+     - ECO (clean run of make signoff, stopped in the ECO's detailed route)
+     - +8.6 (flow)
+     - 0
+     - +4.7 (flow, SS and FF)
+     - 0
+     - 0 (router) after the route stage; the ECO's route stalled at 455
+     - 21,749 (51%) at global route
+     - `base5.rst`
+   * - macro-level
+     - 44b0f3b
+     - 1
+     - clock tree stage on base-5's placed database, macro leaves one level up
+     - +7.4 (flow)
+     - 0
+     - +6.6 (flow)
+     - not routed
+     - not routed
+     - 2,082 hold buffers (base-5: 2,519)
+     - `base5.rst`
