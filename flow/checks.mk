@@ -53,3 +53,25 @@ hold-breakdown:
 	done
 	grep -h '^hold_class\|^skew_group clk \(all\|macro_pins\|register_pins\|gated_registers\|ungated_registers\)\|^skew_group aclk all' \
 	  $(BREAKDOWN_DIR)/$(basename $(notdir $(BREAKDOWN_DB)))_*.txt
+
+# Static IR drop maps from the sign-off command's IR analysis (its voltage files, at TT, 0.7 V),
+# one PNG and one summary line a rail. SIGNOFF_DIR is that command's output folder.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+IR_MAP_DIR ?= $(BUILD_DIR)/ir
+IR_SUPPLY_V ?= 0.7
+.PHONY: ir-maps ir-map-bad
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_DIR)/ir/VDD.voltage.csv --net VDD --supply $(IR_SUPPLY_V) \
+	  --png $(IR_MAP_DIR)/VDD.png | tee $(IR_MAP_DIR)/summary.txt
+	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_DIR)/ir/VSS.voltage.csv --net VSS --supply $(IR_SUPPLY_V) --ground \
+	  --png $(IR_MAP_DIR)/VSS.png | tee -a $(IR_MAP_DIR)/summary.txt
+
+# The map must refuse a voltage file with a row that does not parse, and write no picture.
+ir-map-bad:
+	@mkdir -p $(IR_MAP_DIR)
+	rm -f $(IR_MAP_DIR)/unparsed.png
+	! $(PYTHON_EXE) scripts/ir_map.py tests/cases/ir_map/unparsed.csv --net VDD --supply $(IR_SUPPLY_V) \
+	  --png $(IR_MAP_DIR)/unparsed.png > $(IR_MAP_DIR)/unparsed.log 2>&1
+	grep -q 'cannot parse' $(IR_MAP_DIR)/unparsed.log
+	test ! -e $(IR_MAP_DIR)/unparsed.png
