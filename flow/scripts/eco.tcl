@@ -275,25 +275,19 @@ report_to $build_dir/eco_timing.txt -append puts "cells new, resized or moved: [
 if {!$buffered && [llength $changed]} {
   error "eco: [llength $changed] cells changed footprint or place without hold buffers, first [[lindex $changed 0] getName]"
 }
-# With buffers, every signal and clock wire is taken out and the die is routed again from the
-# guides, which keep their global routes. On runs base-4 and base-5 a detailed route of only the
-# changed nets over the kept wires stalled at about 450 markers (M1 and M2 spacing, the same
-# count for 4 buffers as for 82), which the router could not clear; the route stage from the
-# same guides ends with none.
+# With buffers, only the changed nets lose their wires and are routed again over the kept ones.
+# The router's first iterations then report about 450 markers that do not follow the change
+# (M1 spacing 197 and M2 spacing 252 for 82 buffers on run base-5, the same for 3 buffers in
+# trial eco-incremental, and 443 for 4 buffers on base-4), which its fourth iteration cleared in
+# that trial: 471, 449, 449, 2, 0 markers, 36.6 min on 10 threads.
 if {$buffered} {
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
+  dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr destroyed
     }
   }
-  puts "eco: wires of $destroyed nets taken out for the detailed route"
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
   global_connect
   detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
