@@ -71,10 +71,31 @@ Two faults showed:
   runs ``repair_timing`` only for register paths below their own 3 ps.
 - The detailed route of the 164 nets over the kept wires reported 628 violations after its
   first iteration, then 456 and 455 (M1 spacing 197, M2 spacing 252, M2 shorts 6). Run base-4's
-  ECO, with 4 buffers and 8 nets, had stalled at 443 of the same kinds, so the count does not
-  follow the change. The run was stopped in the fourth iteration. Commit c937a18 takes out
-  every signal and clock wire when the ECO has buffered and routes the die again from the
-  guides, as the route stage does; that costs about the route stage's time.
+  ECO, with 4 buffers and 8 nets, had shown 443 of the same kinds, so the count does not
+  follow the change. The run was stopped in the fourth iteration, taken for a stall. Commit
+  c937a18 then took out every signal and clock wire when the ECO buffers, to route the die
+  again from the guides. Trial eco-incremental (below) showed that the router clears the
+  markers in its fourth iteration, and commit b809ea5 went back to routing only the changed
+  nets. Run base-6, of commit c937a18, carries the whole-die form.
+
+Trial eco-incremental
+=====================
+
+The ECO stage of commit ffea411 (port-path buffers only, changed nets routed again) on
+base-5's ``route.odb`` and ``route.spef``, 10 threads, detailed route limited to 6 iterations
+(script copy outside the repository):
+
+::
+
+  hold endpoints still below their margins, 3 ps or 11 ps on port paths (scan_en and test_mode free): 2
+  hold buffers: repair_timing for 0 register endpoints below 3 ps, 3 at port path pins
+  hold endpoints below their margins after buffering: 0
+  cells new, resized or moved: 3, nets routed again: 5
+
+The detailed route's iterations: 471 markers (13.2 min), 449 (1.5 min), 449 (4.3 min),
+2 (4.1 min), 0 (0.2 min); 36.6 min, peak 36.7 GB. The stage took 43.4 min. Hold at FF in the
+flow's session after the ECO: +4.46 ps in the functional mode (register paths, margin 3 ps),
+setup +8.58 ps at SS.
 
 Why the port paths fell short
 =============================

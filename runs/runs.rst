@@ -222,3 +222,14 @@ something follows the table.
      - not routed
      - 2,082 hold buffers (base-5: 2,519)
      - `base5.rst`
+   * - eco-incremental
+     - ffea411
+     - 1
+     - ECO stage on base-5's routed database, changed nets routed again
+     - +8.6 (flow)
+     - 0
+     - +4.5 (flow, SS and FF)
+     - not read
+     - 0 (router) after 5 iterations
+     - 3 port-path buffers, 5 nets
+     - `base5.rst`
