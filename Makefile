@@ -168,6 +168,6 @@ SIGNOFF_FLAGS ?= --record
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k timing-reports bumps-check check-layout four-state scan-shift || status=1; \
+	$(MAKE) --no-print-directory -k timing-reports ir-maps bumps-check check-layout four-state scan-shift || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	exit $$status
