@@ -138,6 +138,7 @@ signoff-b: final_b views_b
 	@status=0; \
 	signoff run signoff/$(REVISION).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) $(REVISION_FLAGS) -k timing-reports || status=1; \
+	$(MAKE) --no-print-directory ir-maps SIGNOFF_DIR=build/signoff/$(REVISION) IR_MAP_DIR=$(REVISION_DIR)/ir || status=1; \
 	$(MAKE) --no-print-directory -k bumps-b-check check-revision scan-shift SCAN_DB=$(REVISION_DIR)/final.odb \
 	  SCAN_CHAINS=$(REVISION_DIR)/scan_chains.tsv SIMS_DIR=$(REVISION_DIR)/sims || status=1; \
 	exit $$status
