@@ -511,6 +511,32 @@ if {$stage in {floorplan global_place place}} {
     set master [$inst getMaster]
     return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
   }
+  # whether buffers on net reach, after depth more buffer stages, a net that clocks registers
+  proc reaches_registers {net depth} {
+    foreach sibling [$net getITerms] {
+      if {[$sibling isOutputSignal] || [[$sibling getMTerm] getName] ne "A"
+          || ![string match BUF* [[[$sibling getInst] getMaster] getName]]} {
+        continue
+      }
+      set sibling_net [[[$sibling getInst] findITerm Y] getNet]
+      if {$sibling_net eq "NULL"} {
+        continue
+      }
+      if {$depth > 0} {
+        if {[reaches_registers $sibling_net [expr {$depth - 1}]]} {
+          return 1
+        }
+        continue
+      }
+      foreach other [$sibling_net getITerms] {
+        if {[is_register [$other getInst]] && [[$other getMTerm] getSigType] eq "CLOCK"} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+  source flow/$design/clock.tcl
 
   set arrivals [dict create clk {} aclk {}]
   set sink_count [dict create]
@@ -530,31 +556,22 @@ if {$stage in {floorplan global_place place}} {
       set net [$iterm getNet]
       set root [source_port $net {CLK A}]
 
-      # A macro has a leaf of its own at the register level: its buffer is fed by the net that
-      # also feeds a leaf whose net clocks registers.
+      # A macro has a leaf of its own, macro_clock_levels_up tree levels above the register
+      # level (the clock tree settings): its buffer is fed by a net from which that many more
+      # buffer stages reach a net that clocks registers (none more for the register level).
       if {$kind eq "macro"} {
         incr macro_pins
         set leaf 0
         set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
         if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-          foreach sibling [[[[$driver getInst] findITerm A] getNet] getITerms] {
-            if {[$sibling isOutputSignal] || [[$sibling getMTerm] getName] ne "A"} {
-              continue
-            }
-            set sibling_net [[[$sibling getInst] findITerm Y] getNet]
-            foreach other [expr {$sibling_net eq "NULL" ? {} : [$sibling_net getITerms]}] {
-              if {[is_register [$other getInst]] && [[$other getMTerm] getSigType] eq "CLOCK"} {
-                set leaf 1
-              }
-            }
-          }
+          set leaf [reaches_registers [[[$driver getInst] findITerm A] getNet] $macro_clock_levels_up]
         }
         if {$net ne "NULL" && [llength [$net getBTerms]]} {
           lappend macro_faults "$name on the port net"
         } elseif {$root ne "clk"} {
           lappend macro_faults "$name from $root"
         } elseif {!$leaf} {
-          lappend macro_faults "$name off the register level"
+          lappend macro_faults "$name not $macro_clock_levels_up levels above the register level"
         }
       }
 
@@ -571,7 +588,7 @@ if {$stage in {floorplan global_place place}} {
   }
   check {[llength $unreached] == 0} "clock pins reached by the clk or aclk tree[first_few $unreached]"
   check {$macro_pins > 0 && [llength $macro_faults] == 0} \
-    "$macro_pins macro clock pins on leaves of their own at the register level of the clk tree[first_few $macro_faults]"
+    "$macro_pins macro clock pins on leaves of their own, $macro_clock_levels_up levels above the register level of the clk tree[first_few $macro_faults]"
 
   foreach clock {clk aclk} {
     set values [dict get $arrivals $clock]
