@@ -128,7 +128,7 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
        simulation, gate-level simulation from random starts
      - bench run passes (``signoff --only bench``) for the RTL runs. ``make four-state``
        passes, and sign-off's gatesim passes every run on both netlists from three random
-       starts and from all ones (run pass2).
+       starts and from all ones (runs pass2 and base-6).
    * - 10
      - A generated ``aclk`` on its own port has no path from ``clk``. OpenSTA warns and
        takes zero source latency, so a 20 ps offset at the pins goes unseen in the crossing
@@ -140,7 +140,7 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - sign-off timing reports of both modes, read for the warning and for the crossing
        paths
      - the routed sign-off passes sdc, constrained, exceptions and crossings in both modes
-       (run pass2); its crossing paths meet setup and hold at every corner
+       (runs pass2 and base-6); its crossing paths meet setup and hold at every corner
    * - 11
      - Four 42 um banks under the 46.8 um machine state macro need 222.8 um in a 221 um
        core, and at 56% four band macros leave no room for halos between the columns.
@@ -148,8 +148,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - Only 42 um macros go on top of a column. The injection and machine state memories
        sit back to back in the north centre. The core stays at least 218 um tall.
      - the floorplan check script on both outlines
-     - passes on the base outline (run pass2: core 252.99 um tall, macros in R0 or MY with
-       2 um halos); the 56% outline is not built yet
+     - passes on the base outline (runs pass2 and base-6: core 252.99 um tall, macros in R0
+       or MY with 2 um halos); the 56% outline is built to global route only
    * - 12
      - With every M9 strap as a source the IR check sees only the tile's own drop and hides
        the chip grid's drop within the tile, which adds to it.
@@ -157,8 +157,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - The sources are bump sites on M9, each rail every 50 um, and the integration notes
        state that pitch.
      - the sign-off IR check
-     - passes on the base outline from 45 bump feed points a rail: 1.30% worst drop at
-       80.0 mW (run pass2)
+     - passes on the base outline from 45 bump feed points a rail: 1.30% worst drop
+       (9.09 mV) at 79.96 mW (run base-6, signed off; pass2 gave the same 1.30%)
    * - 13
      - The two clock trees share no path, and trees matched at the slow corner differ at the
        fast corner, where wires do not scale with the cells.
@@ -166,10 +166,12 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - The crossings are closed by hold repair at the fast corner, and the pin offset is
        bounded as in row 10.
      - sign-off timing reports, fast-corner hold of the crossing paths
-     - hold is met at every corner in both modes, the crossing paths included (run pass2
-       after its second ECO round, +1.1 ps at FF). After routing the ``aclk`` tree is
-       10.4 ps later than ``clk`` at SS, against the layout check's bound of 10 ps, which
-       is open in ``signoff/pending``.
+     - hold is met at every corner in both modes, the crossing paths included (run base-6,
+       signed off: +4.6 ps at FF). The ECO matches the ``aclk`` tree to ``clk`` on the
+       routed layout by the threshold voltage of its root buffers (5.7 ps to 0.1 ps at SS);
+       sign-off reads the two means 0.4 ps apart at SS and 5.5 ps apart at FF, and the
+       layout check 2.4 ps at SS against its bound of 10 ps. Run pass2's 10.4 ps, which
+       had been open, is closed.
    * - 14
      - 147 by 221 um gives 53.6%, not 52%. At 52% and an aspect of 1.5 the core is 149.4 by
        224.1 um, and 56% needs about 139 um of width.
@@ -178,7 +180,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
        from the same rule for the built tile and counts tap cells.
      - the floorplan check script's utilization on both outlines
      - base outline: core 167.24 by 252.99 um in a die of 171.56 by 257.31 um (aspect 1.5
-       on the die), 52.0% after routing (run pass2); the 56% outline is not built yet
+       on the die), 52.0% after routing on run pass2, which sized it, and 51.3% on run
+       base-6 (fewer hold buffers); the 56% outline is built to global route only
    * - 15
      - On a tie line of y = -j10 the tiles send boundary voltages but add what they receive
        as currents, so tile B adds 1.0 where yV = -j10 is needed.

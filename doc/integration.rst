@@ -67,6 +67,35 @@ the ``clk`` tree at the slow corner. The chip's clock network therefore only has
 
 In scan shift mode the tester drives both ``clk`` and ``aclk`` at 10 ns.
 
+Mean clock insertion from each pin to the tile's registers, on the signed-off base layout
+(sign-off clocks on run base-6, functional mode; the register and macro clock pins of each
+tree, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``aclk``
+     - ``aclk`` minus ``clk``
+   * - SS
+     - 298.3
+     - 297.8
+     - -0.4
+   * - TT
+     - 225.1
+     - 222.4
+     - -2.8
+   * - FF
+     - 183.3
+     - 177.8
+     - -5.5
+
+The trees are matched at SS. Their difference at any corner stays inside the tile's
+constraints, which already hold the 20 ps pin alignment as inter-clock uncertainty, so the
+chip balances its clock network to the tiles' pins only, not to these insertions. The timing
+models in the views carry the insertion in their clock-to-output and setup values.
+
 
 Resets
 ======
@@ -164,10 +193,10 @@ takes each 256x64 SRAM and each register file at 1.5 mW and the 64x256 SRAM at 3
 22.5 mW for the 14 macros, and the standard cells at the power of the workload run's
 activity.
 
-On the base outline the workload drew 80.0 mW at TT, 61.0 mW of it in the macros and
-19.0 mW in the standard cells, and the worst static drop was 1.30% (9.1 mV) (sign-off power
-and ir on run pass2, whose layout has since been rebuilt; the SRAM and register file views
-are typical-only models, so the macro share is an estimate).
+On the base outline the workload drew 79.96 mW at TT, 60.9 mW of it in the macros and
+19.0 mW in the standard cells, and the worst static drop was 1.30% (9.09 mV on VSS; VDD
+8.49 mV, 1.21%) (sign-off power and ir on run base-6, maps by ``make ir-maps``; the SRAM and
+register file views are typical-only models, so the macro share is an estimate).
 
 
 Pins and routing

@@ -233,3 +233,15 @@ something follows the table.
      - 0 (router) after 5 iterations
      - 3 port-path buffers, 5 nets
      - `base5.rst`
+   * - base-6
+     - c937a18
+     - 1
+     - sign-off (clean run of make signoff, SIGNOFF PASS); the project's check-layout failed
+       one item on a stale expectation in the run and passes with commit e901b69
+     - +22.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 21,494 (51.3%; sign-off's cell and macro areas)
+     - `base6.rst`

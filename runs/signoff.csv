@@ -14,3 +14,6 @@ nsol_tile,setup_slack_ns,0.00748
 nsol_tile,synth_cells,76755
 nsol_tile,timed_endpoints,34642
 nsol_tile,wire_length_um,500419
+nsol_tile_b,bench_iteration_cycles,2150
+nsol_tile_b,bench_lanes,1
+nsol_tile_b,iteration_cycles_times_lanes,2150

@@ -7,11 +7,11 @@ substitution over precomputed sparse LU factors, updates the injections from vol
 loads and generator Norton currents, and iterates with its neighbours over the boundary
 exchange until the voltages converge. It then integrates the swing equation of its generators
 and streams out the results. The block is one flat level on ASAP7 at 850 MHz, with one solver
-lane and 14 SRAM macros. It has been taken to GDS and through the whole sign-off, and is not
-signed off yet: two register clock pins see 62 ps of clock slew against 60 ps (see Open
-items).
+lane and 14 SRAM macros. The base outline is signed off: run base-6, one `make signoff` from a
+clean checkout of commit c937a18, ended in SIGNOFF PASS. The 56% outline revision is not signed
+off yet (see Open items).
 
-<img src="runs/images/final_pass2.png" alt="nsol_tile after routing" width="300">
+<img src="runs/images/final_base6.png" alt="nsol_tile base outline after routing" width="300">
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`,
 notes for chip integration in `doc/integration.rst`, and the plan review in
@@ -31,27 +31,30 @@ of macros) is the die of the base revision:
 
 ## Targets and results
 
-Figures come from run pass2 after its second ECO round and the `signoff run` on it, unless
-the row says otherwise.
+Figures of the base outline come from run base-6 (`runs/base6.rst`): `make signoff
+NUM_THREADS=8 ROUTE_THREADS=12` from a clean checkout of commit c937a18 with `build/` an
+empty link, and the `signoff run` in it, which wrote `runs/signoff.csv`. Later commits change
+records, reports and the ECO's detailed route, which that run's ECO did not reach in its
+reverted form (see the run record). The revision column stays empty until it is signed off.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock | 1.176 ns (850 MHz) at SS | setup slack +7.5 ps at SS, +191.6 ps at TT, +269.0 ps at FF | sign-off slack |
-| hold | met at SS and FF, 10 ps uncertainty | +9.5 ps at SS, +1.1 ps at FF | sign-off slack |
-| AXI clock | 2.352 ns, tree matched to clk at SS | 1.5 ps apart after the tree stage; 10.4 ps apart on the routed layout against the own bound of 10 ps (sign-off: 303.6 ps against 291.3 ps) | `make check-layout`, sign-off clocks |
-| clock slew | 60 ps at TT (ASAP7) | 62.2 ps on 2 of 7,946 register clock pins | sign-off clocks |
-| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met, 29.7 ps | sign-off sdc, clocks |
-| iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1 | sign-off bench, goals |
-| lane count | 1 or 2, nearest 50,000 cells | LANES=1: 76,755 cells (72,070 without buffers and ties) | `make synth` |
-| utilization, aspect | 52%, 1.5 | 52.0%, die aspect 1.4998 | sign-off placement, `make check-layout` |
-| SLVT share | at most 35% of cells | 5.3% (4,806 of 90,909) | `make check-layout` |
-| signal layers | M1 to M7 | M2 to M7, nothing above | sign-off routing |
-| pins | west and east edges only | 459 signal pins on their edges, on M4, supplies on M9 | `make check-layout` |
-| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.1 mV) at 80.0 mW | sign-off ir, power |
-| DRC, LVS, routing | no marker beyond a stock block's | none | sign-off drc, lvs, routing |
-| scan | 8 chains, 7 on clk and 1 on aclk | 7 x 1,115 or 1,116 and 1 x 137, shift simulation passes | `make scan-shift` |
-| bench, coverage, mutants | sign-off bars | pass: lines 99.4%, branches 97.9%, mutants 28 of 30 and 19 of 20 | sign-off function |
-| outline revision at 56% | both revisions signed off | not started | |
+| target | specification | base (run base-6) | revision b | source |
+|---|---|---|---|---|
+| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.0 ps at SS, +206.4 ps at TT, +281.4 ps at FF (functional); shift mode +3,912 ps at SS | not signed off | sign-off slack |
+| hold | met at SS and FF, 10 ps uncertainty | +17.7 ps at SS, +9.9 ps at TT, +4.6 ps at FF (both modes) | not signed off | sign-off slack |
+| AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 297.8 ps against clk's 298.3 ps at SS (0.4 ps apart), 5.5 ps apart at FF | not signed off | sign-off clocks |
+| clock slew | 60 ps at TT (ASAP7) | 29.3 ps worst | not signed off | sign-off clocks |
+| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met, 24.7 ps | not signed off | sign-off sdc, clocks |
+| iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1 | same netlist | sign-off bench, goals |
+| lane count | 1 or 2, nearest 50,000 cells | LANES=1: 76,755 cells (72,070 without buffers and ties) | same netlist | `make synth` |
+| utilization, aspect | 52%, 1.5 | 51.3% of the fixed core (11,651 um2 of cells after fewer hold buffers than run pass2, which sized the outline), die 171.56 by 257.31 um | 56%, not signed off | sign-off placement |
+| SLVT share | at most 35% of cells | 5.5% (4,781 of 86,475) | not signed off | `make check-layout` (commit e901b69, on run base-6's database) |
+| pins | west and east edges only | 459 signal pins on their edges, on M4, supplies on M9 | not signed off | `make check-layout` (as above) |
+| signal layers | M1 to M7 | M2 to M7, nothing above (500,410 um of wire) | not signed off | sign-off routing |
+| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.09 mV, VSS; VDD 8.49 mV) at 79.96 mW | not signed off | sign-off ir, power; `make ir-maps` |
+| DRC, LVS, routing | no marker | DRC 0 beyond a stock block's, LVS pass, 0 router violations | not signed off | sign-off drc, lvs, routing |
+| scan | 8 chains, 7 on clk and 1 on aclk | 7 x 1,115 or 1,116 and 1 x 137, shift simulation passes | not signed off | `make scan-shift` in run base-6 |
+| bench, coverage, mutants | sign-off bars | pass: lines 99.4%, branches 97.9%, mutants 93.3% and 95.0% of control | same netlist | sign-off function |
+| outline revision at 56% | both revisions signed off | base signed off | stages to global route only | |
 
 ## Building and testing
 
@@ -79,29 +82,28 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 
 ## Open items
 
-The tile is not signed off. The last whole `signoff run` (run pass2 after its second ECO
-round) ended in SIGNOFF OPEN on clock slew at TT, 62.2 ps against 60 ps on two register clock
-pins. The flow has changed since: the tree stage gives the macro clock pins leaves of their
-own, operand registers sit beside their multipliers, global routing reserves more of M2 and
-M3, and the ECO repairs setup and hold by threshold-voltage twins first, which needs no
-routing. No sign-off has judged the changed flow yet, so `signoff/pending` holds no row from
-it.
+The base outline is signed off (run base-6, SIGNOFF PASS, `signoff/pending` empty). Open:
 
-- Run base-3 (`runs/base3.rst`) reached detailed routing with no violation, setup +1.5 ps at
-  SS, hold -3.6 ps at FF before its ECO and clock slew 29.8 ps at TT, and was stopped before
-  its ECO.
-- Run base-4 (`runs/base4.rst`, commit 4ed0511) aimed hold at 20 ps at global route and put
-  in 6,109 hold buffers; the margin is back at 10 ps.
-- Hold on nine input port paths stayed short of the ECO's 11 ps port margin on base-3's
-  routed database, and no threshold-voltage swap on them was kept, so the ECO added buffers
-  there and routed again. Global route now buffers port paths up to 22 ps beforehand; that
-  step was tried alone on base-3's global route, not in a whole run. The ECO's detailed
-  route, where it is needed, still makes passes over the whole die.
-- The flow's session of SS and FF reads hold on input port paths of `clk` about 5.4 ps
-  kinder than sign-off does (base-3's routed database), because the port budgets count from
-  another reference register; the ECO's port margin covers it, the cause stays.
-- Detailed routing takes well over an hour on 12 threads, so a whole `make signoff` of base
-  and revision takes longer than one working session on this machine.
-- The 56% outline revision has stages to global route only and no signed-off views.
+- The 56% outline revision is not signed off. Its stages to global route ran on an earlier
+  base database (run revision-b-grt); `make signoff` goes on into the revision after the
+  base, and run base-6's revision part had not finished when its record was written.
+- Run base-6 was of commit c937a18, whose ECO routes the whole die again when it buffers
+  (its ECO buffered two shift paths and took 45 minutes). The current flow routes only the
+  changed nets again (trial eco-incremental: 37 minutes of detailed route for 3 buffers,
+  which the router's passes over the whole die dominate). No whole run of the current commit
+  has been made.
+- `signoff run` in run base-6's clone, which lies outside the project's folder, found no
+  locked limits to compare with (lock N/A). `signoff lock` in the project's checkout passes,
+  and `signoff/` carries the locked limits file unchanged.
+- Hold buffers: 2,082 after the clock tree stage of base-6 (2,519 in base-5), of which about
+  1,000 serve the macros' 50 ps hold time on their input pins, 520 shift paths and 440 input
+  port paths (`make hold-breakdown`, `runs/base5.rst`). Sign-off reads 75.2 ps of clock skew;
+  the clock gates' branches differ by up to 22 ps at FF, which the tree builder does not
+  balance.
+- The global route's estimate of port wires read 64% more capacitance than extraction on
+  base-5's worst input path; the port-path hold margin (30 ps at global route, 11 ps in the
+  ECO) covers it, the estimate is not corrected.
+- Detailed routing takes 45 to 50 minutes on 12 threads; one `make signoff` of base and
+  revision takes longer than a working session.
 - The SRAM and register file views are typical-only fakeram models, so timing through them
   and their power are estimates.
