@@ -181,7 +181,8 @@ The project's own checks
   by hand on base-6's ``final.odb`` it passes every item (utilization 51.34%, SLVT 4,781 of
   86,475 cells, 5.5%, 459 signal pins on their edges on M4, 8 chains, aclk 2.4 ps before clk
   at SS against the bound of 10 ps), and on base-5's ``cts.odb`` (register-level leaves) it
-  fails on all 16 pins.
+  fails on all 16 pins. ``make check-layout-bad`` on base-6's ``final.odb`` with the corrected
+  check: both damaged copies fail with every expected line (20 of 20).
 
 After the base's checks the run went on into the outline revision (``signoff-b``); its
 floorplan moved the east edge 14.04 um west and the centre group 7.02 um. That part had not
