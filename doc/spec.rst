@@ -1064,6 +1064,29 @@ with the edge, and the space between the columns narrows by as much as the core.
 still hold the 52.0 um north pair with its halos and pin channels. The columns keep their
 height, so the height check above still holds.
 
+Every macro keeps its row and orientation, and the width is taken out of the channels:
+
+- The spine moves by half the edge shift, so that the two lane channels beside it narrow
+  alike. The lane reads factor banks in both columns and the solution copy in the spine, so
+  its paths cross both channels, and each keeps the same share of the loss.
+- The north pair moves by its own share of the edge shift. The north-east channel holds the
+  machine state memory's pin edge (643 pins on M4, one on every track) with the hold buffers
+  of its inputs and part of the injection unit; the north-west channel holds the pin
+  escapes of the injection and load coefficient memories and little logic. The share is
+  the one at which the fullest band of 16 rows in each of the two channels is equally full
+  on the base's final placement, and it is never more than the edge shift. The north-west
+  channel therefore loses most of the width. With the pair moved by half as much, the
+  north-east channel's fullest band needed 103% of its width, and global routing
+  overflowed at the machine state memory's pin edge (the run record of the outline
+  revision gives the figures).
+- Above the spine and below the north pair no macro stands between the columns, so those
+  rows narrow evenly.
+
+The placement keeps each cell's share of its channel between the macro edges beside it, and
+legalizes from there. Cells keep their order along each row, and a path changes by the
+squeeze of the channels that it crosses, by the legalizer's moves, and by the repair of what
+the new placement breaks.
+
 .. pending figure: revision_core_width_um
 .. pending figure: revision_repair_area_pct
 

@@ -245,3 +245,25 @@ something follows the table.
      - 0
      - 21,494 (51.3%; sign-off's cell and macro areas)
      - `base6.rst`
+   * - base-6, revision part
+     - c937a18
+     - 1
+     - revision's global route: stopped by overflow (3 at the machine state memory's pin edge)
+     - +19.0 (placement)
+     - 0
+     - +9.8 (placement)
+     - 3
+     - not routed
+     - 21,709 (56%)
+     - `revision_b.rst`
+   * - revision-north-share
+     - the commit that adds this row
+     - 1
+     - revision's global route, on base-6's final database
+     - +2.95 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - not routed
+     - 21,710 (56%)
+     - `revision_b.rst`

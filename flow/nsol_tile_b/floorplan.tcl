@@ -90,8 +90,9 @@ file copy -force $base_dir/scan_chains.tsv $build_dir/scan_chains.tsv
 
 # macro groups
 # Columns stand against the west and east edges. The one lane reads factor banks in both
-# columns, so the spine with its register files and the north-centre pair stay centred between
-# them, and the channels on both sides narrow alike.
+# columns, so the spine with its register files stays centred between them, and the channels
+# on both sides of it narrow alike. The north-centre pair moves by its own share of the edge
+# shift, below.
 set groups [dict create]
 foreach inst $macros {
   set name [string map {\\ ""} [$inst getName]]
@@ -100,12 +101,76 @@ foreach inst $macros {
   set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
   if {[regexp {[./]g_bank\[\d+\][./]u_bank[./]u_macro$} $name] || [regexp {^u_(coeff|sine)_mem[./]u_macro$} $name]} {
     set group [expr {$centre < $base_core_centre ? "west" : "east"}]
-  } elseif {[regexp {[./]u_copy[./]u_rf_bank\d+[./]u_macro$} $name] || [regexp {^u_(injection|machine)_mem[./]u_macro$} $name]} {
+  } elseif {[regexp {[./]u_copy[./]u_rf_bank\d+[./]u_macro$} $name]} {
     set group centre
+  } elseif {[regexp {^u_(injection|machine)_mem[./]u_macro$} $name]} {
+    set group north
   } else {
     error "macro $name has no place in the floorplan"
   }
   dict set groups $inst $group
+}
+
+# north pair shift
+# The channels beside the north pair are not alike: the machine state memory's 643 pins face
+# the north-east channel with their hold buffers and part of the injection logic, while the
+# north-west channel holds little more than the pin escapes of the injection and load
+# coefficient memories. Split alike, the north-east channel's fullest rows no longer fit, and
+# global routing overflowed at the machine state memory's pin edge. The pair therefore moves
+# by the share of the edge shift that leaves the fullest band of rows (16 rows) in the two
+# channels equally full, measured on the base's final placement, within the edge shift.
+set halo_um $macro_halo
+set pair_left Inf
+set pair_right -Inf
+set pair_bottom Inf
+foreach inst $macros {
+  if {[dict get $groups $inst] ne "north"} continue
+  set box [$inst getBBox]
+  set pair_left [expr {min($pair_left, [microns [$box xMin]] - $halo_um)}]
+  set pair_right [expr {max($pair_right, [microns [$box xMax]] + $halo_um)}]
+  set pair_bottom [expr {min($pair_bottom, [microns [$box yMin]] - $halo_um)}]
+}
+if {$pair_left == Inf} {
+  error "no north pair macros"
+}
+set pair_top [microns [$core yMax]]
+set west_edge [microns [$core xMin]]
+set east_edge [microns [$core xMax]]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[microns [$box yMax]] + $halo_um <= $pair_bottom} continue
+  switch [dict get $groups $inst] {
+    west { set west_edge [expr {max($west_edge, [microns [$box xMax]] + $halo_um)}] }
+    east { set east_edge [expr {min($east_edge, [microns [$box xMin]] - $halo_um)}] }
+  }
+}
+set band [expr {16 * $row_height}]
+set bands [expr {int(ceil(($pair_top - $pair_bottom) / $band))}]
+set fill_west [lrepeat $bands 0.0]
+set fill_east [lrepeat $bands 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set box [$inst getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set j [expr {int(floor(($y - $pair_bottom) / $band))}]
+  if {$j < 0 || $j >= $bands} continue
+  set width [expr {[master_area $master] / $band}]
+  if {$x >= $west_edge && $x < $pair_left} {
+    lset fill_west $j [expr {[lindex $fill_west $j] + $width}]
+  } elseif {$x >= $pair_right && $x < $east_edge} {
+    lset fill_east $j [expr {[lindex $fill_east $j] + $width}]
+  }
+}
+set fill_west [tcl::mathfunc::max {*}$fill_west]
+set fill_east [tcl::mathfunc::max {*}$fill_east]
+set channel_west [expr {$pair_left - $west_edge}]
+set channel_east [expr {$east_edge - $pair_right}]
+
+proc north_shift {shift} {
+  set share [expr {($::fill_west * ($::channel_east + $shift) - $::fill_east * $::channel_west) / ($::fill_west + $::fill_east)}]
+  return [snap [expr {min(0.0, max($shift, $share))}] $::site_width]
 }
 
 proc tap_area {} {
@@ -119,7 +184,8 @@ proc tap_area {} {
 }
 
 # Outline with rows, tracks, macros and taps for a core width. Every macro keeps its row and
-# orientation. The east column moves with the edge and the centre group by half as much.
+# orientation. The east column moves with the edge, the spine by half as much and the north
+# pair by its share.
 proc build_floorplan {core_width} {
   set shift [expr {$core_width - $::base_core_width}]
   set centre_shift [snap [expr {$shift / 2}] $::site_width]
@@ -133,6 +199,9 @@ proc build_floorplan {core_width} {
     switch $group {
       east {
         set x [expr {$x + $shift}]
+      }
+      north {
+        set x [expr {$x + [north_shift $shift]}]
       }
       centre {
         set x [expr {$x + $centre_shift}]
@@ -182,7 +251,8 @@ set shift [expr {$core_width - $base_core_width}]
 puts $sizing "tap area                [format %9.1f [tap_area]] um2"
 puts $sizing "core                    [format %.3f $core_width] x [format %.2f $core_height] um"
 puts $sizing "die                     [format %.3f $die_width] x [format %.2f $die_height] um"
-puts $sizing "east edge shift         [format %.3f $shift] um, centre group [format %.3f [snap [expr {$shift / 2}] $site_width]] um"
+puts $sizing "east edge shift         [format %.3f $shift] um, spine [format %.3f [snap [expr {$shift / 2}] $site_width]] um"
+puts $sizing "north pair shift        [format %.3f [north_shift $shift]] um: fullest band [format %.2f $fill_west] um of [format %.2f $channel_west] um west, [format %.2f $fill_east] um of [format %.2f $channel_east] um east"
 puts $sizing "utilization             [format %.2f [expr {100 * $occupied / $core_area}]]%"
 close $sizing
 puts [exec cat $build_dir/floorplan_sizing.txt]

@@ -66,7 +66,8 @@ global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_
 check_placement -verbose
 estimate_parasitics -global_routing
 
-# reports
+# reports, functional mode only: shift mode is timed in a session of its own (make
+# timing-reports), since a session that read the functional constraints first misreports it
 report_to $build_dir/grt_timing.txt -append puts "after repair"
 report_to $build_dir/grt_timing.txt -append report_worst_slack -max
 report_to $build_dir/grt_timing.txt -append report_worst_slack -min
@@ -77,9 +78,6 @@ report_to $build_dir/grt_hold_ff.txt report_checks -path_delay min -scenes ff -f
 report_to $build_dir/grt_area.txt report_design_area
 report_to $build_dir/grt_area.txt -append cell_changes
 report_to $build_dir/grt_drv.txt report_check_types -max_slew -max_capacitance -max_fanout -violators
-read_constraints $shift_sdc
-report_to $build_dir/grt_shift.txt report_worst_slack -max
-report_to $build_dir/grt_shift.txt -append report_worst_slack -min
 save_picture $build_dir/grt.png 800
 save_stage grt
 puts "global route: [elapsed_since $start]"

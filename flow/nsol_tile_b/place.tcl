@@ -20,7 +20,8 @@ set halo [expr {round($macro_halo * $dbu)}]
 
 # x map
 # Between two macro edges a cell keeps its share of the channel. Columns run the height of the
-# core, so their edges count in every row. A centre macro's edges count only beside it.
+# core, so their edges count in every row. A spine or north pair macro's edges count only beside
+# it.
 set core [$block getCoreArea]
 set column_points [list [list [$core xMin] [$core xMin]] \
   [list [[odb::dbIntProperty_find $block base_core_x_max] getValue] [$core xMax]]]
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
   set left [expr {$base_x - $halo}]
   set right [expr {$base_x + [$box getDX] + $halo}]
   set points [list [list $left [expr {$left + $shift}]] [list $right [expr {$right + $shift}]]]
-  if {[[odb::dbStringProperty_find $inst floorplan_group] getValue] eq "centre"} {
+  if {[[odb::dbStringProperty_find $inst floorplan_group] getValue] in {centre north}} {
     lappend centre_macros [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}] $points]
   } else {
     lappend column_points {*}$points
@@ -106,7 +107,8 @@ global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
-# reports
+# reports, functional mode only: shift mode is timed in a session of its own (make
+# timing-reports), since a session that read the functional constraints first misreports it
 report_to $build_dir/place_timing.txt -append puts "after repair"
 report_to $build_dir/place_timing.txt -append report_worst_slack -max
 report_to $build_dir/place_timing.txt -append report_worst_slack -min
@@ -121,9 +123,5 @@ source flow/nsol_tile_b/cell_changes.tcl
 report_to $build_dir/place_area.txt -append cell_changes
 save_picture $build_dir/place.png 800
 
-# shift mode
-read_constraints $shift_sdc
-report_to $build_dir/place_shift.txt report_worst_slack -max
-report_to $build_dir/place_shift.txt -append report_worst_slack -min
 save_stage place
 puts "placement: repair [expr {($repaired - $start) / 1000}] s, total [elapsed_since $start]"

@@ -1,0 +1,87 @@
+=====================================
+Outline revision b on the base-6 layout
+=====================================
+
+Run base-6's revision part, and trial revision-north-share
+=========================================================
+
+Run base-6 (``make signoff`` of commit c937a18, 8 threads, 12 for routing) went on into the
+revision after the base's sign-off. The revision's floorplan sized the core at
+153.198 um (56.01%), 14.04 um narrower than the base, and moved the spine and the
+north-centre pair by half of that, 7.02 um. Placement mapped and legalized the cells (total
+displacement 25,270 um, at most 13.2 um) and repaired them: +19.0 ps setup at SS and
++9.8 ps hold at FF on placement estimates, 37 cells added (2.7 um2). Global routing then
+stopped the run::
+
+    M4              813554        154378           18.98%             1 /  0 /  1
+    M6              659382         55701            8.45%             1 /  0 /  2
+    Total          4204849        892031           21.21%             2 /  0 /  3
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The two overflowing gcells lie at x = 102.6 to 103.7 um, y = 235.4 um, just inside the east
+edge of the machine state memory (``u_machine_mem``), whose 643 signal pins stand on M4 on
+every track of that edge. The nets in them are the memory's write data from their hold
+buffers (``hold29016`` and others, at x = 105 to 110 um) and the injection logic beside it.
+
+Diagnosis, from the placed databases (cell area in 4 by 4 um bins, and the fill of 16-row
+bands, counted by script on base-6's final layout and on the revision's placement):
+
+- Beside the north pair the two channels are not alike. In base-6's final layout the
+  north-east channel (27.87 um between the halos of the machine state memory and the sine
+  table) holds 625 um2 of cells, 70 to 100% per bin in its lower 36 um; its fullest band of
+  16 rows needs 21.3 um of cells a row. The north-west channel (27.93 um, beside the
+  injection and load coefficient memories) holds 229 um2 and needs 15.1 um at its fullest.
+- Split alike, the north-east channel kept 20.85 um for 21.3 um of cells a row (103%). The
+  placement map put 93 to 100% in every bin from the pin edge to 16 um east of it, and
+  global routing spilled over the memory's edge.
+
+Fix (this commit's floorplan): the north pair moves by its own share of the edge shift, the
+one at which the fullest band in each of the two channels is equally full on the base's
+final placement, never more than the edge shift. The spine keeps half. On base-6's layout
+the share is 10.584 um: 87% fill in the north-west channel (17.35 um) and 88% in the
+north-east channel (24.42 um).
+
+Trial revision-north-share ran the revision's floorplan, placement and global route stages
+of this commit on base-6's final database (6 threads, its own folder, beside base-7's
+global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - Cells added
+   * - placement, mapped and legalized
+     - +19.0
+     - +6.5
+     - not routed
+     - 0
+   * - placement, after repair
+     - +19.0
+     - +9.9
+     - not routed
+     -
+   * - global route, before repair
+     - -14.0 (TNS -46.8)
+     - +7.3
+     - 0
+     -
+   * - global route, after repair
+     - +2.95
+     - +10.0
+     - 0
+     - 55 (4.0 um2, 0.03% of the base's cell area), 242 resized (+0.1 um2)
+
+Legalizing the mapped placement now moves cells 18,297 um in all and 7.3 um at most
+(25,270 and 13.2 um with the split alike). Global routing used 856,762 of 4,206,130
+resources (20.37%, against 892,031 before the fix), and took 599 s in all. The worst setup
+path after repair runs from ``g_lane[0].u_lane.limit_pivot[8]`` into the close multiplier
+(``re_im_low[39]``). The bins beside the machine state memory's pin edge still reach 91 to
+100% in the first 8 um, as they do in the base (88 to 102%).
+
+.. image:: images/grt_revision_north_share.png
+   :width: 400
+
+Detailed routing, ECO and sign-off of the revision were not run in this trial.
