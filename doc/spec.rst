@@ -1131,8 +1131,13 @@ and a chain of odd length returns the stream inverted. In the RTL ``scan_in`` is
      - 137
 
 Clock gates are ``ICGx1`` cells behind ``nsol_clock_gate``, with ``scan_en`` on the test
-enable, so every gated register shifts. There are 74 of them, one for the load port, one
-for the result port and 72 in the injection unit (one for each queue entry and register
-group). The project's own scripts simulate a shift through every chain and run a short
+enable, so every gated register shifts. The synthesized netlist has 50 of them (counted in
+run base-6's ``synth.v``): one for the load port, one for the result port and 48 in the
+injection unit, one for each queue entry and register group (18 load groups of the
+integrator, 20 close queue entries, 4 prefetch entries, 4 boundary queue entries, and the
+first and stage registers of the next injection). In shift mode OpenSTA passes no clock
+through a gate whose test enable is held at 1, so the flow's shift-mode report
+(``flow/scripts/timing_report_shift.tcl``) holds ``scan_en`` at every other load and leaves
+the gates' test enables free. The project's own scripts simulate a shift through every chain and run a short
 four-state simulation in which no control output is unknown after reset (``make scan-shift``
 and ``make four-state``).

@@ -88,9 +88,11 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/sdc_%.stamp
 	  | tee $(BUILD_DIR)/sdc_$*.log | sed "/^\[INFO/d"
 
 # Timing of each mode at each corner on the final layout, one session each as sign-off times
-# it, with the worst paths and a summary line apiece
+# it, with the worst paths and a summary line apiece. Shift mode goes through
+# timing_report_shift.tcl, which leaves the clock gates' test enables free.
 TIMING_REPORT_DIR = $(BUILD_DIR)/timing
-TIMING_REPORT_INPUTS = $(BUILD_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(SETUP) $(SDC) flow/scripts/timing_report.tcl
+TIMING_REPORT_INPUTS = $(BUILD_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(SETUP) $(SDC) flow/scripts/timing_report.tcl \
+  flow/scripts/timing_report_shift.tcl
 
 timing-reports: $(TIMING_REPORT_DIR)/summary.txt
 
@@ -103,7 +105,8 @@ $(TIMING_REPORT_DIR)/summary.txt: $(BUILD_DIR)/timing_reports.stamp
 	  for corner in SS TT FF; do \
 	    REPORT_DB=$(BUILD_DIR)/final.odb REPORT_SPEF=$(VIEWS_DIR)/$(DESIGN).spef MODE=$$mode CORNER=$$corner \
 	      REPORT_OUT=$(TIMING_REPORT_DIR)/$${mode}_$$corner.txt \
-	      $(OPENROAD) -exit -no_init flow/scripts/timing_report.tcl > $(TIMING_REPORT_DIR)/$${mode}_$$corner.log 2>&1 \
+	      $(OPENROAD) -exit -no_init flow/scripts/$$(test $$mode = shift && echo timing_report_shift.tcl || echo timing_report.tcl) \
+	      > $(TIMING_REPORT_DIR)/$${mode}_$$corner.log 2>&1 \
 	      || { tail -5 $(TIMING_REPORT_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
