@@ -275,19 +275,27 @@ report_to $build_dir/eco_timing.txt -append puts "cells new, resized or moved: [
 if {!$buffered && [llength $changed]} {
   error "eco: [llength $changed] cells changed footprint or place without hold buffers, first [[lindex $changed 0] getName]"
 }
-# With buffers, only the changed nets lose their wires and are routed again over the kept ones.
-# The router's first iterations then report about 450 markers that do not follow the change
-# (M1 spacing 197 and M2 spacing 252 for 82 buffers on run base-5, the same for 3 buffers in
-# trial eco-incremental, and 443 for 4 buffers on base-4), which its fourth iteration cleared in
-# that trial: 471, 449, 449, 2, 0 markers, 36.6 min on 10 threads.
+# With buffers, every signal and clock wire is taken out and the die is routed again from the
+# guides, which keep their global routes. A detailed route of only the changed nets over the
+# kept wires reported about 450 markers in its first passes (runs base-4 and base-5), which
+# trial eco-incremental saw cleared in the fourth pass (36.6 min for 3 buffers); but on run
+# base-7 that form stopped 30 minutes in with DRT-1231 (a pin without access point, the SI pin
+# of u_injection.u_integrator.sine_next[36], on a net that the ECO had not touched). The
+# whole-die route from the same guides ended clean on run base-6 (39.5 min, 2 buffers).
 if {$buffered} {
-  dict for {name net} $nets {
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  puts "eco: wires of $destroyed nets taken out for the detailed route"
   global_connect
   detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
