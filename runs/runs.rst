@@ -267,3 +267,16 @@ something follows the table.
      - not routed
      - 21,710 (56%)
      - `revision_b.rst`
+   * - base-7
+     - 7308c75, then 193acfb from the ECO on
+     - 1
+     - sign-off (make signoff, SIGNOFF PASS with the lock compared; every project check
+       passes in the run); part 1 stopped in the ECO with DRT-1231, part 2 of the next
+       commit reused the stages through detailed routing by their stamps
+     - +22.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 21,494 (51.3%; sign-off's cell and macro areas)
+     - `base7.rst`

@@ -7,9 +7,10 @@ substitution over precomputed sparse LU factors, updates the injections from vol
 loads and generator Norton currents, and iterates with its neighbours over the boundary
 exchange until the voltages converge. It then integrates the swing equation of its generators
 and streams out the results. The block is one flat level on ASAP7 at 850 MHz, with one solver
-lane and 14 SRAM macros. The base outline is signed off: run base-6, one `make signoff` from a
-clean checkout of commit c937a18, ended in SIGNOFF PASS. The 56% outline revision is not signed
-off yet (see Open items).
+lane and 14 SRAM macros. The base outline is signed off: `make signoff` in run base-7 (commits
+7308c75 and 193acfb, see below) ended in SIGNOFF PASS with every project check passing, with
+the same figures as run base-6 (one `make signoff` from a clean checkout of c937a18). The 56%
+outline revision is not signed off yet (see Open items).
 
 <img src="runs/images/final_base6.png" alt="nsol_tile base outline after routing" width="300">
 
@@ -31,15 +32,18 @@ of macros) is the die of the base revision:
 
 ## Targets and results
 
-Figures of the base outline come from run base-6 (`runs/base6.rst`): `make signoff
-NUM_THREADS=8 ROUTE_THREADS=12` from a clean checkout of commit c937a18 with `build/` an
-empty link, and the `signoff run` in it, which wrote `runs/signoff.csv`. Later commits change
-records, reports and the ECO's detailed route, which that run's ECO did not reach in its
-reverted form (see the run record). The revision column stays empty until it is signed off.
+Figures of the base outline come from run base-7 (`runs/base7.rst`): `make signoff
+NUM_THREADS=8 ROUTE_THREADS=12` in a clean clone of commit 7308c75 with `build/` an empty
+link, which stopped in the ECO (DRT-1231 in its route of the changed nets), and `make signoff`
+of commit 193acfb in the same folder, which found the stages through detailed routing
+unchanged by their inputs' content, ran the ECO (whole-die route, as in run base-6) and the
+rest, and wrote `runs/signoff.csv`. Every figure equals run base-6's (`runs/base6.rst`, one
+`make signoff` of commit c937a18 from a clean checkout). The revision column stays empty
+until it is signed off.
 
-| target | specification | base (run base-6) | revision b | source |
+| target | specification | base (runs base-7 and base-6) | revision b | source |
 |---|---|---|---|---|
-| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.0 ps at SS, +206.4 ps at TT, +281.4 ps at FF (functional); shift mode +3,912 ps at SS | not signed off | sign-off slack |
+| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.0 ps at SS, +206.4 ps at TT, +281.4 ps at FF (functional); shift mode +3,912 ps at SS; the flow's reports equal these within 0.05 ps in both modes | not signed off | sign-off slack |
 | hold | met at SS and FF, 10 ps uncertainty | +17.7 ps at SS, +9.9 ps at TT, +4.6 ps at FF (both modes) | not signed off | sign-off slack |
 | AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 297.8 ps against clk's 298.3 ps at SS (0.4 ps apart), 5.5 ps apart at FF | not signed off | sign-off clocks |
 | clock slew | 60 ps at TT (ASAP7) | 29.3 ps worst | not signed off | sign-off clocks |
@@ -47,12 +51,12 @@ reverted form (see the run record). The revision column stays empty until it is 
 | iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1 | same netlist | sign-off bench, goals |
 | lane count | 1 or 2, nearest 50,000 cells | LANES=1: 76,755 cells (72,070 without buffers and ties) | same netlist | `make synth` |
 | utilization, aspect | 52%, 1.5 | 51.3% of the fixed core (11,651 um2 of cells after fewer hold buffers than run pass2, which sized the outline), die 171.56 by 257.31 um | 56%, not signed off | sign-off placement |
-| SLVT share | at most 35% of cells | 5.5% (4,781 of 86,475) | not signed off | `make check-layout` (commit e901b69, on run base-6's database) |
-| pins | west and east edges only | 459 signal pins on their edges, on M4, supplies on M9 | not signed off | `make check-layout` (as above) |
+| SLVT share | at most 35% of cells | 5.5% (4,781 of 86,475) | not signed off | `make check-layout` in run base-7 |
+| pins | west and east edges only | 459 signal pins on their edges, on M4, supplies on M9 | not signed off | `make check-layout` in run base-7 |
 | signal layers | M1 to M7 | M2 to M7, nothing above (500,410 um of wire) | not signed off | sign-off routing |
 | static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.09 mV, VSS; VDD 8.49 mV) at 79.96 mW | not signed off | sign-off ir, power; `make ir-maps` |
 | DRC, LVS, routing | no marker | DRC 0 beyond a stock block's, LVS pass, 0 router violations | not signed off | sign-off drc, lvs, routing |
-| scan | 8 chains, 7 on clk and 1 on aclk | 7 x 1,115 or 1,116 and 1 x 137, shift simulation passes | not signed off | `make scan-shift` in run base-6 |
+| scan | 8 chains, 7 on clk and 1 on aclk | 7 x 1,115 or 1,116 and 1 x 137, shift simulation passes | not signed off | `make scan-shift` in runs base-6 and base-7 |
 | bench, coverage, mutants | sign-off bars | pass: lines 99.4%, branches 97.9%, mutants 93.3% and 95.0% of control | same netlist | sign-off function |
 | outline revision at 56% | both revisions signed off | base signed off | stages to global route only | |
 
@@ -82,19 +86,19 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 
 ## Open items
 
-The base outline is signed off (run base-6, SIGNOFF PASS, `signoff/pending` empty). Open:
+The base outline is signed off (runs base-6 and base-7, SIGNOFF PASS, `signoff/pending`
+empty). Open:
 
-- The 56% outline revision is not signed off. Its stages to global route ran on an earlier
-  base database (run revision-b-grt); `make signoff` goes on into the revision after the
-  base, and run base-6's revision part had not finished when its record was written.
-- Run base-6 was of commit c937a18, whose ECO routes the whole die again when it buffers
-  (its ECO buffered two shift paths and took 45 minutes). The current flow routes only the
-  changed nets again (trial eco-incremental: 37 minutes of detailed route for 3 buffers,
-  which the router's passes over the whole die dominate). No whole run of the current commit
-  has been made.
-- `signoff run` in run base-6's clone, which lies outside the project's folder, found no
-  locked limits to compare with (lock N/A). `signoff lock` in the project's checkout passes,
-  and `signoff/` carries the locked limits file unchanged.
+- The 56% outline revision is not signed off. `make signoff` goes on into it after the base;
+  run base-7's revision part was running when this was written (`runs/revision_b.rst`).
+- No single uninterrupted `make signoff` of one commit has passed with every project check in
+  the run: run base-6 (c937a18) passed sign-off but its layout check held a stale expectation,
+  and run base-7 passed everything in two parts, 7308c75 up to its ECO and 193acfb from the
+  ECO on, in one build folder.
+- The ECO routes the whole die again when it buffers (38 to 40 minutes). Its route of the
+  changed nets only stopped on run base-7 with DRT-1231 on a pin of an untouched net, and in
+  the one trial where it finished it took as long, since the router's passes cover the whole
+  die either way. An ECO of minutes is not reached.
 - Hold buffers: 2,082 after the clock tree stage of base-6 (2,519 in base-5), of which about
   1,000 serve the macros' 50 ps hold time on their input pins, 520 shift paths and 440 input
   port paths (`make hold-breakdown`, `runs/base5.rst`). Sign-off reads 75.2 ps of clock skew;
