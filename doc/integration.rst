@@ -37,19 +37,29 @@ only the east-side connections move, by the width that the die loses.
      - 52%
      - ``build/nsol_tile/views/``
    * - b
-     - 159.516 x 257.310 (run revision-b-grt)
-     - 155.196 x 252.990 (run revision-b-grt)
-     - 56%
+     - 157.518 x 257.310
+     - 153.198 x 252.990
+     - 56.01%
      - ``build/nsol_tile_b/views/``
 
 The base outline is fixed. The core sits 2.16 um inside the die on every side. The width of
-revision b follows from the base's final cell area; the figures above come from its first
-pass through global route, on the base database of run pass2, and move with the signed-off
-base's cell area. In revision b the macro columns and the logic between them are placed
-again for the narrower core (specification, section Outline revision): the east column and
-the east pins move west with the edge. The pin table of the base, generated from its LEF view by
-``make pin-tables``, is ``doc/pins_base.rst``; the same command writes ``doc/pins_b.rst``
-from revision b's LEF view, which has not been built yet.
+revision b follows from the signed-off base's final cell area (11,651.3 um2 of cells,
+9,842.5 um2 of macros and 212.3 um2 of taps in the narrower rows fill 56.01% of a core
+153.198 um wide); the figures come from the floorplan of run base-7's revision part. Between
+the two outlines:
+
+- the die loses 14.040 um on the east; its height, its west edge and all 252 west pins stay
+  exactly where they are;
+- the east column of macros and the 207 east pins move 14.040 um west; the pins keep their
+  order, layer and y positions;
+- the spine of register files moves 7.020 um west, and the north pair of memories (injection
+  and machine states) 10.584 um, so that most of the loss falls on the lightly used
+  north-west channel (specification, section Outline revision);
+- the logic is placed again from the base's placement, each cell keeping its share of its
+  channel, and the base's clock trees, sizes and hold buffers are kept.
+
+The pin table of the base, generated from its LEF view by ``make pin-tables``, is
+``doc/pins_base.rst``; the same command writes ``doc/pins_b.rst`` from revision b's LEF view.
 
 
 Clocks

@@ -1,5 +1,5 @@
 =====================================
-Outline revision b on the base-6 layout
+Outline revision b
 =====================================
 
 Run base-6's revision part, and trial revision-north-share
@@ -85,3 +85,32 @@ path after repair runs from ``g_lane[0].u_lane.limit_pivot[8]`` into the close m
    :width: 400
 
 Detailed routing, ECO and sign-off of the revision were not run in this trial.
+
+
+Run base-7's revision part
+==========================
+
+``make signoff`` of commit 193acfb (run base-7, part 2, ``runs/base7.rst``) went on into the
+revision after the base's sign-off and checks, at 07:39 UTC, from run base-7's final database,
+whose cells and figures equal base-6's. The revision's floorplan, placement and global route
+gave the trial's figures exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - floorplan
+     - 10 s
+     - core 153.198 x 252.990 um (56.01%), die 157.518 x 257.310 um; east column and 207 east
+       pins -14.040 um, spine -7.020 um, north pair -10.584 um (fullest bands 15.13 um of
+       27.93 um west and 21.32 um of 27.87 um east in the base)
+   * - placement
+     - 112 s
+     - mapped and legalized: setup +19.0 ps at SS, hold +6.5 ps at FF; after repair +19.0 /
+       +9.9 ps
+   * - global route
+     - 404 s
+     - 0 overflow, 20.37% of resources; setup -14.0 ps before repair, +2.95 ps after; hold
+       +10.0 ps; 55 cells added (4.0 um2, 0.03% of the base's cell area), 242 resized
