@@ -114,3 +114,68 @@ gave the trial's figures exactly:
      - 404 s
      - 0 overflow, 20.37% of resources; setup -14.0 ps before repair, +2.95 ps after; hold
        +10.0 ps; 55 cells added (4.0 um2, 0.03% of the base's cell area), 242 resized
+   * - detailed route
+     - 2,655 s
+     - 15,750 -> 1,875 -> 1,267 -> 54 -> 0 violations, peak 34.2 GB; 490,467 um of wire
+       (base: 500,434 um); setup +16.25 ps at SS, hold +1.16 ps at FF in the flow's session
+   * - ECO
+     - 3,390 s
+     - 1 cell to a slower threshold-voltage twin, 1 buffer for the one shift path below 3 ps
+       (``u_injection.u_integrator.sine[5]/SI``, +1.16 ps); whole-die route 19,330 -> 1,961 ->
+       1,501 -> 57 -> 6 -> 5 -> 4 -> 4 -> 0 violations in 50.3 min, peak 35.9 GB; the flow's
+       session after it: setup +12.24 ps at SS, hold +6.59 ps at FF
+   * - final, views
+     - 18 s; timing models 44 / 51 / 46 s (SS / TT / FF)
+     -
+
+Sign-off of the revision, inside the run (``signoff run signoff/nsol_tile_b.toml -j 8
+--record``, about 19 min)::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  equiv        6 of 6 items passed, 190 s
+  PASS  frozen       3 of 3 items passed, 286 s
+  PASS  slack        36 of 36 items passed, 360 s
+  PASS  lvs          7 of 7 items passed, 403 s
+  PASS  clocks       16 of 16 items passed, 731 s
+  PASS  ir           2 of 2 items passed, 904 s
+  PASS  routing      6 of 6 items passed, 1078 s
+  PASS  drc          3 of 3 items passed, 1119 s
+  SIGNOFF PASS nsol_tile_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+(Nine of the 29 passing lines are shown.) Figures (``report.json``): setup +12.24 ps at SS,
++207.6 ps at TT, +280.3 ps at FF; hold +25.7 ps at SS, +14.4 ps at TT, +6.6 ps at FF (the
+same in shift mode, whose setup is +3,919 ps at SS); clock skew 71.1 ps, port skew 21.1 ps,
+clock slew 27.6 ps at TT; die 40,531 um2, core 38,758 um2; cell area 11,655.5 um2 (the
+base's 11,651.3 um2 and 4.2 um2 more); 499,860 um of wire; 80.06 mW at TT (60.9 mW in the
+macros); static drop 1.35% (9.44 mV). The frozen check compared the revision with the base's
+final database (ports, logic, pin order), and equiv with the one synthesized netlist.
+
+The project's checks of the revision, in the run:
+
+- ``timing-reports``: within 0.05 ps of sign-off's figures in both modes at every corner
+  (func SS 12.2 / 25.7 ps, FF 280.3 / 6.6 ps; shift SS 3,919.1 / 25.7 ps).
+- ``ir-maps``: VDD 8.72 mV (1.25%), VSS 9.44 mV (1.35%) worst, at (74.54, 83.90) and
+  (74.54, 120.24) um on M1.
+- ``check-revision``: all passed. Height 257.310 um and west edge as the base's, east edge
+  -14.040 um, utilization 56.02%, 252 west pins at the base's shape, layer and position, 207
+  east pins at the base's y in the base's order, 56 added cells (4.1 um2, 0.04% of the base's
+  cell area, against 2%), none removed; the base's layout targets hold (SLVT 5.8%, 16 macro
+  clock leaves one level up, 8 chains, aclk 0.7 ps before clk at SS).
+- ``scan-shift``: ``SCAN PASS`` on the revision's final netlist with the base's chain order.
+- ``bumps-b-check``: FAILED in the run. The feed points from the final layout equal the
+  committed ``signoff/nsol_tile_b.bumps.toml`` point for point (45 a rail, which the sign-off's
+  IR analysis used); only the file's first line differs, which names the database it came
+  from (``floorplan.odb`` in the committed file, written by an earlier session from the
+  revision's floorplan, against ``final.odb``). The committed file is now the one generated
+  from the final layout of this run, so the check compares equal on that layout.
+
+The run's ``make signoff`` therefore ended with status 2 (wall time 3 h 37 min for part 2,
+06:24 to 10:00 UTC, peak 38.6 GB), after both sign-offs passed.
+
+.. image:: images/final_revision_b.png
+   :width: 300
+
+.. image:: images/ir_vss_revision_b.png
+   :width: 250
+
+The VSS map of the revision (red = 9.44 mV, grey = no pin).

@@ -280,3 +280,15 @@ something follows the table.
      - 0
      - 21,494 (51.3%; sign-off's cell and macro areas)
      - `base7.rst`
+   * - base-7, revision part
+     - 193acfb
+     - 1
+     - revision sign-off (SIGNOFF PASS nsol_tile_b); check-revision and scan-shift pass,
+       bumps-b-check failed on the committed file's header line only
+     - +12.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 21,498 (56%; sign-off's cell and macro areas)
+     - `revision_b.rst`

@@ -14,3 +14,18 @@ nsol_tile,setup_slack_ns,0.021971
 nsol_tile,synth_cells,76755
 nsol_tile,timed_endpoints,34642
 nsol_tile,wire_length_um,500410
+nsol_tile_b,bench_iteration_cycles,2150
+nsol_tile_b,bench_lanes,1
+nsol_tile_b,cell_area_um2,11655.5
+nsol_tile_b,core_area_um2,38757.6
+nsol_tile_b,die_area_um2,40531
+nsol_tile_b,excepted_endpoints,0
+nsol_tile_b,exceptions,4
+nsol_tile_b,hold_slack_ns,0.006595
+nsol_tile_b,iteration_cycles_times_lanes,2150
+nsol_tile_b,period_ns,1.176
+nsol_tile_b,power_mw,80.0578
+nsol_tile_b,setup_slack_ns,0.012241
+nsol_tile_b,synth_cells,76755
+nsol_tile_b,timed_endpoints,34642
+nsol_tile_b,wire_length_um,499860
