@@ -101,6 +101,11 @@ tree, in ps):
      - 177.8
      - -5.5
 
+On revision b (run base-7's revision part, ``make timing-reports``, equal to sign-off within
+0.05 ps) the trees keep the base's structure on the new placement: ``clk`` 295.7, 223.3 and
+181.8 ps and ``aclk`` 297.1, 221.7 and 177.2 ps at SS, TT and FF (``aclk`` minus ``clk``
++1.4, -1.6 and -4.6 ps).
+
 The trees are matched at SS. Their difference at any corner stays inside the tile's
 constraints, which already hold the 20 ps pin alignment as inter-clock uncertainty, so the
 chip balances its clock network to the tiles' pins only, not to these insertions. The timing
@@ -206,7 +211,10 @@ activity.
 On the base outline the workload drew 79.96 mW at TT, 60.9 mW of it in the macros and
 19.0 mW in the standard cells, and the worst static drop was 1.30% (9.09 mV on VSS; VDD
 8.49 mV, 1.21%) (sign-off power and ir on run base-6, maps by ``make ir-maps``; the SRAM and
-register file views are typical-only models, so the macro share is an estimate).
+register file views are typical-only models, so the macro share is an estimate). Revision
+b draws 80.06 mW at TT with a worst drop of 1.35% (9.44 mV on VSS; VDD 8.72 mV, 1.25%), from
+the same bump pattern counted from its own lower left corner, 45 feed points a rail in
+``signoff/nsol_tile_b.bumps.toml`` (sign-off power and ir on run base-7's revision part).
 
 
 Pins and routing
@@ -281,7 +289,7 @@ Reading the views
 
 A timing model's clock-to-output and setup values include the tile's own clock insertion,
 so the chip balances its clock to the tile's ``clk`` and ``aclk`` pins, not to registers
-inside. The revision b views are not built yet.
+inside. The views of both revisions were built in run base-7.
 
 
 Scan

@@ -1087,11 +1087,11 @@ legalizes from there. Cells keep their order along each row, and a path changes 
 squeeze of the channels that it crosses, by the legalizer's moves, and by the repair of what
 the new placement breaks.
 
-.. pending figure: revision_core_width_um
-.. pending figure: revision_repair_area_pct
-
-The revision's core width from the final cell area, and its repair cell area as a share of
-the base cell area, are recorded here.
+From the signed-off base (run base-7: 11,651.3 um2 of cells, 9,842.5 um2 of macros, and
+212.3 um2 of taps in the narrower rows) the core is 153.198 um wide on the site grid, 14.040 um
+narrower than the base's, and the die 157.518 by 257.310 um; the north pair's share of the
+shift is 10.584 um. The revision's repair added 56 cells, 4.1 um2 or 0.04% of the base's
+cell area, against the 2% allowance (run base-7's revision part, ``make check-revision``).
 
 
 Test

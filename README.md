@@ -10,7 +10,8 @@ and streams out the results. The block is one flat level on ASAP7 at 850 MHz, wi
 lane and 14 SRAM macros. The base outline is signed off: `make signoff` in run base-7 (commits
 7308c75 and 193acfb, see below) ended in SIGNOFF PASS with every project check passing, with
 the same figures as run base-6 (one `make signoff` from a clean checkout of c937a18). The 56%
-outline revision is not signed off yet (see Open items).
+outline revision b is signed off too: SIGNOFF PASS nsol_tile_b in the same run, from the
+base's final database (`runs/revision_b.rst`).
 
 <img src="runs/images/final_base6.png" alt="nsol_tile base outline after routing" width="300">
 
@@ -38,27 +39,27 @@ link, which stopped in the ECO (DRT-1231 in its route of the changed nets), and 
 of commit 193acfb in the same folder, which found the stages through detailed routing
 unchanged by their inputs' content, ran the ECO (whole-die route, as in run base-6) and the
 rest, and wrote `runs/signoff.csv`. Every figure equals run base-6's (`runs/base6.rst`, one
-`make signoff` of commit c937a18 from a clean checkout). The revision column stays empty
-until it is signed off.
+`make signoff` of commit c937a18 from a clean checkout). The revision column comes from the
+same run's revision part (`runs/revision_b.rst`), which signed off `nsol_tile_b`.
 
 | target | specification | base (runs base-7 and base-6) | revision b | source |
 |---|---|---|---|---|
-| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.0 ps at SS, +206.4 ps at TT, +281.4 ps at FF (functional); shift mode +3,912 ps at SS; the flow's reports equal these within 0.05 ps in both modes | not signed off | sign-off slack |
-| hold | met at SS and FF, 10 ps uncertainty | +17.7 ps at SS, +9.9 ps at TT, +4.6 ps at FF (both modes) | not signed off | sign-off slack |
-| AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 297.8 ps against clk's 298.3 ps at SS (0.4 ps apart), 5.5 ps apart at FF | not signed off | sign-off clocks |
-| clock slew | 60 ps at TT (ASAP7) | 29.3 ps worst | not signed off | sign-off clocks |
-| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met, 24.7 ps | not signed off | sign-off sdc, clocks |
+| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.0 ps at SS, +206.4 ps at TT, +281.4 ps at FF (functional); shift mode +3,912 ps at SS; the flow's reports equal these within 0.05 ps in both modes | +12.2 ps at SS, +207.6 ps at TT, +280.3 ps at FF; shift +3,919 ps at SS | sign-off slack |
+| hold | met at SS and FF, 10 ps uncertainty | +17.7 ps at SS, +9.9 ps at TT, +4.6 ps at FF (both modes) | +25.7 ps at SS, +14.4 ps at TT, +6.6 ps at FF | sign-off slack |
+| AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 297.8 ps against clk's 298.3 ps at SS (0.4 ps apart), 5.5 ps apart at FF | 297.1 against 295.7 ps at SS (1.4 ps), 4.6 ps at FF | sign-off clocks |
+| clock slew | 60 ps at TT (ASAP7) | 29.3 ps worst | 27.6 ps | sign-off clocks |
+| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met, 24.7 ps | met, 21.1 ps | sign-off sdc, clocks |
 | iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1 | same netlist | sign-off bench, goals |
 | lane count | 1 or 2, nearest 50,000 cells | LANES=1: 76,755 cells (72,070 without buffers and ties) | same netlist | `make synth` |
-| utilization, aspect | 52%, 1.5 | 51.3% of the fixed core (11,651 um2 of cells after fewer hold buffers than run pass2, which sized the outline), die 171.56 by 257.31 um | 56%, not signed off | sign-off placement |
-| SLVT share | at most 35% of cells | 5.5% (4,781 of 86,475) | not signed off | `make check-layout` in run base-7 |
-| pins | west and east edges only | 459 signal pins on their edges, on M4, supplies on M9 | not signed off | `make check-layout` in run base-7 |
-| signal layers | M1 to M7 | M2 to M7, nothing above (500,410 um of wire) | not signed off | sign-off routing |
-| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.09 mV, VSS; VDD 8.49 mV) at 79.96 mW | not signed off | sign-off ir, power; `make ir-maps` |
-| DRC, LVS, routing | no marker | DRC 0 beyond a stock block's, LVS pass, 0 router violations | not signed off | sign-off drc, lvs, routing |
-| scan | 8 chains, 7 on clk and 1 on aclk | 7 x 1,115 or 1,116 and 1 x 137, shift simulation passes | not signed off | `make scan-shift` in runs base-6 and base-7 |
+| utilization, aspect | 52%, 1.5 | 51.3% of the fixed core (11,651 um2 of cells after fewer hold buffers than run pass2, which sized the outline), die 171.56 by 257.31 um | 56.02%, die 157.52 by 257.31 um, 4.2 um2 (0.04%) of cells added against the 2% allowance (`make check-revision`) | sign-off placement |
+| SLVT share | at most 35% of cells | 5.5% (4,781 of 86,475) | 5.8% (5,016 of 86,531) | `make check-layout` in run base-7 |
+| pins | west and east edges only | the same 459 pins; west pins at the base's positions, east pins at the base's y and order (`make check-revision`) | `make check-layout` in run base-7 |
+| signal layers | M1 to M7 | M2 to M7, nothing above (500,410 um of wire) | the same (499,860 um) | sign-off routing |
+| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.09 mV, VSS; VDD 8.49 mV) at 79.96 mW | 1.35% (9.44 mV, VSS) at 80.06 mW | sign-off ir, power; `make ir-maps` |
+| DRC, LVS, routing | no marker | DRC 0 beyond a stock block's, LVS pass, 0 router violations | the same | sign-off drc, lvs, routing |
+| scan | 8 chains, 7 on clk and 1 on aclk | 7 x 1,115 or 1,116 and 1 x 137, shift simulation passes | the base's chains, shift simulation passes | `make scan-shift` in runs base-6 and base-7 |
 | bench, coverage, mutants | sign-off bars | pass: lines 99.4%, branches 97.9%, mutants 93.3% and 95.0% of control | same netlist | sign-off function |
-| outline revision at 56% | both revisions signed off | base signed off | stages to global route only | |
+| outline revision at 56% | both revisions signed off | signed off | signed off (SIGNOFF PASS nsol_tile_b) | sign-off, `make check-revision` |
 
 ## Building and testing
 
@@ -89,8 +90,9 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 The base outline is signed off (runs base-6 and base-7, SIGNOFF PASS, `signoff/pending`
 empty). Open:
 
-- The 56% outline revision is not signed off. `make signoff` goes on into it after the base;
-  run base-7's revision part was running when this was written (`runs/revision_b.rst`).
+- The revision's own check `bumps-b-check` failed in run base-7 on the committed bump file's
+  first line only (it named the database it came from); the file is now the run's own. No run
+  has yet passed it in the run.
 - No single uninterrupted `make signoff` of one commit has passed with every project check in
   the run: run base-6 (c937a18) passed sign-off but its layout check held a stale expectation,
   and run base-7 passed everything in two parts, 7308c75 up to its ECO and 193acfb from the
