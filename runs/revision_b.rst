@@ -179,3 +179,9 @@ The run's ``make signoff`` therefore ended with status 2 (wall time 3 h 37 min f
    :width: 250
 
 The VSS map of the revision (red = 9.44 mV, grey = no pin).
+
+After the run, by hand in the run's clone: ``make check-revision-bad`` on the revision's final
+database failed both bad cases with every expected line (a damaged copy: die height, west pin
+shapes, east pins' y and order, utilization, added area, pin layer and a broken chain; and a
+missing base). The committed ``signoff/nsol_tile_b.bumps.toml`` compares equal with the file
+that ``bumps-b-check`` generates from the revision's final layout (``diff``, no output).
