@@ -185,3 +185,15 @@ database failed both bad cases with every expected line (a damaged copy: die hei
 shapes, east pins' y and order, utilization, added area, pin layer and a broken chain; and a
 missing base). The committed ``signoff/nsol_tile_b.bumps.toml`` compares equal with the file
 that ``bumps-b-check`` generates from the revision's final layout (``diff``, no output).
+
+Release runs
+============
+
+After the run, in its clone and build (commit 193acfb), each with its own output folder and
+4 jobs, side by side: ``signoff run signoff/nsol_tile.toml --release`` ended in ``SIGNOFF PASS
+nsol_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` and
+``signoff run signoff/nsol_tile_b.toml --release`` in ``SIGNOFF PASS nsol_tile_b: 30 passed;
+not applicable: antenna, rebuilt, levels, faults``. An earlier release run of the base, beside
+the revision's detailed route, had been stopped by the kernel's out-of-memory killer in its
+routing check (an 8.5 GB process, given the higher OOM score on purpose so that the route
+survived) and is not counted.

@@ -61,6 +61,17 @@ same run's revision part (`runs/revision_b.rst`), which signed off `nsol_tile_b`
 | bench, coverage, mutants | sign-off bars | pass: lines 99.4%, branches 97.9%, mutants 93.3% and 95.0% of control | same netlist | sign-off function |
 | outline revision at 56% | both revisions signed off | signed off | signed off (SIGNOFF PASS nsol_tile_b) | sign-off, `make check-revision` |
 
+## Release 1.0
+
+Both outlines pass the release bars: `signoff run signoff/nsol_tile.toml --release` and
+`signoff run signoff/nsol_tile_b.toml --release`, run on run base-7's build (commit 193acfb)
+after it, ended in `SIGNOFF PASS nsol_tile: 29 passed` and `SIGNOFF PASS nsol_tile_b: 30
+passed`, the record check comparing each with `runs/signoff.csv`. The hand-off views of each
+outline are made by `make views` (base) and `make views_b` (revision b); their pin tables are
+`doc/pins_base.rst` and `doc/pins_b.rst`, and the notes for chip integration are
+`doc/integration.rst`. Commits after 193acfb change records, documents and the revision's
+committed bump file (its header line) only.
+
 ## Building and testing
 
 The project needs the machine's `signoff` command, which is the project's sign-off, and
