@@ -159,15 +159,23 @@ bumps-check:
 	  | sed "/^\[INFO/d"
 	diff signoff/$(DESIGN).bumps.toml $(BUILD_DIR)/bumps.toml
 
-# The whole sign-off: every stage from this checkout to GDS and the views, the sign-off command,
-# then the project's own scripts, first for the base outline and then for the revision, which
-# starts from the base's final database. It takes hours and runs outside CI. Every part runs
-# even after a failure, and the target fails if any part did. The sign-off command writes the
-# run's figures to runs/signoff.csv (SIGNOFF_FLAGS), which a later run is compared with.
+# The base outline's sign-off: every stage from this checkout to GDS and the views, the sign-off
+# command, then the project's own checks on the base's database. It takes hours and runs outside
+# CI. Every part runs even after a failure, and the target fails if any part did. The sign-off
+# command writes the run's figures to runs/signoff.csv (SIGNOFF_FLAGS), which a later run is
+# compared with.
 SIGNOFF_FLAGS ?= --record
+.PHONY: signoff-all
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k timing-reports ir-maps bumps-check check-layout four-state scan-shift || status=1; \
+	exit $$status
+
+# Both outlines: the base's sign-off, then the revision's (signoff-b), which starts from the
+# base's final database. About seven hours on this machine.
+signoff-all:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	exit $$status
