@@ -75,3 +75,47 @@ ir-map-bad:
 	  --png $(IR_MAP_DIR)/unparsed.png > $(IR_MAP_DIR)/unparsed.log 2>&1
 	grep -q 'cannot parse' $(IR_MAP_DIR)/unparsed.log
 	test ! -e $(IR_MAP_DIR)/unparsed.png
+
+# The flow's setup and hold slack at every endpoint that sign-off timed, beside sign-off's, by
+# path class (input port, output port, register), each mode and corner in a session of its
+# own. RESIDUAL_DB and RESIDUAL_SPEF name the flow's database and its extraction (default the
+# final layout; the routed database before the ECO with route.spef shows what the ECO's route
+# moves); SIGNOFF_DIR is the sign-off command's output folder of the final layout. A report,
+# not a check: it fails if a session, an endpoint or a line cannot be read.
+RESIDUAL_DB ?= $(BUILD_DIR)/final.odb
+RESIDUAL_SPEF ?= $(BUILD_DIR)/views/$(DESIGN).spef
+RESIDUAL_DIR ?= $(BUILD_DIR)/residual/$(basename $(notdir $(RESIDUAL_DB)))
+.PHONY: slack-residual slack-residual-bad
+slack-residual:
+	@mkdir -p $(RESIDUAL_DIR)
+	rm -f $(RESIDUAL_DIR)/summary.txt
+	for mode in $(MODE_NAMES); do \
+	  for corner in SS TT FF; do \
+	    REPORT_DB=$(RESIDUAL_DB) REPORT_SPEF=$(RESIDUAL_SPEF) MODE=$$mode CORNER=$$corner \
+	      REPORT_OUT=$(RESIDUAL_DIR)/$${mode}_$$corner.txt SIGNOFF_TSV=$(SIGNOFF_DIR)/timing/$$mode/$$corner/sta.tsv \
+	      ENDPOINTS_OUT=$(RESIDUAL_DIR)/$${mode}_$$corner.tsv \
+	      $(OPENROAD) -exit -no_init flow/scripts/endpoint_slacks.tcl > $(RESIDUAL_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(RESIDUAL_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    $(PYTHON_EXE) scripts/slack_residual.py $(SIGNOFF_DIR)/timing/$$mode/$$corner/sta.tsv \
+	      $(RESIDUAL_DIR)/$${mode}_$$corner.tsv --label $${mode}_$$corner >> $(RESIDUAL_DIR)/summary.txt || exit 1; \
+	  done; \
+	done
+	cat $(RESIDUAL_DIR)/summary.txt
+
+# The residual script on hand-written tables: the good pair gives its known differences, and a
+# missing endpoint or a slack that is no number stops it.
+SLACK_CASES := tests/cases/slack_residual
+slack-residual-bad:
+	@mkdir -p $(BUILD_DIR)/residual
+	$(PYTHON_EXE) scripts/slack_residual.py $(SLACK_CASES)/signoff.tsv $(SLACK_CASES)/flow.tsv --label case \
+	  > $(BUILD_DIR)/residual/case.txt
+	grep -q 'check hold class register endpoints 1 flow_kinder_ps 1.50 largest_abs_ps 1.50' $(BUILD_DIR)/residual/case.txt
+	grep -q 'check setup class input_port endpoints 1 flow_kinder_ps -1.00 largest_abs_ps 1.00' $(BUILD_DIR)/residual/case.txt
+	! $(PYTHON_EXE) scripts/slack_residual.py $(SLACK_CASES)/signoff.tsv $(SLACK_CASES)/flow_missing.tsv \
+	  > $(BUILD_DIR)/residual/missing.log 2>&1
+	grep -q 'endpoint u_c.q_reg/D has no slack' $(BUILD_DIR)/residual/missing.log
+	! grep -q '^residual' $(BUILD_DIR)/residual/missing.log
+	! $(PYTHON_EXE) scripts/slack_residual.py $(SLACK_CASES)/signoff_unparsed.tsv $(SLACK_CASES)/flow.tsv \
+	  > $(BUILD_DIR)/residual/unparsed.log 2>&1
+	grep -q 'slack is not a number: nan-ish' $(BUILD_DIR)/residual/unparsed.log
+	@echo "slack-residual-bad: the residual script gave the known figures and stopped on both bad inputs"
