@@ -111,6 +111,10 @@ slack-residual-bad:
 	  > $(BUILD_DIR)/residual/case.txt
 	grep -q 'check hold class register endpoints 1 flow_kinder_ps 1.50 largest_abs_ps 1.50' $(BUILD_DIR)/residual/case.txt
 	grep -q 'check setup class input_port endpoints 1 flow_kinder_ps -1.00 largest_abs_ps 1.00' $(BUILD_DIR)/residual/case.txt
+	$(PYTHON_EXE) scripts/slack_residual.py $(SLACK_CASES)/signoff.tsv $(SLACK_CASES)/flow.tsv --label case --below 10 \
+	  > $(BUILD_DIR)/residual/case_below.txt
+	grep -q 'below_ps 10 check hold class register endpoints 1 flow_kinder_ps 1.50' $(BUILD_DIR)/residual/case_below.txt
+	test "$$(wc -l < $(BUILD_DIR)/residual/case_below.txt)" = 1
 	! $(PYTHON_EXE) scripts/slack_residual.py $(SLACK_CASES)/signoff.tsv $(SLACK_CASES)/flow_missing.tsv \
 	  > $(BUILD_DIR)/residual/missing.log 2>&1
 	grep -q 'endpoint u_c.q_reg/D has no slack' $(BUILD_DIR)/residual/missing.log

@@ -81,6 +81,8 @@ def main():
     parser.add_argument("--label", default="")
     parser.add_argument("--top", type=int, default=0,
                         help="also list this many endpoints of each class where the flow reads kindest")
+    parser.add_argument("--below", type=float, default=None,
+                        help="count only endpoints where the flow's slack of the check is below this (ps)")
     args = parser.parse_args()
     rows = read_signoff(args.signoff_tsv)
     flow = read_flow(args.flow_tsv)
@@ -88,6 +90,8 @@ def main():
     for check, path_class, endpoint, signoff_ps in rows:
         if endpoint not in flow:
             fail(f"endpoint {endpoint} has no slack in {args.flow_tsv}")
+        if args.below is not None and flow[endpoint][check] >= args.below:
+            continue
         difference = flow[endpoint][check] - signoff_ps
         group = groups.setdefault((check, path_class), {"count": 0, "kinder": None, "largest": 0.0, "all": []})
         group["all"].append((difference, endpoint, signoff_ps))
@@ -97,7 +101,8 @@ def main():
         group["largest"] = max(group["largest"], abs(difference))
     for (check, path_class), group in sorted(groups.items()):
         difference, endpoint, signoff_ps = group["kinder"]
-        print(f"residual {args.label} check {check} class {path_class.replace(' ', '_')} endpoints {group['count']}"
+        below = "" if args.below is None else f" below_ps {args.below:g}"
+        print(f"residual {args.label}{below} check {check} class {path_class.replace(' ', '_')} endpoints {group['count']}"
               f" flow_kinder_ps {difference:.2f} largest_abs_ps {group['largest']:.2f}"
               f" at {endpoint} (sign-off {signoff_ps:.2f} ps)")
         for difference, endpoint, signoff_ps in sorted(group["all"], reverse=True)[:args.top]:
