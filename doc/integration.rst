@@ -109,7 +109,15 @@ On revision b (run base-7's revision part, ``make timing-reports``, equal to sig
 The trees are matched at SS. Their difference at any corner stays inside the tile's
 constraints, which already hold the 20 ps pin alignment as inter-clock uncertainty, so the
 chip balances its clock network to the tiles' pins only, not to these insertions. The timing
-models in the views carry the insertion in their clock-to-output and setup values.
+models in the views carry the insertion in their clock-to-output and setup values. Each
+corner's model is written in a session of its own (``make views``), so the FF model holds
+fast-corner delays only.
+
+Hold inside the tile is +4.6 ps at FF on the base outline and +6.6 ps on revision b (sign-off,
+runs base-8 and base-7), on shift paths into scan inputs. The block's timing was not run flat
+inside a chip here; a flat run at the chip level, with the tile's SPEF, is the check that these
+figures hold there, since the chip's clock network and loads at the tile's pins can move
+them.
 
 
 Resets

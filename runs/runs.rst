@@ -292,3 +292,16 @@ something follows the table.
      - 0
      - 21,498 (56%; sign-off's cell and macro areas)
      - `revision_b.rst`
+   * - base-8
+     - f021e31
+     - 1
+     - sign-off (one make signoff from a clean clone, build/ empty, exit status 0 in 2 h 33 min,
+       peak 38.1 GB; SIGNOFF PASS with the lock compared; every project check passes in the
+       run)
+     - +22.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 21,494 (51.3%; sign-off's cell and macro areas)
+     - `base8.rst`

@@ -7,11 +7,10 @@ substitution over precomputed sparse LU factors, updates the injections from vol
 loads and generator Norton currents, and iterates with its neighbours over the boundary
 exchange until the voltages converge. It then integrates the swing equation of its generators
 and streams out the results. The block is one flat level on ASAP7 at 850 MHz, with one solver
-lane and 14 SRAM macros. The base outline is signed off: `make signoff` in run base-7 (commits
-7308c75 and 193acfb, see below) ended in SIGNOFF PASS with every project check passing, with
-the same figures as run base-6 (one `make signoff` from a clean checkout of c937a18). The 56%
-outline revision b is signed off too: SIGNOFF PASS nsol_tile_b in the same run, from the
-base's final database (`runs/revision_b.rst`).
+lane and 14 SRAM macros. The base outline is signed off: one `make signoff` of commit f021e31 from a clean checkout
+(run base-8) ended in SIGNOFF PASS with every project check passing, with the same figures as
+runs base-7 and base-6. The 56% outline revision b is signed off too: SIGNOFF PASS nsol_tile_b
+in run base-7, from the base's final database (`runs/revision_b.rst`).
 
 <img src="runs/images/final_base6.png" alt="nsol_tile base outline after routing" width="300">
 
@@ -33,18 +32,16 @@ of macros) is the die of the base revision:
 
 ## Targets and results
 
-Figures of the base outline come from run base-7 (`runs/base7.rst`): `make signoff
-NUM_THREADS=8 ROUTE_THREADS=12` in a clean clone of commit 7308c75 with `build/` an empty
-link, which stopped in the ECO (DRT-1231 in its route of the changed nets), and `make signoff`
-of commit 193acfb in the same folder, which found the stages through detailed routing
-unchanged by their inputs' content, ran the ECO (whole-die route, as in run base-6) and the
-rest, and wrote `runs/signoff.csv`. Every figure equals run base-6's (`runs/base6.rst`, one
-`make signoff` of commit c937a18 from a clean checkout). The revision column comes from the
-same run's revision part (`runs/revision_b.rst`), which signed off `nsol_tile_b`.
+Figures of the base outline come from run base-8 (`runs/base8.rst`): `make signoff
+NUM_THREADS=8 ROUTE_THREADS=12` in a clean clone of commit f021e31 with `build/` an empty
+link, one command, exit status 0 after 2 h 33 min with a peak of 38.1 GB; it wrote
+`runs/signoff.csv`. Every figure equals those of runs base-7 and base-6 (`runs/base7.rst`,
+`runs/base6.rst`). The revision column comes from run base-7's revision part
+(`runs/revision_b.rst`), which signed off `nsol_tile_b`.
 
-| target | specification | base (runs base-7 and base-6) | revision b | source |
+| target | specification | base (run base-8; base-7 and base-6 equal) | revision b | source |
 |---|---|---|---|---|
-| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.0 ps at SS, +206.4 ps at TT, +281.4 ps at FF (functional); shift mode +3,912 ps at SS; the flow's reports equal these within 0.05 ps in both modes | +12.2 ps at SS, +207.6 ps at TT, +280.3 ps at FF; shift +3,919 ps at SS | sign-off slack |
+| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.0 ps at SS, +206.4 ps at TT, +281.4 ps at FF (functional); shift mode +3,912 ps at SS; the flow's session reads the same slack as sign-off within 0.005 ps at each of the 17,321 endpoints, both modes, every corner (`make slack-residual`, run base-8) | +12.2 ps at SS, +207.6 ps at TT, +280.3 ps at FF; shift +3,919 ps at SS | sign-off slack |
 | hold | met at SS and FF, 10 ps uncertainty | +17.7 ps at SS, +9.9 ps at TT, +4.6 ps at FF (both modes) | +25.7 ps at SS, +14.4 ps at TT, +6.6 ps at FF | sign-off slack |
 | AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 297.8 ps against clk's 298.3 ps at SS (0.4 ps apart), 5.5 ps apart at FF | 297.1 against 295.7 ps at SS (1.4 ps), 4.6 ps at FF | sign-off clocks |
 | clock slew | 60 ps at TT (ASAP7) | 29.3 ps worst | 27.6 ps | sign-off clocks |
@@ -52,12 +49,12 @@ same run's revision part (`runs/revision_b.rst`), which signed off `nsol_tile_b`
 | iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1 | same netlist | sign-off bench, goals |
 | lane count | 1 or 2, nearest 50,000 cells | LANES=1: 76,755 cells (72,070 without buffers and ties) | same netlist | `make synth` |
 | utilization, aspect | 52%, 1.5 | 51.3% of the fixed core (11,651 um2 of cells after fewer hold buffers than run pass2, which sized the outline), die 171.56 by 257.31 um | 56.02%, die 157.52 by 257.31 um, 4.2 um2 (0.04%) of cells added against the 2% allowance (`make check-revision`) | sign-off placement |
-| SLVT share | at most 35% of cells | 5.5% (4,781 of 86,475) | 5.8% (5,016 of 86,531) | `make check-layout` in run base-7 |
-| pins | west and east edges only | the same 459 pins; west pins at the base's positions, east pins at the base's y and order (`make check-revision`) | `make check-layout` in run base-7 |
+| SLVT share | at most 35% of cells | 5.5% (4,781 of 86,475) | 5.8% (5,016 of 86,531) | `make check-layout` in runs base-8 and base-7 |
+| pins | west and east edges only | the same 459 pins; west pins at the base's positions, east pins at the base's y and order (`make check-revision`) | `make check-layout` in runs base-8 and base-7 |
 | signal layers | M1 to M7 | M2 to M7, nothing above (500,410 um of wire) | the same (499,860 um) | sign-off routing |
 | static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.09 mV, VSS; VDD 8.49 mV) at 79.96 mW | 1.35% (9.44 mV, VSS) at 80.06 mW | sign-off ir, power; `make ir-maps` |
 | DRC, LVS, routing | no marker | DRC 0 beyond a stock block's, LVS pass, 0 router violations | the same | sign-off drc, lvs, routing |
-| scan | 8 chains, 7 on clk and 1 on aclk | 7 x 1,115 or 1,116 and 1 x 137, shift simulation passes | the base's chains, shift simulation passes | `make scan-shift` in runs base-6 and base-7 |
+| scan | 8 chains, 7 on clk and 1 on aclk | 7 x 1,115 or 1,116 and 1 x 137, shift simulation passes | the base's chains, shift simulation passes | `make scan-shift` in runs base-8, base-7 and base-6 |
 | bench, coverage, mutants | sign-off bars | pass: lines 99.4%, branches 97.9%, mutants 93.3% and 95.0% of control | same netlist | sign-off function |
 | outline revision at 56% | both revisions signed off | signed off | signed off (SIGNOFF PASS nsol_tile_b) | sign-off, `make check-revision` |
 
@@ -89,6 +86,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make check-layout`, `scan-shift`, `four-state`, `bumps-check` | the project's own checks: outline, utilization, SLVT share, pins, chains and clock insertion of a database; a shift through every chain of the final netlist; a four-state RTL simulation with no control output unknown after reset; the committed IR sources against the final layout |
 | `make check-layout-bad`, `scan-shift-bad`, `four-state-bad` | each own check run on a damaged input, where it must fail |
 | `make timing-reports`, `ir-maps`, `pin-tables` | reports of the final layout: worst paths and a summary line for each mode at SS, TT and FF, one session each; the worst static drop of each rail with its map picture, from the sign-off command's IR analysis; the pin tables of both revisions from their LEF views |
+| `make slack-residual`, `slack-residual-bad` | the flow's setup and hold slack at every endpoint that sign-off timed, beside sign-off's, by path class, each mode and corner (`RESIDUAL_DB`, `RESIDUAL_SPEF`, `SIGNOFF_DIR`); the script on hand-written tables, where it must stop on the bad ones |
 | `make hold-breakdown` | hold buffers by path class and clock arrivals by group on a database with clock trees (`BREAKDOWN_DB`, default the tree stage's) |
 | `make model` | regenerates `tests/cases/` from the reference model |
 
@@ -100,29 +98,31 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 
 ## Open items
 
-The base outline is signed off (runs base-6 and base-7, SIGNOFF PASS, `signoff/pending`
+The base outline is signed off (runs base-6, base-7 and base-8, SIGNOFF PASS, `signoff/pending`
 empty). Open:
 
 - The revision's own check `bumps-b-check` failed in run base-7 on the committed bump file's
   first line only (it named the database it came from); the file is now the run's own. No run
   has yet passed it in the run.
-- No single uninterrupted `make signoff` of one commit has passed with every project check in
-  the run: run base-6 (c937a18) passed sign-off but its layout check held a stale expectation,
-  and run base-7 passed everything in two parts, 7308c75 up to its ECO and 193acfb from the
-  ECO on, in one build folder.
 - The ECO routes the whole die again when it buffers (38 to 40 minutes). Its route of the
   changed nets only stopped on run base-7 with DRT-1231 on a pin of an untouched net, and in
   the one trial where it finished it took as long, since the router's passes cover the whole
-  die either way. An ECO of minutes is not reached.
+  die either way. An ECO of minutes is not reached. Taking out the wires of the nets that
+  DRT-1231 names as well and routing again is not yet tried.
 - Hold buffers: 2,082 after the clock tree stage of base-6 (2,519 in base-5), of which about
   1,000 serve the macros' 50 ps hold time on their input pins, 520 shift paths and 440 input
   port paths (`make hold-breakdown`, `runs/base5.rst`). Sign-off reads 75.2 ps of clock skew;
   the clock gates' branches differ by up to 22 ps at FF, which the tree builder does not
   balance.
 - The global route's estimate of port wires read 64% more capacitance than extraction on
-  base-5's worst input path; the port-path hold margin (30 ps at global route, 11 ps in the
-  ECO) covers it, the estimate is not corrected.
-- Detailed routing takes 45 to 50 minutes on 12 threads; one `make signoff` of base and
-  revision takes longer than a working session.
+  base-5's worst input path; the port-path hold margin at global route (30 ps) covers it, the
+  estimate is not corrected.
+- The ECO's port-path hold margin (11 ps) is about three times what its own route was seen to
+  take from an input-port path (3.17 ps at most, run base-8, `make slack-residual` on the
+  routed database before the ECO); 4 ps would cover it. It is not lowered yet, since no run
+  has been made with a lower margin.
+- Detailed routing takes 42 to 50 minutes on 12 threads. `make signoff` of the base took 2 h
+  33 min in run base-8; `make signoff-all` (base, then revision) has not been run as one
+  command, and would take about six hours.
 - The SRAM and register file views are typical-only fakeram models, so timing through them
   and their power are estimates.
