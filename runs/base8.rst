@@ -201,3 +201,80 @@ three times the largest loss on any input-port path (3.17 ps); a margin of 4 ps 
 The margins are left as they are in this commit, since the ECO is signed off with them and
 lowering the port margin can only remove buffers that the ECO did not insert in this run (it
 inserted none on port paths).
+
+The revision after it
+=====================
+
+When ``make signoff`` had ended, ``make signoff-b NUM_THREADS=8 ROUTE_THREADS=12`` was started
+at 14:27 UTC in the same clone and build folder: the outline revision from base-8's final
+database, with the stage scripts of commit 193acfb, which run base-7's revision part used.
+Together the two commands are what ``make signoff-all`` runs, though in two invocations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - floorplan, placement, global route
+     - 10.8 s, 118.4 s, 422.4 s
+     - 207 east pins moved by -14.040 um
+   * - detailed route
+     - 3,379.5 s
+     - 0 violations; setup +16.25 ps at SS, hold +1.16 ps at FF in the flow's session
+   * - ECO
+     - 3,981.5 s
+     - 1 cell to its slower threshold twin and 1 hold buffer at
+       ``u_injection.u_integrator.sine[5]$_DFF_P_/SI`` (1.16 ps, margin 3 ps); whole-die route;
+       after it setup +12.24 ps at SS, hold +6.59 ps at FF
+   * - final
+     - 16.4 s
+     -
+
+Sign-off (``signoff run signoff/nsol_tile_b.toml -j 8 --record``)::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 48 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 72 s
+  PASS  bench        15 of 15 items passed, 94 s
+  PASS  design       14 of 14 items passed, 110 s
+  PASS  coverage     3 of 3 items passed, 168 s
+  PASS  equiv        6 of 6 items passed, 216 s
+  PASS  placement    4 of 4 items passed, 239 s
+  PASS  frozen       3 of 3 items passed, 305 s
+  PASS  parasitics   3 of 3 items passed, 378 s
+  PASS  electrical   13 of 13 items passed, 378 s
+  PASS  corners      11 of 11 items passed, 380 s
+  PASS  slack        36 of 36 items passed, 380 s
+  PASS  lvs          7 of 7 items passed, 422 s
+  PASS  grid         7 of 7 items passed, 429 s
+  PASS  crossings    3 of 3 items passed, 581 s
+  PASS  power        4 of 4 items passed, 669 s
+  PASS  exceptions   3 of 3 items passed, 835 s
+  PASS  constrained  19 of 19 items passed, 836 s
+  PASS  clocks       16 of 16 items passed, 836 s
+  PASS  sdc          21 of 21 items passed, 836 s
+  PASS  ir           2 of 2 items passed, 984 s
+  PASS  macros       15 of 15 items passed, 1020 s
+  PASS  gatesim      22 of 22 items passed, 1028 s
+  PASS  routing      6 of 6 items passed, 1272 s
+  PASS  drc          3 of 3 items passed, 1316 s
+  PASS  mutants      2 of 2 items passed, 1339 s
+  PASS  rtl          7 of 7 items passed, 1402 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS nsol_tile_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal run base-7's revision part: setup +12.24 ps at SS, hold +6.60 ps at FF,
+11,656 um2 of cells, 80.06 mW; ``runs/signoff.csv`` as rewritten equals the committed file.
+
+The revision's own checks in the same command: ``ir-maps`` VSS 9.44 mV (1.35%), VDD 8.72 mV
+(1.25%); ``bumps-b-check`` passed (empty diff against ``signoff/nsol_tile_b.bumps.toml``), the
+first time this check has passed in a run; ``check-revision``: ``check_revision: all passed``
+(utilization 56.02%, east edge moved by -14.040 um, 252 west pins at the base's shape, layer
+and position); ``scan-shift`` on the revision's netlist: ``SCAN PASS``. ``make signoff-b``
+ended with exit status 0 after 2 h 51 min 22 s, with a peak of 36.5 GB (``/usr/bin/time``).

@@ -305,3 +305,16 @@ something follows the table.
      - 0
      - 21,494 (51.3%; sign-off's cell and macro areas)
      - `base8.rst`
+   * - base-8, revision part
+     - f021e31
+     - 1
+     - revision sign-off (make signoff-b after base-8 in the same folder, exit status 0 in 2 h
+       51 min, peak 36.5 GB; SIGNOFF PASS nsol_tile_b; check-revision, bumps-b-check and
+       scan-shift pass in the run)
+     - +12.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 21,498 (56%; sign-off's cell and macro areas)
+     - `base8.rst`

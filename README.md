@@ -10,7 +10,8 @@ and streams out the results. The block is one flat level on ASAP7 at 850 MHz, wi
 lane and 14 SRAM macros. The base outline is signed off: one `make signoff` of commit f021e31 from a clean checkout
 (run base-8) ended in SIGNOFF PASS with every project check passing, with the same figures as
 runs base-7 and base-6. The 56% outline revision b is signed off too: SIGNOFF PASS nsol_tile_b
-in run base-7, from the base's final database (`runs/revision_b.rst`).
+in runs base-7 and base-8, from the base's final database (`runs/revision_b.rst`,
+`runs/base8.rst`).
 
 <img src="runs/images/final_base6.png" alt="nsol_tile base outline after routing" width="300">
 
@@ -37,7 +38,8 @@ NUM_THREADS=8 ROUTE_THREADS=12` in a clean clone of commit f021e31 with `build/`
 link, one command, exit status 0 after 2 h 33 min with a peak of 38.1 GB; it wrote
 `runs/signoff.csv`. Every figure equals those of runs base-7 and base-6 (`runs/base7.rst`,
 `runs/base6.rst`). The revision column comes from run base-7's revision part
-(`runs/revision_b.rst`), which signed off `nsol_tile_b`.
+(`runs/revision_b.rst`), which signed off `nsol_tile_b`; `make signoff-b` after run base-8 in
+the same folder gave the same figures, with every revision check passing in the run.
 
 | target | specification | base (run base-8; base-7 and base-6 equal) | revision b | source |
 |---|---|---|---|---|
@@ -101,9 +103,6 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 The base outline is signed off (runs base-6, base-7 and base-8, SIGNOFF PASS, `signoff/pending`
 empty). Open:
 
-- The revision's own check `bumps-b-check` failed in run base-7 on the committed bump file's
-  first line only (it named the database it came from); the file is now the run's own. No run
-  has yet passed it in the run.
 - The ECO routes the whole die again when it buffers (38 to 40 minutes). Its route of the
   changed nets only stopped on run base-7 with DRT-1231 on a pin of an untouched net, and in
   the one trial where it finished it took as long, since the router's passes cover the whole
@@ -122,7 +121,7 @@ empty). Open:
   routed database before the ECO); 4 ps would cover it. It is not lowered yet, since no run
   has been made with a lower margin.
 - Detailed routing takes 42 to 50 minutes on 12 threads. `make signoff` of the base took 2 h
-  33 min in run base-8; `make signoff-all` (base, then revision) has not been run as one
-  command, and would take about six hours.
+  33 min in run base-8; `make signoff-b` took 2 h 51 min after it. `make signoff-all` (base,
+  then revision) has not been run as one command; it would take about five and a half hours.
 - The SRAM and register file views are typical-only fakeram models, so timing through them
   and their power are estimates.
