@@ -185,6 +185,8 @@ database failed both bad cases with every expected line (a damaged copy: die hei
 shapes, east pins' y and order, utilization, added area, pin layer and a broken chain; and a
 missing base). The committed ``signoff/nsol_tile_b.bumps.toml`` compares equal with the file
 that ``bumps-b-check`` generates from the revision's final layout (``diff``, no output).
+Run base-8's revision part (``runs/base8.rst``, commit f021e31) then passed ``bumps-b-check``
+in the run.
 
 Release runs
 ============
