@@ -6,8 +6,9 @@ work=${1:-build/sims/four_state}
 shift || true
 mkdir -p "$work"
 
-# sources
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# sources, from the design file in DESIGN_JSON if it is set
+design=${DESIGN_JSON:-design.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 models=$(ls tb/models/*.v)
 
 iverilog -g2012 -o "$work/four_state.vvp" -s nsol_tile_four_state_tb \
