@@ -12,6 +12,10 @@ every finding, rows 1 to 14 below.
 Rows 15 to 19 are a second set of cases, which came from reading the plan and the
 requirements. The design answers each of them as shown.
 
+Rows 20 to 25 come from a review of release 1.1's change (specification, section Release
+1.1), made before its first sign-off by a reviewer who had no part in it and was given only
+the requirements and the plan. Row 26 is a limit that writing the change's testbench found.
+
 The "Covered by" column names the test or run that covers each row. Bench runs are named by
 their ``+test=`` argument, with the case inside the run in brackets. The reference model's
 tests run with ``python3 model/test_model.py`` and its cycle model with ``python3
@@ -233,3 +237,66 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - ``+test=core_reset``, ``+test=reset_min`` (an access in each cycle around a
        minimum-length core reset)
      - bench run passes (``signoff --only bench``)
+   * - 20
+     - The plan let the new flops join "the nearest register clock leaf": a leaf behind the
+       load port's clock gate would clock IRQ_MASK only during loads, an ``aclk`` leaf would
+       put an ``aclk`` flop into a ``clk`` chain, and a full leaf would exceed the tree's
+       16 sinks.
+     - serious
+     - The ECO takes only leaves of the ungated ``clk`` register tree
+       (``clknet_leaf_*_clk_regs``) with fewer than 16 sinks.
+     - ``eco/irq_mask.tcl`` (clock leaves), sign-off timing and clocks on the ECO
+       databases
+     - see runs/eco1.rst
+   * - 21
+     - The plan's read data cell, one ``OA21x2`` per bit, cannot form old | (read & mask)
+       from the outputs that the flops give (QN only): with old at 0 and mask at 1 outside a
+       read it gives the wrong bit.
+     - serious
+     - A ``NOR2x1`` (read_n, mask_qn) and an ``OR2x2`` with the old next value per bit.
+     - sign-off equiv on the ECO databases against the patched netlist, ``+test=irq_mask``
+       and ``+test=registers`` on the netlists (gatesim)
+     - see runs/eco1.rst
+   * - 22
+     - The hold margins come from a route-to-route loss, but the plan judged the new paths
+       on global routes, so the step from global to detailed route was not covered.
+     - moderate
+     - After the route the ECO extracts and times every new and changed endpoint again and
+       fails if one is below its margin. On run eco1-base the global route read 71 ps of
+       hold where the extracted wires gave 31 ps (the estimate put the capturing clock
+       63 ps early).
+     - ``eco/irq_mask.tcl`` (routed check), sign-off slack
+     - see runs/eco1.rst
+   * - 23
+     - Seven flops in one chain make it odd in length and change its length from the table
+       in the specification.
+     - minor
+     - The ECO writes the chain table from its database, and the scan shift run takes the
+       lengths from it; a chain of odd length returns the stream inverted, which the shift
+       bench expects.
+     - ``make scan-shift`` on the ECO databases
+     - see runs/eco1.rst
+   * - 24
+     - The interface specification kept release 1.0's wording for ``irq`` in the port table
+       and in the table of transfers during a reset, and its example implied that a clear
+       always drops ``irq`` when no other bit is set, though a set in the same cycle wins.
+     - minor
+     - The port and reset rows point to the new rule, and the example says that a bit set
+       again in the same cycle keeps ``irq`` high.
+     - document change
+     - done
+   * - 25
+     - A host that writes 0xFE to IRQ_MASK gets ``irq`` for a finished load, since LOAD_DONE
+       is sticky, and the release probe (write and read back) has the same side effect.
+     - minor
+     - The example uses 0xDE, and the probe writes 0 back.
+     - document change
+     - done
+   * - 26
+     - QUEUE_ERROR cannot be set through the ports (the queue's reserve covers every row in
+       flight), so IRQ_MASK[4]'s path onto ``irq`` is not tested by a real event.
+     - minor
+     - None in the design. IRQ_MASK[4] is tested by read-back and by ``irq`` staying low
+       while nothing is set; a fault that keeps bit 4 from raising ``irq`` survives.
+     - ``+test=irq_mask``, ``make eco-faults``
+     - open, listed in the README

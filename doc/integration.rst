@@ -61,6 +61,13 @@ the two outlines:
 The pin table of the base, generated from its LEF view by ``make pin-tables``, is
 ``doc/pins_base.rst``; the same command writes ``doc/pins_b.rst`` from revision b's LEF view.
 
+Release 1.1 ships both outlines with the IRQ_MASK register (interface specification, section
+Registers), added by an ECO on each outline's release 1.0 layout. The ports, pins, outlines,
+macros and clock trees are those of release 1.0, so the LEF views and pin tables above hold
+for both releases. The netlist, GDS, SPEF and timing models change, and the chip takes them
+from ``build/nsol_tile_eco1/views/`` and ``build/nsol_tile_b_eco1/views/``. With IRQ_MASK
+left at 0, a release 1.1 tile behaves exactly as release 1.0 at its ports.
+
 
 Clocks
 ======

@@ -177,7 +177,7 @@ Ports
      - 1
      - ``aclk``
      - 0
-     - level, IRQ_ENABLE and STEP_DONE, registered on ``aclk``
+     - level, enabled sticky STATUS bits (section Registers), registered on ``aclk``
    * - ``result_data``
      - out
      - 64
@@ -609,6 +609,12 @@ is reset by the core reset, and the AXI reset leaves them as they are.
      - [15:0] ``clk`` cycles of the last finished iteration, from the start of its forward
        pass to its stop decision, saturating at 0xFFFF. The decision follows the inbound
        end word, or the tile's own end word when INBOUND_COUNT is 0.
+   * - 0x02C
+     - IRQ_MASK
+     - RW
+     - 0
+     - [7:1] enable of STATUS bit n onto ``irq``, one bit each. Bits 0 and 31:8 read 0.
+       From release 1.1; release 1.0 leaves the address unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -657,9 +663,26 @@ is reset by the core reset, and the AXI reset leaves them as they are.
      - the converged flag of the last step's last end word, updated at the end of every
        step
 
-The W1C bits are sticky and are cleared by writing 1. ``irq`` is high while IRQ_ENABLE and
-STEP_DONE are both set. It is registered on ``aclk`` and follows the two bits within four
-``aclk`` cycles, so it falls at most four ``aclk`` cycles after STEP_DONE is cleared.
+The W1C bits are sticky and are cleared by writing 1. ``irq`` is high while any sticky bit
+is set whose enable is set. Bit n of IRQ_MASK enables STATUS bit n, and STEP_DONE is also
+enabled by IRQ_ENABLE. With IRQ_MASK at 0, its reset value, ``irq`` is therefore high while
+IRQ_ENABLE and STEP_DONE are both set, which is the whole rule of release 1.0. ``irq`` is
+registered on ``aclk`` and follows the status and enable bits within four ``aclk`` cycles, so
+it falls at most four ``aclk`` cycles after the last enabled bit is cleared or loses its
+enable.
+
+A host of many tiles can leave IRQ_ENABLE clear and write 0xDE to IRQ_MASK, so that the end
+of a step and every error raise ``irq`` without polling, while LOAD_DONE, which a finished
+load leaves set, does not. For example, a step that ends on its cap sets STEP_DONE and
+CAP_END. The host reads STATUS, writes back the bits that it has handled, and ``irq`` falls
+within four ``aclk`` cycles of that write, unless an enabled bit was set again in the
+meantime (a set wins over a clear in the same cycle).
+
+Release 1.1 differs from release 1.0 only in IRQ_MASK and this rule. CONFIG is the same in
+both, because its fields describe the build (lanes and factor banks), which the change
+leaves alone, and it has no revision field. A host tells the releases apart by writing
+IRQ_MASK and reading it back, since release 1.0 reads 0 there, and writes 0 back
+afterwards.
 
 The fixed-point iteration settles into a rounding limit cycle of 5 to 8 LSB, so with a
 TOLERANCE below about 10 a step never converges and runs to its cap. The bench's cases use
@@ -955,7 +978,7 @@ its domain can still be high.
      - Dropped without a response, so the master must be reset together with the slave.
        A request that the core has already taken still takes effect.
    * - ``irq``
-     - Falls, because the reset clears STEP_DONE and IRQ_ENABLE.
+     - Falls, because the reset clears every STATUS bit, IRQ_ENABLE and IRQ_MASK.
      - Low during the reset.
 
 A core reset in the middle of a step leaves the exchange network without this tile's end

@@ -1046,8 +1046,9 @@ that it covers, 45 feed points for each rail on the base outline (``make bumps``
 
 On the base outline (run pass2) the workload gives 80.0 mW at TT, 61.0 mW of it in the
 macros as their Liberty views and the figures above give it, and 19.0 mW in the standard
-cells. The worst static drop is 1.30% (9.1 mV), against the 3% limit. The 56% outline is not
-built yet.
+cells. The worst static drop is 1.30% (9.1 mV), against the 3% limit. On the 56% outline
+(run base-8's revision part) the workload gives 80.06 mW and the worst drop is 1.35%
+(9.44 mV).
 
 
 Outline revision
@@ -1094,6 +1095,75 @@ shift is 10.584 um. The revision's repair added 56 cells, 4.1 um2 or 0.04% of th
 cell area, against the 2% allowance (run base-7's revision part, ``make check-revision``).
 
 
+Release 1.1: interrupt enables
+==============================
+
+Release 1.0 raises ``irq`` for STEP_DONE alone, so a host that runs 64 tiles must poll every
+tile's STATUS to find a step that ended on its cap, an overflow, a dropped row close, a load
+error or an exchange error. Release 1.1 adds IRQ_MASK at 0x02C, one enable for each sticky
+STATUS bit, with the rule given in the interface specification (section Registers). With
+IRQ_MASK at 0 the tile behaves exactly as release 1.0.
+
+The change came after both outlines were signed off, so it goes in as an ECO on their final
+databases, and release 1.0's RTL, testbench and flow scripts stay as they are, so that make
+still rebuilds release 1.0 exactly. The RTL and testbench changes are patches in ``eco/``
+that make applies to a copy under ``build/eco1/``. The frozen synthesis script synthesizes
+the copy, and that netlist is the reference for the equivalence check of both ECO
+databases.
+
+The ECO script (``eco/irq_mask.tcl``) runs on each outline's final database and writes the
+new logic cell by cell from the registers that it reads, which keep their names from
+synthesis to layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Logic
+     - Cells
+     - Function
+   * - address decode
+     - 9
+     - the register access cycle (as the sequencer finds it from ``aclk_phase``), the
+       address 0x02C, and the read and write strobes of IRQ_MASK with byte strobe 0
+   * - IRQ_MASK[7:1]
+     - 7 + 7
+     - ``SDFHx1`` scan flops named as synthesis names them, each with an ``AOI221x1`` for
+       reset, write and hold
+   * - read data
+     - 7 + 7
+     - at the D input of RESPONSE bits 7:1, a ``NOR2x1`` that selects IRQ_MASK when it is
+       read and an ``OR2x2`` with the old next value, which is 0 at 0x02C
+   * - ``irq_request``
+     - 5
+     - the new rule as an OR-AND tree of inverted terms, replacing release 1.0's two gates
+
+Each new cell starts at the mean place of the cells that it connects to and is legalized
+with every start cell locked, after the fillers under it are taken out. The new flops join
+the nearest register clock leaf and go into the ``clk`` chain link that they lengthen
+least. The script times every new and changed endpoint on global routes, with the clock
+wires estimated as in the flow's global route stage, and adds a hold buffer where one is
+below its margin. It then routes only the nets that changed. A pin that the router finds
+without an access point stops it (DRT-1231), also on a net that the change did not touch,
+and that net then loses its wires as well and the route runs again. After the route the
+script extracts the wires and times the same endpoints again, and the stage fails if one of
+them is below its margin, because a repair then would need another route.
+
+The hold margins come from the route loss that run base-8 measured between its routed
+database and its final layout at FF: 1.91 ps on register paths below 20 ps, and 3.17 ps on
+input-port paths. Every path that the ECO adds or changes is a register path, so its margin
+is 2 ps. The scan links into and out of the new flops get 3.5 ps, above both figures, since
+they join chains that other flops already use. Setup keeps the
+3 ps of the flow's own ECO stage. On the extracted wires the flow's slack equals sign-off's
+within 0.005 ps at every endpoint (run base-8), so the check after the route reads what
+sign-off will read.
+
+Each ECO database has its own sign-off configuration (``signoff/nsol_tile_eco1.toml`` and
+``signoff/nsol_tile_b_eco1.toml``) with the same limits, a frozen table that keeps the start
+database's ports, pins, pin order, outline, placement and clock tree except for the cells
+that the ECO adds and removes, and the ECO's own goals for added cells, moved cells and
+rerouted nets.
+
 Test
 ====
 
@@ -1112,6 +1182,11 @@ reset synchronizer's second stage follows its first stage directly, so that the 
 feeds only the second in both modes and never ends a chain. ``SDFHx1`` has only an inverted output, so every flop inverts the shifted data,
 and a chain of odd length returns the stream inverted. In the RTL ``scan_in`` is unused and
 ``scan_out`` is tied to 0.
+
+Release 1.1's ECO puts its seven flops into chain 0, which then holds 1,123 flops on both
+outlines (runs eco1-base and eco1-b). The ECO writes each database's chain table by tracing
+the chains from ``scan_in`` to ``scan_out``, and the shift simulation takes its lengths from
+that table.
 
 .. list-table::
    :header-rows: 1

@@ -318,3 +318,27 @@ something follows the table.
      - 0
      - 21,498 (56%; sign-off's cell and macro areas)
      - `base8.rst`
+   * - eco1-base
+     - this record's commit (ECO script and sign-off configuration); start from base-8
+     - 1
+     - release 1.1 ECO on base-8's final layout, sign-off of nsol_tile_eco1 (development run,
+       not a clean make signoff); 42 cells, 83 own nets, 292 nets rerouted, route 2,130 s
+     - +22.0
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 21,501 (51.4%; sign-off's cell and macro areas)
+     - `eco1.rst`
+   * - eco1-b
+     - as eco1-base; start from base-8's revision part
+     - 1
+     - release 1.1 ECO on revision b's final layout, sign-off of nsol_tile_b_eco1 (development
+       run); 42 cells, 83 own nets, 299 nets rerouted, route 2,238 s
+     - +12.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 21,505 (56%; sign-off's cell and macro areas)
+     - `eco1.rst`

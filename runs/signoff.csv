@@ -29,3 +29,22 @@ nsol_tile_b,setup_slack_ns,0.012241
 nsol_tile_b,synth_cells,76755
 nsol_tile_b,timed_endpoints,34642
 nsol_tile_b,wire_length_um,499860
+nsol_tile_b_eco1,bench_iteration_cycles,2150
+nsol_tile_b_eco1,bench_lanes,1
+nsol_tile_b_eco1,cell_area_um2,11662.3
+nsol_tile_b_eco1,core_area_um2,38757.6
+nsol_tile_b_eco1,die_area_um2,40531
+nsol_tile_b_eco1,excepted_endpoints,0
+nsol_tile_b_eco1,exceptions,4
+nsol_tile_b_eco1,hold_slack_ns,0.006994
+nsol_tile_b_eco1,iteration_cycles_times_lanes,2150
+nsol_tile_b_eco1,period_ns,1.176
+nsol_tile_b_eco1,power_mw,80.0686
+nsol_tile_b_eco1,setup_slack_ns,0.012396
+nsol_tile_b_eco1,synth_cells,77285
+nsol_tile_b_eco1,timed_endpoints,34670
+nsol_tile_b_eco1,wire_length_um,501007
+nsol_tile_eco1,bench_iteration_cycles,2150
+nsol_tile_eco1,bench_lanes,1
+nsol_tile_eco1,iteration_cycles_times_lanes,2150
+nsol_tile_eco1,synth_cells,77285

@@ -7,13 +7,19 @@ substitution over precomputed sparse LU factors, updates the injections from vol
 loads and generator Norton currents, and iterates with its neighbours over the boundary
 exchange until the voltages converge. It then integrates the swing equation of its generators
 and streams out the results. The block is one flat level on ASAP7 at 850 MHz, with one solver
-lane and 14 SRAM macros. The base outline is signed off: one `make signoff` of commit f021e31 from a clean checkout
-(run base-8) ended in SIGNOFF PASS with every project check passing, with the same figures as
-runs base-7 and base-6. The 56% outline revision b is signed off too: SIGNOFF PASS nsol_tile_b
-in runs base-7 and base-8, from the base's final database (`runs/revision_b.rst`,
-`runs/base8.rst`).
+lane and 14 SRAM macros.
 
-<img src="runs/images/final_base6.png" alt="nsol_tile base outline after routing" width="300">
+Release 1.0, both outlines, is signed off: one `make signoff` of commit f021e31 from a clean
+checkout (run base-8) ended in SIGNOFF PASS with every project check passing, and the 56%
+outline revision b in SIGNOFF PASS nsol_tile_b from the base's final database (runs base-7
+and base-8, `runs/base8.rst`, `runs/revision_b.rst`). Release 1.1 adds the IRQ_MASK register,
+one interrupt enable for each sticky status bit, by an ECO on both outlines' release 1.0
+layouts (`eco/`; specification, section Release 1.1). Revision b's ECO database passes sign-off in a development run on run base-8's layout (run
+eco1-b, SIGNOFF PASS nsol_tile_b_eco1), and the base's passed every check in pieces (run
+eco1-base, `runs/eco1.rst`), but the clean `make signoff` and `make signoff-b`
+that build them from one commit have not been run, so release 1.1 is not yet signed off.
+
+<img src="runs/images/eco1_base_die.png" alt="nsol_tile base outline, release 1.1, with the ECO's cells marked" width="300">
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`,
 notes for chip integration in `doc/integration.rst`, and the plan review in
@@ -33,32 +39,41 @@ of macros) is the die of the base revision:
 
 ## Targets and results
 
-Figures of the base outline come from run base-8 (`runs/base8.rst`): `make signoff
-NUM_THREADS=8 ROUTE_THREADS=12` in a clean clone of commit f021e31 with `build/` an empty
-link, one command, exit status 0 after 2 h 33 min with a peak of 38.1 GB; it wrote
-`runs/signoff.csv`. Every figure equals those of runs base-7 and base-6 (`runs/base7.rst`,
-`runs/base6.rst`). The revision column comes from run base-7's revision part
-(`runs/revision_b.rst`), which signed off `nsol_tile_b`; `make signoff-b` after run base-8 in
-the same folder gave the same figures, with every revision check passing in the run.
+The table gives release 1.1, the two databases that ship: the base outline with the ECO (run
+eco1-base) and revision b with the ECO (run eco1-b), both in `runs/eco1.rst`. Those runs put
+the ECO on run base-8's release 1.0 layouts and judged the results with
+`signoff/nsol_tile_eco1.toml` and `signoff/nsol_tile_b_eco1.toml`; they are not yet the
+clean `make signoff` and `make signoff-b` of one commit (see the open items). Release 1.0's
+figures stay in `runs/base8.rst` and `runs/revision_b.rst`; the ECO moved no figure of the
+base by more than 0.1 ps of slack, 6.8 um2 of cells or 0.011 mW.
 
-| target | specification | base (run base-8; base-7 and base-6 equal) | revision b | source |
+| target | specification | base, release 1.1 (run eco1-base) | revision b, release 1.1 (run eco1-b) | source |
 |---|---|---|---|---|
-| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.0 ps at SS, +206.4 ps at TT, +281.4 ps at FF (functional); shift mode +3,912 ps at SS; the flow's session reads the same slack as sign-off within 0.005 ps at each of the 17,321 endpoints, both modes, every corner (`make slack-residual`, run base-8) | +12.2 ps at SS, +207.6 ps at TT, +280.3 ps at FF; shift +3,919 ps at SS | sign-off slack |
-| hold | met at SS and FF, 10 ps uncertainty | +17.7 ps at SS, +9.9 ps at TT, +4.6 ps at FF (both modes) | +25.7 ps at SS, +14.4 ps at TT, +6.6 ps at FF | sign-off slack |
-| AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 297.8 ps against clk's 298.3 ps at SS (0.4 ps apart), 5.5 ps apart at FF | 297.1 against 295.7 ps at SS (1.4 ps), 4.6 ps at FF | sign-off clocks |
+| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.0 ps at SS, +206.2 ps at TT, +281.8 ps at FF (functional); shift mode +3,912 ps at SS | +12.4 ps at SS, +207.4 ps at TT, +280.2 ps at FF; shift +3,918 ps at SS | sign-off slack; `make timing-reports` |
+| hold | met at SS and FF, 10 ps uncertainty | +17.6 ps at SS, +9.8 ps at TT, +4.5 ps at FF (both modes) | +25.5 ps at SS, +15.3 ps at TT, +7.0 ps at FF | sign-off slack |
+| AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 298.2 ps against clk's 297.0 ps at SS (1.2 ps apart), 4.5 ps apart at FF | 297.1 against 296.1 ps at SS (1.0 ps), 4.9 ps at FF | sign-off clocks, `make timing-reports` |
 | clock slew | 60 ps at TT (ASAP7) | 29.3 ps worst | 27.6 ps | sign-off clocks |
-| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met, 24.7 ps | met, 21.1 ps | sign-off sdc, clocks |
+| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met | met, 20.8 ps | sign-off sdc, clocks |
 | iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1 | same netlist | sign-off bench, goals |
-| lane count | 1 or 2, nearest 50,000 cells | LANES=1: 76,755 cells (72,070 without buffers and ties) | same netlist | `make synth` |
-| utilization, aspect | 52%, 1.5 | 51.3% of the fixed core (11,651 um2 of cells after fewer hold buffers than run pass2, which sized the outline), die 171.56 by 257.31 um | 56.02%, die 157.52 by 257.31 um, 4.2 um2 (0.04%) of cells added against the 2% allowance (`make check-revision`) | sign-off placement |
-| SLVT share | at most 35% of cells | 5.5% (4,781 of 86,475) | 5.8% (5,016 of 86,531) | `make check-layout` in runs base-8 and base-7 |
-| pins | west and east edges only | the same 459 pins; west pins at the base's positions, east pins at the base's y and order (`make check-revision`) | `make check-layout` in runs base-8 and base-7 |
-| signal layers | M1 to M7 | M2 to M7, nothing above (500,410 um of wire) | the same (499,860 um) | sign-off routing |
-| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.09 mV, VSS; VDD 8.49 mV) at 79.96 mW | 1.35% (9.44 mV, VSS) at 80.06 mW | sign-off ir, power; `make ir-maps` |
+| lane count | 1 or 2, nearest 50,000 cells | LANES=1: 77,285 cells in the patched netlist | same netlist | `make eco1-synth` |
+| utilization, aspect | 52%, 1.5 | 51.36% of the fixed core (11,658.1 um2 of cells), die 171.56 by 257.31 um | 56.03%, die 157.52 by 257.31 um, 11.0 um2 (0.09%) of cells added to the base's release 1.0 against the 2% allowance | sign-off placement, `make check-layout`, `make check-revision` |
+| SLVT share | at most 35% of cells | 5.5% (4,781 of 86,515) | release 1.0's 5,016 SLVT cells; the ECO's cells are RVT and LVT flops | `make check-layout` |
+| pins | west and east edges only | release 1.0's 459 pins, unchanged (sign-off frozen: ports, pins, pin order, outline) | the same as revision b of release 1.0 (`make check-revision`) | sign-off frozen |
+| signal layers | M1 to M7 | M2 to M7, nothing above (501,560 um of wire) | the same (501,007 um) | sign-off routing |
+| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.09 mV, VSS; VDD 8.49 mV) at 79.97 mW | 1.35% (9.44 mV, VSS) at 80.07 mW | sign-off ir, power; `make ir-maps` |
 | DRC, LVS, routing | no marker | DRC 0 beyond a stock block's, LVS pass, 0 router violations | the same | sign-off drc, lvs, routing |
-| scan | 8 chains, 7 on clk and 1 on aclk | 7 x 1,115 or 1,116 and 1 x 137, shift simulation passes | the base's chains, shift simulation passes | `make scan-shift` in runs base-8, base-7 and base-6 |
-| bench, coverage, mutants | sign-off bars | pass: lines 99.4%, branches 97.9%, mutants 93.3% and 95.0% of control | same netlist | sign-off function |
-| outline revision at 56% | both revisions signed off | signed off | signed off (SIGNOFF PASS nsol_tile_b) | sign-off, `make check-revision` |
+| scan | 8 chains, 7 on clk and 1 on aclk | 1,123 (chain 0, with the seven IRQ_MASK flops), 6 x 1,115 or 1,116 and 1 x 137, shift simulation passes | the same chains, shift simulation passes | `make scan-shift` on the chain table traced from each ECO database |
+| bench, coverage, mutants | sign-off bars | pass with the new run `+test=irq_mask`: lines 99.4%, branches 97.9%, mutants 93.3% and 95.0% of control; the 20 faults in `eco/faults/` are all caught | same netlist | sign-off function, `eco/faults.sh` |
+| ECO size | the ECO's own goals | 42 cells added, 2 removed, 0 start cells moved, 292 nets rerouted (83 of the change, the rest moved by the router's repair) | 42, 2, 0 and 299 | sign-off frozen, goals |
+| outline revision at 56% | both revisions signed off | every check passed (run eco1-base, frozen and goals in a partial run after a configuration fix) | SIGNOFF PASS nsol_tile_b_eco1 (run eco1-b) | sign-off, `make check-revision` |
+
+## Release 1.1
+
+Release 1.1 ships both outlines with the ECO: the views of `make views_eco1` and `make views_eco1_b`
+(`build/nsol_tile_eco1/views/`, `build/nsol_tile_b_eco1/views/`). Its RTL and bench are
+release 1.0's with the patches in `eco/` applied to a copy (`make eco1-copy`), and the ECO is
+`eco/irq_mask.tcl` on each outline's final database. The pins and LEF views are release
+1.0's. With IRQ_MASK at 0 the tile behaves as release 1.0 at its ports.
 
 ## Release 1.0
 
@@ -79,17 +94,19 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the refusals of the pin table and IR map scripts on bad inputs, the flow through global placement with its checks (`make ci-flow`), and `signoff run --early` on the placed database |
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched copy with `signoff run signoff/nsol_tile_eco1.toml --only design,bench` (`make eco-bench`), the refusals of the pin table, IR map, residual and patch-copy steps on bad inputs, the flow through global placement with its checks (`make ci-flow`), and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each writes its database under `build/nsol_tile/`, `final` also the GDS |
 | `make views` | hand-off views in `build/nsol_tile/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
-| `make signoff` | every stage from the checkout to GDS and the views, `signoff run signoff/nsol_tile.toml`, then the project's own checks below; it takes about three hours on 8 threads |
-| `make signoff-b` | the outline revision from the base's final database: its stages, `signoff run signoff/nsol_tile_b.toml`, `make check-revision`, its scan shift and bump file check; about three hours and a half |
+| `make signoff` | every stage from the checkout to GDS and the views, `signoff run signoff/nsol_tile.toml`, then the project's own checks below; then release 1.1 on the base (`make signoff-eco1`): the ECO, its final stage and views, `signoff run signoff/nsol_tile_eco1.toml --release` and the same checks on the ECO's database |
+| `make signoff-b` | the outline revision from the base's final database: its stages, `signoff run signoff/nsol_tile_b.toml`, `make check-revision`, its scan shift and bump file check; then release 1.1 on the revision (`make signoff-eco1-b`) |
 | `make signoff-all` | `make signoff`, then `make signoff-b`; every part runs even after a failure |
 | `make check-layout`, `scan-shift`, `four-state`, `bumps-check` | the project's own checks: outline, utilization, SLVT share, pins, chains and clock insertion of a database; a shift through every chain of the final netlist; a four-state RTL simulation with no control output unknown after reset; the committed IR sources against the final layout |
 | `make check-layout-bad`, `scan-shift-bad`, `four-state-bad` | each own check run on a damaged input, where it must fail |
 | `make timing-reports`, `ir-maps`, `pin-tables` | reports of the final layout: worst paths and a summary line for each mode at SS, TT and FF, one session each; the worst static drop of each rail with its map picture, from the sign-off command's IR analysis; the pin tables of both revisions from their LEF views |
 | `make slack-residual`, `slack-residual-bad` | the flow's setup and hold slack at every endpoint that sign-off timed, beside sign-off's, by path class, each mode and corner (`RESIDUAL_DB`, `RESIDUAL_SPEF`, `SIGNOFF_DIR`); the script on hand-written tables, where it must stop on the bad ones |
 | `make hold-breakdown` | hold buffers by path class and clock arrivals by group on a database with clock trees (`BREAKDOWN_DB`, default the tree stage's) |
+| `make eco1-copy`, `eco1-synth`, `eco1`, `eco1_b` | release 1.1: the patched copy of the RTL and bench in `build/eco1/src/` (patches in `eco/`), its synthesis by the frozen script, and the ECO (`eco/irq_mask.tcl`) on the base's and the revision's final databases, in `build/nsol_tile_eco1/` and `build/nsol_tile_b_eco1/` |
+| `make eco-faults`, `eco-faults-bad`, `four-state-eco1` | the faults in `eco/faults/`, each of which must fail a bench run of the patched copy (about 20 minutes); the same script on a patch that cannot be judged, where it must fail; the four-state simulation of the patched RTL |
 | `make model` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks use and runs `make test`. A stage is redone when the
@@ -100,14 +117,26 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 
 ## Open items
 
-The base outline is signed off (runs base-6, base-7 and base-8, SIGNOFF PASS, `signoff/pending`
+Release 1.0 is signed off (runs base-6, base-7 and base-8, SIGNOFF PASS, `signoff/pending`
 empty). Open:
 
-- The ECO routes the whole die again when it buffers (38 to 40 minutes). Its route of the
-  changed nets only stopped on run base-7 with DRT-1231 on a pin of an untouched net, and in
-  the one trial where it finished it took as long, since the router's passes cover the whole
-  die either way. An ECO of minutes is not reached. Taking out the wires of the nets that
-  DRT-1231 names as well and routing again is not yet tried.
+- Release 1.1 is signed off only in development runs: runs eco1-base and eco1-b put the ECO
+  on run base-8's kept layouts. Revision b's ended in SIGNOFF PASS; the base's passed every
+  check, frozen and the goals only after a correction of its configuration, in a partial run
+  (`runs/eco1.rst`). The clean `make signoff` (base and its ECO, about four and a half hours)
+  and `make signoff-b` (revision b and its ECO) of one commit have not been run, nor
+  `signoff run --release` on either ECO configuration, which those targets now include.
+- The ECO routes only its own 83 nets, but the router's repair moves their neighbours: sign-off
+  counts 292 and 299 nets rerouted, and each route takes 35 to 37 minutes because the
+  router's passes cover the whole die. Holding the other wires (the router's own nets only,
+  from a DEF with the rest as special wiring) is not tried.
+- QUEUE_ERROR cannot be caused through the ports, so IRQ_MASK[4]'s path onto `irq` is tested
+  only by read-back and by `irq` staying low; a fault that stops bit 4 from raising `irq`
+  is not caught (design review, row 26).
+- Global-route hold on the ECO's new paths read up to 65 ps kinder than the extracted wires,
+  since the estimate puts the routed clock trees early, so the ECO decides on the routed
+  check alone; a repair after the route would need a second route, which the script does
+  not do (it stops instead).
 - Hold buffers: 2,082 after the clock tree stage of base-6 (2,519 in base-5), of which about
   1,000 serve the macros' 50 ps hold time on their input pins, 520 shift paths and 440 input
   port paths (`make hold-breakdown`, `runs/base5.rst`). Sign-off reads 75.2 ps of clock skew;
@@ -116,12 +145,11 @@ empty). Open:
 - The global route's estimate of port wires read 64% more capacitance than extraction on
   base-5's worst input path; the port-path hold margin at global route (30 ps) covers it, the
   estimate is not corrected.
-- The ECO's port-path hold margin (11 ps) is about three times what its own route was seen to
-  take from an input-port path (3.17 ps at most, run base-8, `make slack-residual` on the
-  routed database before the ECO); 4 ps would cover it. It is not lowered yet, since no run
-  has been made with a lower margin.
-- Detailed routing takes 42 to 50 minutes on 12 threads. `make signoff` of the base took 2 h
-  33 min in run base-8; `make signoff-b` took 2 h 51 min after it. `make signoff-all` (base,
-  then revision) has not been run as one command; it would take about five and a half hours.
+- The flow's own ECO stage keeps an 11 ps port-path hold margin, about three times what its
+  route was seen to take from an input-port path (3.17 ps, run base-8); 4 ps would cover it.
+  It is not lowered, since no run has been made with a lower margin, and the stage whole-die
+  routes when it buffers (38 to 40 minutes).
+- `make signoff-all` (base, then revision, both with the ECO) has not been run as one
+  command; it would not fit one eight-hour session.
 - The SRAM and register file views are typical-only fakeram models, so timing through them
   and their power are estimates.
