@@ -45,8 +45,14 @@ frozen compares (``frozen.except names that match no change: eco_irq_mask_*``), 
 With the corrected ``except`` and bound, ``signoff run signoff/nsol_tile_eco1.toml --only
 frozen,goals`` passed frozen (7 of 7) and the three ECO goals; the two goals that need other
 checks' figures could not be judged in that partial run. A full run of the base with the corrected configuration was stopped by the kernel for lack
-of memory (exit status 137) while other jobs ran beside it, and its repeat had not ended
-when this record was written, so the base ECO is not yet shown passing in one run.
+of memory (exit status 137) while other jobs ran beside it. Its repeat, ``signoff run
+signoff/nsol_tile_eco1.toml -j 6`` with the configuration of this commit, passed, comparing
+its figures with the record that the first run wrote::
+
+  PASS  frozen       7 of 7 items passed, 239 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS nsol_tile_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 
 Where the cells went

@@ -14,9 +14,8 @@ checkout (run base-8) ended in SIGNOFF PASS with every project check passing, an
 outline revision b in SIGNOFF PASS nsol_tile_b from the base's final database (runs base-7
 and base-8, `runs/base8.rst`, `runs/revision_b.rst`). Release 1.1 adds the IRQ_MASK register,
 one interrupt enable for each sticky status bit, by an ECO on both outlines' release 1.0
-layouts (`eco/`; specification, section Release 1.1). Revision b's ECO database passes sign-off in a development run on run base-8's layout (run
-eco1-b, SIGNOFF PASS nsol_tile_b_eco1), and the base's passed every check in pieces (run
-eco1-base, `runs/eco1.rst`), but the clean `make signoff` and `make signoff-b`
+layouts (`eco/`; specification, section Release 1.1). Both ECO databases pass sign-off in development runs on run base-8's layouts (runs
+eco1-base and eco1-b, SIGNOFF PASS nsol_tile_eco1 and nsol_tile_b_eco1, `runs/eco1.rst`), but the clean `make signoff` and `make signoff-b`
 that build them from one commit have not been run, so release 1.1 is not yet signed off.
 
 <img src="runs/images/eco1_base_die.png" alt="nsol_tile base outline, release 1.1, with the ECO's cells marked" width="300">
@@ -65,7 +64,7 @@ base by more than 0.1 ps of slack, 6.8 um2 of cells or 0.011 mW.
 | scan | 8 chains, 7 on clk and 1 on aclk | 1,123 (chain 0, with the seven IRQ_MASK flops), 6 x 1,115 or 1,116 and 1 x 137, shift simulation passes | the same chains, shift simulation passes | `make scan-shift` on the chain table traced from each ECO database |
 | bench, coverage, mutants | sign-off bars | pass with the new run `+test=irq_mask`: lines 99.4%, branches 97.9%, mutants 93.3% and 95.0% of control; the 20 faults in `eco/faults/` are all caught | same netlist | sign-off function, `eco/faults.sh` |
 | ECO size | the ECO's own goals | 42 cells added, 2 removed, 0 start cells moved, 292 nets rerouted (83 of the change, the rest moved by the router's repair) | 42, 2, 0 and 299 | sign-off frozen, goals |
-| outline revision at 56% | both revisions signed off | every check passed (run eco1-base, frozen and goals in a partial run after a configuration fix) | SIGNOFF PASS nsol_tile_b_eco1 (run eco1-b) | sign-off, `make check-revision` |
+| outline revision at 56% | both revisions signed off | SIGNOFF PASS nsol_tile_eco1 (run eco1-base) | SIGNOFF PASS nsol_tile_b_eco1 (run eco1-b) | sign-off, `make check-revision` |
 
 ## Release 1.1
 
@@ -121,9 +120,8 @@ Release 1.0 is signed off (runs base-6, base-7 and base-8, SIGNOFF PASS, `signof
 empty). Open:
 
 - Release 1.1 is signed off only in development runs: runs eco1-base and eco1-b put the ECO
-  on run base-8's kept layouts. Revision b's ended in SIGNOFF PASS; the base's passed every
-  check, frozen and the goals only after a correction of its configuration, in a partial run
-  (`runs/eco1.rst`). The clean `make signoff` (base and its ECO, about four and a half hours)
+  on run base-8's kept layouts. Both ended in SIGNOFF PASS, the base's after a correction of
+  its frozen table and one goal's bound (`runs/eco1.rst`). The clean `make signoff` (base and its ECO, about four and a half hours)
   and `make signoff-b` (revision b and its ECO) of one commit have not been run, nor
   `signoff run --release` on either ECO configuration, which those targets now include.
 - The ECO routes only its own 83 nets, but the router's repair moves their neighbours: sign-off
