@@ -138,9 +138,8 @@ signoff-function:
 signoff-early: $(BUILD_DIR)/global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb -j $(NUM_THREADS)
 
-# the test command: model, sign-off of the sources and of the ECO's patched copy, flow through
-# global placement with its checks
-test: test-model signoff-function eco-bench random-start pin-table-bad ir-map-bad slack-residual-bad eco1-copy-bad \
+# the test command: model, sign-off of the sources, flow through global placement with its checks
+test: test-model signoff-function random-start pin-table-bad ir-map-bad slack-residual-bad \
   ci-flow signoff-early
 
 ci: test
@@ -150,7 +149,6 @@ include flow/finish.mk
 include flow/checks.mk
 include flow/sims.mk
 include flow/revision.mk
-include flow/eco.mk
 
 # Power sources for the IR analysis, at the bump sites over the final layout
 .PHONY: bumps bumps-check signoff
@@ -163,17 +161,17 @@ bumps-check:
 	diff signoff/$(DESIGN).bumps.toml $(BUILD_DIR)/bumps.toml
 
 # The base outline's sign-off: every stage from this checkout to GDS and the views, the sign-off
-# command, then the project's own checks on the base's database, and then the same for release
-# 1.1's ECO on it (signoff-eco1). It takes hours and runs outside CI. Every part runs even after
-# a failure, and the target fails if any part did. The sign-off command writes the run's figures
-# to runs/signoff.csv (SIGNOFF_FLAGS), which a later run is compared with.
+# command, the project's own checks on the base's database, and the release bars. It takes hours
+# and runs outside CI. Every part runs even after a failure, and the target fails if any part
+# did. The sign-off command writes the run's figures to runs/signoff.csv (SIGNOFF_FLAGS), which
+# the release run then compares with.
 SIGNOFF_FLAGS ?= --record
 .PHONY: signoff-all
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k timing-reports ir-maps bumps-check check-layout four-state scan-shift || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	signoff run signoff/$(DESIGN).toml --release -j $(NUM_THREADS) --out build/signoff/$(DESIGN)_release || status=1; \
 	exit $$status
 
 # Both outlines: the base's sign-off, then the revision's (signoff-b), which starts from the

@@ -70,7 +70,8 @@
    "+test=core_reset",
    "+test=axi_reset",
    "+test=reset_min +seed=2",
-   "+test=registers"
+   "+test=registers",
+   "+test=irq_mask"
   ]
  },
  "spec": "doc/spec.rst",

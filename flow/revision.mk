@@ -133,8 +133,7 @@ pin-table-bad:
 	test ! -e $(REVISION_BAD_DIR)/off_edge.rst
 
 # The revision's sign-off, after the base's: every stage to the views, the sign-off command,
-# then the project's own checks, and then the same for release 1.1's ECO on the revision
-# (signoff-eco1-b). Every part runs even after a failure.
+# the project's own checks, and the release bars. Every part runs even after a failure.
 signoff-b: final_b views_b
 	@status=0; \
 	signoff run signoff/$(REVISION).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -142,7 +141,7 @@ signoff-b: final_b views_b
 	$(MAKE) --no-print-directory ir-maps SIGNOFF_DIR=build/signoff/$(REVISION) IR_MAP_DIR=$(REVISION_DIR)/ir || status=1; \
 	$(MAKE) --no-print-directory -k bumps-b-check check-revision scan-shift SCAN_DB=$(REVISION_DIR)/final.odb \
 	  SCAN_CHAINS=$(REVISION_DIR)/scan_chains.tsv SIMS_DIR=$(REVISION_DIR)/sims || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1-b || status=1; \
+	signoff run signoff/$(REVISION).toml --release -j $(NUM_THREADS) --out build/signoff/$(REVISION)_release || status=1; \
 	exit $$status
 
 endif

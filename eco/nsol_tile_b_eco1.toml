@@ -1,15 +1,15 @@
-# nsol_tile_eco1 sign-off: release 1.1 of the base outline, IRQ_MASK added by a functional ECO
-include = ["signoff/nsol_tile.limits.toml", "signoff/nsol_tile.common.toml", "signoff/nsol_tile.bumps.toml"]
+# nsol_tile_b_eco1 sign-off: release 1.1 of the outline revision, IRQ_MASK added by a functional ECO
+include = ["signoff/nsol_tile.limits.toml", "signoff/nsol_tile.common.toml", "signoff/nsol_tile_b.bumps.toml"]
 design = "build/eco1/src/design.json"
 
 [files]
 synth = "build/eco1/synth.v"
-odb = "build/nsol_tile_eco1/final.odb"
-gds = "build/nsol_tile_eco1/final.gds"
+odb = "build/nsol_tile_b_eco1/final.odb"
+gds = "build/nsol_tile_b_eco1/final.gds"
 
-# The ECO starts from release 1.0's final layout of the base outline.
+# The ECO starts from release 1.0's final layout of the outline revision.
 [frozen]
-start = "build/nsol_tile/final.odb"
+start = "build/nsol_tile_b/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_sequencer.irq_mask*", "_142011_", "_142012_"]
 reason = "the seven IRQ_MASK flops that the ECO adds as clock tree sinks, and release 1.0's two gates of the interrupt request (_142011_, _142012_) that it removes; the ECO's other new cells (eco_irq_mask_*) move and remove no start cell and need no entry"
@@ -25,8 +25,7 @@ max = 65
 figure = "cells_moved"
 max = 0
 
-# at most 135 nets of the change's own, and the neighbours that the router's repair moves,
-# 2.6 for each own net on both outlines
+# the change's 82 nets, one for each clock leaf that takes a flop and two for each hold buffer
 [[goal]]
 figure = "nets_rerouted"
-max = 490
+max = 135
