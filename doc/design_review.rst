@@ -12,9 +12,12 @@ every finding, rows 1 to 14 below.
 Rows 15 to 19 are a second set of cases, which came from reading the plan and the
 requirements. The design answers each of them as shown.
 
-Rows 20 to 25 come from a review of release 1.1's change (specification, section Release
-1.1), made before its first sign-off by a reviewer who had no part in it and was given only
-the requirements and the plan. Row 26 is a limit that writing the change's testbench found.
+Rows 20 to 25 come from a review of release 1.1's change (specification, section Interrupt
+enables), made before its first sign-off by a reviewer who had no part in it and was given
+only the requirements and the plan. Row 26 is a limit that writing the change's testbench
+found. Release 1.1 added IRQ_MASK by an ECO, whose scripts and checks in ``eco/`` run at
+commit 911c1cf. Release 1.2 synthesizes IRQ_MASK from the RTL and lays it out with the rest
+of the tile, so rows 20 to 23 concern the ECO alone.
 
 The "Covered by" column names the test or run that covers each row. Bench runs are named by
 their ``+test=`` argument, with the case inside the run in brackets. The reference model's
@@ -298,5 +301,5 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - minor
      - None in the design. IRQ_MASK[4] is tested by read-back and by ``irq`` staying low
        while nothing is set; a fault that keeps bit 4 from raising ``irq`` survives.
-     - ``+test=irq_mask``, ``make eco-faults``
+     - ``+test=irq_mask``, sign-off mutants
      - open, listed in the README

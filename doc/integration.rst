@@ -61,12 +61,14 @@ the two outlines:
 The pin table of the base, generated from its LEF view by ``make pin-tables``, is
 ``doc/pins_base.rst``; the same command writes ``doc/pins_b.rst`` from revision b's LEF view.
 
-Release 1.1 ships both outlines with the IRQ_MASK register (interface specification, section
-Registers), added by an ECO on each outline's release 1.0 layout. The ports, pins, outlines,
-macros and clock trees are those of release 1.0, so the LEF views and pin tables above hold
-for both releases. The netlist, GDS, SPEF and timing models change, and the chip takes them
-from ``build/nsol_tile_eco1/views/`` and ``build/nsol_tile_b_eco1/views/``. With IRQ_MASK
-left at 0, a release 1.1 tile behaves exactly as release 1.0 at its ports.
+Release 1.2 lays out both outlines anew from a netlist that holds the IRQ_MASK register
+(interface specification, section Registers). Besides IRQ_MASK a host sees three
+differences from release 1.0. CAP_END and CONVERGED change together with STEP_DONE at the
+end of a step, an AXI access that the master withdraws before its handshake has no effect,
+and at two lanes a lane's backward pass waits for the forward pass of every lane. The ports,
+pins and outline of the base are those of release 1.0, so its LEF view and pin table hold
+for both releases. Release 1.1, which added IRQ_MASK by an ECO on release 1.0's layouts,
+does not ship.
 
 
 Clocks
@@ -192,11 +194,11 @@ the tiles must do the following.
 5. Never hold a tile's outbound words behind inbound words for that tile, because the tile
    sends all its outbound words before it takes any inbound word.
 
-The tile takes an inbound word at most every other cycle, which is the rate at which it
-adds them into its injection memory, so the network's buffer for a tile drains at half the
-clock rate. Outbound data words of one iteration come in descending slot order at one lane,
-and the end word always follows them. With INBOUND_COUNT not 0 the tile ends a step only on
-the stop bit, also past its own cap, so duty 3 is what ends a step on a cap.
+The network's buffer for a tile drains at the tile's inbound rate, which the interface
+specification gives (section Boundary exchange). Outbound data words of one iteration come
+in descending slot order at one lane, and the end word always follows them. With
+INBOUND_COUNT not 0 the tile ends a step only on the stop bit, also past its own cap, so
+duty 3 is what ends a step on a cap.
 
 A tile that is not coupled to others runs with INBOUND_COUNT at 0. It still sends its
 outbound words and end word in every iteration, so ``bnd_out_ready`` must then be held high.
@@ -325,16 +327,20 @@ Loading a tile and running a step
    states (9, four quarters per generator, quarter 3 last), load coefficients (10), sine
    table (11) and initial voltages (12), with ``load_last`` on the final beat.
 3. Read STATUS and check that LOAD_DONE is set and LOAD_ERROR clear, then clear them.
-4. Write TOLERANCE, ITERATION_CAP, INBOUND_COUNT and ANGLE_GAIN, and set IRQ_ENABLE if the
-   interrupt is wanted. TOLERANCE must be about 10 LSB or more, because the iteration
-   settles into a rounding limit cycle of a few LSB.
-5. Write 1 to CONTROL.START. The tile iterates with the exchange network, integrates the
+4. Write TOLERANCE, ITERATION_CAP, INBOUND_COUNT and ANGLE_GAIN. TOLERANCE must lie above
+   the smallest change that the network's iteration reaches (interface specification,
+   section Registers).
+5. Write CONTROL with START, and with IRQ_ENABLE if the interrupt is wanted (0x3, or 0x1
+   without it). The tile iterates with the exchange network, integrates the
    generators on a stop and streams 320 result words, the last with ``result_last``.
 6. Wait for STEP_DONE (or ``irq``), read CONVERGED, CAP_END and OVERFLOW, and clear
    STEP_DONE.
 
-For the next step only START is needed again. New factors can be loaded between steps.
+For the next step only the CONTROL write is needed again. New factors can be loaded
+between steps.
 
-An iteration over a full factor set takes at most 3,200 ``clk`` cycles at one lane, and
-about 2,150 on the workload network (specification, section Throughput). After the stop
-the integration takes 3,464 cycles, and then the 320 result words follow.
+An iteration over a full factor set of a meshed network takes at most 3,200 ``clk`` cycles
+at one lane, and about 2,150 on the workload network (specification, section Throughput).
+After the stop the tile integrates the generators and then streams the 320 result words.
+The specification (section Integration) gives the interval from the last end word to the
+first result word.

@@ -298,13 +298,14 @@ inside by two flops on its own clock. ``rst_n`` must stay low for at least **4**
 (section Minimum reset lengths) derives these lengths and says what a shorter pulse does.
 
 A reset takes effect at the third rising edge of its clock after the pin falls, or the
-fourth when the first synchronizer stage goes metastable. The ready and valid outputs of
-its domain are registered, so they are reset at that edge and a receiver sees them low one
-edge later. ``load_ready``, ``result_valid``, ``bnd_out_valid`` and ``bnd_in_ready`` are
-low at every ``clk`` edge from the fourth after ``rst_n`` falls until the third after it
-rises, and the first transfer is possible at the fourth edge after the rise. Each of these
-edges comes one later when the first synchronizer stage goes metastable. The AXI ready and
-valid outputs and ``irq`` follow the same counts in ``aclk`` edges for ``aresetn``.
+fourth when the first synchronizer stage goes metastable. The ready and valid outputs of its
+domain are registered, so they are reset at that edge and a receiver sees them low one edge
+later. ``load_ready``, ``result_valid``, ``bnd_out_valid`` and ``bnd_in_ready`` are low at
+every ``clk`` edge from the fourth after ``rst_n`` falls until the third after it rises. The
+first load beat is taken at the fifth edge after the rise, because the synchronizer, the
+sequencer's load enable and the ``load_ready`` flop each take a cycle. Each of these edges
+comes one later when the first synchronizer stage goes metastable. The AXI ready and valid
+outputs and ``irq`` follow the same counts in ``aclk`` edges for ``aresetn``.
 
 A core reset resets the solver, the ports on ``clk`` and the register map. The SRAMs keep
 their contents. The factor banks, load coefficients and sine table are written only by the
@@ -344,7 +345,7 @@ periods, and the host marks its last beat with ``load_last``.
    * - 71:64
      - address
    * - 73:72
-     - quarter (machine states only)
+     - quarter for target 9, ignored for other targets
    * - 79:76
      - target
    * - 127:80, 75:74
@@ -375,6 +376,7 @@ periods, and the host marks its last beat with ``load_last``.
 A machine word is 256 bits, and quarter ``q`` carries its bits 64q+63 to 64q. The word is
 written when a quarter-3 beat arrives, at that beat's address, with the quarters 0 to 2 most
 recently received. The host therefore sends the four quarters of a word in order 0 to 3.
+A core reset loses the quarters received before it, so the host sends all four again.
 ``load_last`` sets LOAD_DONE whatever the beat's target.
 
 
@@ -422,8 +424,8 @@ Lane ``l`` reads its entries in order k = 0, 1, 2 and so on from bank ``k >> 8``
 backward rows, ended by the second E flag, after which the lane stops fetching. These rules
 hold for every stream.
 
-* Every lane has at least one row in each pass. At one lane, lane 0 has slots 0 to 255. At
-  two lanes lane ``l`` has exactly the slots 128l to 128l+127 in each pass.
+* Each lane has exactly one row for each of its slots in each pass. At one lane, lane 0 has
+  slots 0 to 255, and at two lanes lane ``l`` has the slots 128l to 128l+127.
 * Forward rows come in ascending slot order and backward rows in descending slot order.
 * A row has at most 64 off-diagonal entries.
 * A column named by an entry must be closed in the same pass by an earlier row of the same
@@ -538,8 +540,9 @@ Registers
 
 The register map is 32 bits wide with 12-bit byte addresses. Address bits 1:0 are ignored.
 A read of an unmapped address returns 0, and a write to one is ignored, both with OKAY.
-Writes honour the byte strobes, and writes to read-only fields are ignored. Every register
-is reset by the core reset, and the AXI reset leaves them as they are.
+Writes honour the byte strobes, and writes to read-only fields are ignored. Bits outside the
+named fields read 0 and ignore writes. Every register is reset by the core reset, and the
+AXI reset leaves them as they are.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +563,8 @@ is reset by the core reset, and the AXI reset leaves them as they are.
      - RW
      - 0
      - [0] START, a write of 1 starts a step when idle and is ignored while busy, reads 0.
-       [1] IRQ_ENABLE.
+       [1] IRQ_ENABLE. A write to CONTROL also writes IRQ_ENABLE, so START is written
+       together with it (0x3 for a step with the interrupt).
    * - 0x008
      - STATUS
      - RO, W1C
@@ -596,7 +600,9 @@ is reset by the core reset, and the AXI reset leaves them as they are.
      - RO
      - 0
      - [15:0] number of the iteration in progress during a step, of the step's last
-       iteration after it, saturating at 0xFFFF
+       iteration after it, saturating at 0xFFFF. It counts up as the next iteration's
+       forward pass starts, after the decision and the last inbound add, and before that
+       iteration's first outbound word.
    * - 0x024
      - MAX_DELTA
      - RO
@@ -606,15 +612,18 @@ is reset by the core reset, and the AXI reset leaves them as they are.
      - ITERATION_CYCLES
      - RO
      - 0
-     - [15:0] ``clk`` cycles of the last finished iteration, from the start of its forward
-       pass to its stop decision, saturating at 0xFFFF. The decision follows the inbound
-       end word, or the tile's own end word when INBOUND_COUNT is 0.
+     - [15:0] ``clk`` cycles of the last finished iteration, saturating at 0xFFFF. The
+       count runs from the cycle after the previous decision, or from the fourth cycle
+       after the core takes START (the fifth when a load beat is taken in the cycle after
+       it), up to the decision cycle. The decision cycle starts 1 cycle after the handshake
+       of the tile's own end word when INBOUND_COUNT is 0, and 4 to 14 cycles after the
+       handshake of the inbound end word otherwise.
    * - 0x02C
      - IRQ_MASK
      - RW
      - 0
      - [7:1] enable of STATUS bit n onto ``irq``, one bit each. Bits 0 and 31:8 read 0.
-       From release 1.1; release 1.0 leaves the address unmapped.
+       Release 1.0 leaves the address unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -663,6 +672,11 @@ is reset by the core reset, and the AXI reset leaves them as they are.
      - the converged flag of the last step's last end word, updated at the end of every
        step
 
+LOAD_DONE, LOAD_ERROR and STEP_DONE are set within 4 ``clk`` cycles of the transfer that
+sets them, and CAP_END and CONVERGED change together with STEP_DONE. EXCHANGE_ERROR is set
+by the iteration's decision, and OVERFLOW by the decision of the iteration in which the
+saturation happens (by STEP_DONE for one in the integration).
+
 The W1C bits are sticky and are cleared by writing 1. ``irq`` is high while any sticky bit
 is set whose enable is set. Bit n of IRQ_MASK enables STATUS bit n, and STEP_DONE is also
 enabled by IRQ_ENABLE. With IRQ_MASK at 0, its reset value, ``irq`` is therefore high while
@@ -678,20 +692,24 @@ CAP_END. The host reads STATUS, writes back the bits that it has handled, and ``
 within four ``aclk`` cycles of that write, unless an enabled bit was set again in the
 meantime (a set wins over a clear in the same cycle).
 
-Release 1.1 differs from release 1.0 only in IRQ_MASK and this rule. CONFIG is the same in
-both, because its fields describe the build (lanes and factor banks), which the change
-leaves alone, and it has no revision field. A host tells the releases apart by writing
-IRQ_MASK and reading it back, since release 1.0 reads 0 there, and writes 0 back
+CONFIG is the same in every release, because its fields describe the build (lanes and
+factor banks), and it has no revision field. A host tells a release 1.0 tile apart by
+writing IRQ_MASK and reading it back, since release 1.0 reads 0 there, and writes 0 back
 afterwards.
 
-The fixed-point iteration settles into a rounding limit cycle of 5 to 8 LSB, so with a
-TOLERANCE below about 10 a step never converges and runs to its cap. The bench's cases use
-16.
+The smallest TOLERANCE at which a step converges depends on the network. On the workload
+network the iteration stops improving at a change of a few LSB, which grows from step to
+step (3, 4 and 6 LSB in the first three steps in the reference model), so a lower TOLERANCE
+makes every step run to its cap. A better-grounded network converges within 3 iterations at
+3 LSB, exactly as the bit-exact arithmetic gives it. The bench's cases use 16.
 
 The slave serves one access at a time, from its acceptance to the handshake of its
 response. A write is taken only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high,
-and ``s_axi_awready`` and ``s_axi_wready`` rise together for it. Response latency is not
-fixed, and the master must wait for the response handshake.
+and ``s_axi_awready`` and ``s_axi_wready`` rise together for it. An access reaches the
+register map only after its handshake on the pins, with the address, data and strobes of
+the handshake edge, so an access that the master withdraws before the handshake has no
+effect. Response latency is not fixed, and the master must wait for the response handshake.
+The next access is accepted two ``aclk`` edges after the response handshake at the earliest.
 
 
 Running a step
@@ -700,19 +718,20 @@ Running a step
 1. With the core out of reset and idle, the host loads the factor banks, injection words,
    machine states, load coefficients, sine table and initial voltages, and ends with
    ``load_last``. It checks LOAD_DONE and LOAD_ERROR.
-2. It writes TOLERANCE, ITERATION_CAP, INBOUND_COUNT and ANGLE_GAIN, and IRQ_ENABLE if
-   wanted.
-3. It writes START. BUSY rises and ``load_ready`` falls.
+2. It writes TOLERANCE, ITERATION_CAP, INBOUND_COUNT and ANGLE_GAIN.
+3. It writes CONTROL with START set, and with IRQ_ENABLE set if it wants the interrupt.
+   BUSY rises and ``load_ready`` falls.
 4. The tile iterates. In every iteration it sends its outbound boundary words and end word,
    and with INBOUND_COUNT not zero it then takes the inbound words up to the inbound end
    word.
 5. On a stop the tile integrates the generators and streams the results.
 6. When the last result word has been accepted, STEP_DONE is set, STEP_COUNT counts up and
    BUSY falls. CONVERGED shows whether the step ended converged, and CAP_END is set if the
-   last end word had cap reached without converged. ``load_ready`` rises again.
+   last end word had cap reached without converged. ``load_ready`` rises within 4 ``clk``
+   cycles after the last result word is accepted.
 
-The next step starts with another START. The factors, coefficients and sine table stay,
-and the injection words, machine states and solution copies carry the state of the
+The next step starts with another write of CONTROL. The factors, coefficients and sine table
+stay, and the injection words, machine states and solution copies carry the state of the
 simulation from one step to the next. The host may load new factors between steps, for
 example after a switching event.
 
@@ -728,8 +747,12 @@ and the interleaving of the two lanes depends on their timing.
 
 The tile accepts inbound words only after its own end word has been sent, and takes data
 words until the inbound end word. Before that ``bnd_in_ready`` is low. In the inbound
-window it is high at most every other cycle, which is the rate of the injection unit's
-read, add and write.
+window it is high at most every other cycle. With every word waiting, the tile takes two
+words in five cycles, for example 64 data words and the end word in 159 cycles from the
+first handshake to the last. The injection unit takes a new add only after the previous
+add's read, and each add's write takes a cycle of the memory port. Successive words for one
+slot take five cycles each, because an add reads the word only after the previous add to it
+has written it.
 
 .. list-table::
    :header-rows: 1
@@ -870,7 +893,8 @@ Where requests meet
        go to different banks.
    * - one AXI register
      - a complete write and a read presented in the same cycle
-     - The write goes first, and the read returns the written value.
+     - The write goes first, and the read returns the written value. In any other case the
+       slave takes them in either order.
    * - AXI slave
      - a write address without its data, and a read
      - The read is taken, and the write waits for its data.
@@ -890,6 +914,8 @@ Where requests meet
      - a write during a step
      - The value takes effect at its next use (end of iteration, or integration). Whether
        that falls in the current iteration is free, so the host writes them between steps.
+       During the integration each generator reads ANGLE_GAIN, so a write then takes
+       effect from some generator on, and which one is free.
    * - STEP_COUNT, ITERATIONS, MAX_DELTA, ITERATION_CYCLES
      - a read in the cycle of an update
      - Old or new value, both correct.
@@ -932,8 +958,9 @@ No port ever loses a word through back-pressure.
 
 A row close never stalls, and the solver never waits on the AXI slave or the load port. The
 tile itself holds off a sender with ``load_ready`` (busy or in reset), ``bnd_in_ready``
-(outside the inbound window, and every other cycle within it) and the AXI ready outputs (an
-access in progress, or the core in reset). The sender keeps the word, so nothing is lost.
+(outside the inbound window, and within it at the rate given in section Boundary exchange)
+and the AXI ready outputs (an access in progress, or the core in reset). The sender keeps
+the word, so nothing is lost.
 
 
 Transfers during a reset

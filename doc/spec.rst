@@ -173,10 +173,12 @@ exponent.
 
 The mantissas stand for an off-diagonal value a = m 2\ :sup:`s-22` and a reciprocal pivot
 p 2\ :sup:`-22-s`. A row with large off-diagonal values takes a larger ``s``, which the
-reciprocal pivot gives back. Each part of a product is below 2\ :sup:`47` in magnitude and
-a row has at most 64 off-diagonal entries, so the sum stays below 2\ :sup:`53`. With the
-right-hand side term (below 2\ :sup:`45`) the accumulator needs 55 bits with sign, and 56
-leave one to spare.
+reciprocal pivot gives back. A row fits only while every part of m and p fits 24 bits, so
+each off-diagonal value times the reciprocal pivot stays below 4 in each part. The scheduler
+must reorder or reject a network whose factors do not fit. Each part of a product is below
+2\ :sup:`47` in magnitude and a row has at most 64 off-diagonal entries, so the sum stays
+below 2\ :sup:`53`. With the right-hand side term (below 2\ :sup:`45`) the accumulator needs
+55 bits with sign, and 56 leave one to spare.
 
 As an example, take a row with ``s`` = 1, right-hand side 0.5 + j0.25, one off-diagonal
 value -2 + j1 in a column that holds 0.125 - j0.25, and pivot 4.
@@ -269,7 +271,10 @@ For each generator, with ``V`` the final voltage of its bus read from lane 0's c
 ``delta'``, ``omega'`` and ``IN'``, and every other field kept. Then ``dI`` is added into
 the injection word of the generator's bus with ``sat24``. Two generators on one bus both
 add their change. The integrator shares one 30 by 26 multiplier among all of these
-products, so it takes 54 cycles per generator and 3,464 cycles per step.
+products, so it takes 54 cycles per generator and 3,464 cycles per step. At the ports, with
+``result_ready`` high, the first result word is taken 3,474 ``clk`` cycles after the
+handshake of the tile's own end word when INBOUND_COUNT is 0, and 3,477 to 3,487 cycles
+after the handshake of the inbound end word otherwise.
 
 Convergence and iteration control
 ---------------------------------
@@ -380,6 +385,11 @@ then takes the same path as any other read, bypass included. At the turn from on
 to the next, the forward pass starts only after every write into the injection memory has
 landed.
 
+At two lanes one lane can finish its forward pass while the other still reads forward
+results. A copy keeps one value per slot, so an early backward close would replace a value
+that the other lane has yet to read. We therefore start a lane's previous-voltage prefetch,
+and with it its backward pass, only when the forward pass of every lane is done.
+
 
 Scoreboard and stalls
 =====================
@@ -485,7 +495,8 @@ The injection memory is single-ported and carries these streams.
    * - previous voltage
      - read
      - one per backward row, prefetched by each lane in descending slot order, starting
-       only after every save of that lane is written
+       only after the forward pass of every lane is done and every save of that lane is
+       written
    * - next injection
      - write
      - after each backward close, the injection unit's result
@@ -515,8 +526,8 @@ drained, so a next-injection write can never land on top of an added current. Su
 adds to one word each read the word after the previous add has written it.
 
 Each lane has a prefetch queue of 4 entries, filled with its right-hand sides in ascending
-slot order and then, once the lane's forward pass is done and its saves are written, with
-its previous voltages in descending order. A forward close goes into the lane's close
+slot order and then, once the forward pass of every lane is done and the lane's own saves
+are written, with its previous voltages in descending order. A forward close goes into the lane's close
 queue of 20 entries and leaves it as a save write, and a backward close leaves it for the
 next-injection pipeline. That pipeline takes one backward close every other cycle, because
 the real and imaginary parts share each product tree. This is also the port's own rate in
@@ -536,8 +547,10 @@ Throughput
 ==========
 
 An iteration over a full set of 2,048 factor entries must take at most 3,200 / LANES
-cycles, so 3,200 at one lane and 1,600 at two. Each lane issues one entry per cycle, so
-issue alone takes 2,048 cycles at one lane and 1,024 at two.
+cycles, so 3,200 at one lane and 1,600 at two. The limit holds for nested-dissection factors
+of a meshed network like the workload. A chain of n dependent rows alone takes at least 8n
+cycles. Each lane issues one entry per cycle, so issue alone takes 2,048 cycles at one lane
+and 1,024 at two.
 
 The injection memory port carries four accesses per slot (right-hand side read, save,
 previous-voltage read, next-injection write) and two per inbound data word, 1,024 + 2b
@@ -593,8 +606,8 @@ lane count read from CONFIG as ``FIGURE lanes N``.
      - 2,150
    * - bench, ``+test=workload``
      - 2
-     - 1,330
-     - 2,660
+     - 1,328
+     - 2,656
 
 The cycle model figures come from ``python3 model/schedule.py``. The bench figures come
 from the workload run under ``signoff run --only bench``, the two-lane one with the top's
@@ -719,10 +732,11 @@ The two trees are built separately, since each clock has its own port. They use 
 sinks within 30 um. The tree builder would put the 16 macro clock pins on a tree of their
 own, clocked well ahead of the registers, so the pins are taken off the clock net before the
 tree is built. Afterwards each macro clock pin gets a ``BUFx12`` leaf of its own beside the
-macro, fed by the net that feeds the nearest register leaf of the same clock, so the macro
-is clocked at the register level of the tree. Hung directly on a register leaf, a macro pin
-(25 fF, as much as some 50 flop clock pins) and its wire raised that leaf's register clock
-slew to 80 ps at TT, against the limit of 60 ps.
+macro. It is fed one tree buffer higher than the nearest register leaf of the same clock,
+from the net at the input of the buffer that drives that leaf, so each macro is clocked one
+level ahead of its registers (``macro_clock_levels_up`` in the flow's clock settings). Hung
+directly on a register leaf, a macro pin (25 fF, as much as some 50 flop clock pins) and its
+wire raised that leaf's register clock slew to 80 ps at TT, against the limit of 60 ps.
 
 ``aclk`` clocks 137 registers and ``clk`` 7,809, so the ``aclk`` tree comes out shallower.
 ``BUFx4`` buffers of about 20 ps each are added at its root until the two mean insertion
@@ -756,9 +770,11 @@ late response from the core side is discarded. An interrupted write may or may n
 taken effect, and the reset clears the register anyway.
 
 An AXI reset alone resets the ``aclk`` registers and drops the access in flight without a
-response. The core side drops any half-done request. A write that the core side has
-already carried out stays. The solver keeps running and the register map keeps its values.
-``irq`` is low during the AXI reset.
+response. ``axi_rst_n`` reaches only the AXI slave. A request that the slave has already
+raised is performed by the core at the next ``aclk`` edge, also when the reset takes effect
+at that edge, and a write carried out so stays. The reset clears the request and stops
+``aclk_phase``, so the core picks up nothing stale afterwards. The solver keeps running and
+the register map keeps its values. ``irq`` is low during the AXI reset.
 
 No port accepts a transfer while the logic behind it is in reset. ``load_ready``,
 ``bnd_in_ready``, ``result_valid`` and ``bnd_out_valid`` are low while ``core_rst_n`` is
@@ -793,12 +809,12 @@ synchronized reset is low for at least N - 1 consecutive edges. Two edges need N
 specify **four** ``clk`` **cycles** for ``rst_n``, which keeps one edge in hand for the
 slope of the reset net at the pin.
 
-For the AXI reset, one ``aclk`` edge with ``axi_rst_n`` low resets every ``aclk`` register
-(with the gate latch cycle in front of it, as for the core). The core side samples
-``axi_rst_n`` at every ``clk`` edge, so it sees such a pulse at two edges within the same
-``aclk`` cycle and drops its half of the access before the AXI side can take a new one.
-One edge needs N = 2. We specify **four** ``aclk`` **cycles** for ``aresetn``, the same
-count as for ``rst_n``, which keeps two edges in hand.
+For the AXI reset, one ``aclk`` edge with ``axi_rst_n`` low resets every ``aclk`` register,
+since ``aclk`` has no clock gate. The core side sees the AXI side only through the request
+and ``aclk_phase``, which that edge clears, so the core takes no request after it, and a
+request raised before it is performed as one complete access. One edge needs N = 2, by the
+same count of synchronizer edges as for the core. We specify **four** ``aclk`` **cycles**
+for ``aresetn``, the same count as for ``rst_n``, which keeps two edges in hand.
 
 A shorter pulse is outside the specification. Since each domain has one synchronizer, a
 domain is either reset completely or not at all. A pulse that the first stage never samples
@@ -1002,7 +1018,7 @@ lane 1's facing east, so that the broadcast crosses only the spine.
 Pins
 ----
 
-Pins are placed on the west and east edges only, on the horizontal layers M4 and M6.
+Pins are placed on the west and east edges only, and all 459 are on M4.
 
 .. list-table::
    :header-rows: 1
@@ -1012,16 +1028,15 @@ Pins are placed on the west and east edges only, on the horizontal layers M4 and
      - Groups, north to south
      - Pins
    * - west
-     - ``load_*``, then ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``,
-       ``test_mode`` and ``scan_in[7:0]``, then ``s_axi_*`` and ``irq`` next to the
-       sequencer
+     - ``load_*``, then ``test_mode``, ``scan_in[7:0]``, ``scan_en``, ``rst_n`` and
+       ``clk``, then ``s_axi_*``, then ``irq``, ``aresetn`` and ``aclk`` at the south end
      - 252
    * - east
-     - ``bnd_out_*``, ``bnd_in_*``, ``result_*``, ``scan_out[7:0]``
+     - ``result_*``, ``bnd_out_*``, ``bnd_in_*``, ``scan_out[7:0]``
      - 207
 
-The boundary groups sit in the north half of the east edge, close to the injection unit
-that produces and consumes their words.
+``aclk`` sits 76 um south of ``clk``. The boundary groups take the middle and south of the
+east edge.
 
 Power grid and IR drop
 ----------------------
@@ -1095,74 +1110,15 @@ shift is 10.584 um. The revision's repair added 56 cells, 4.1 um2 or 0.04% of th
 cell area, against the 2% allowance (run base-7's revision part, ``make check-revision``).
 
 
-Release 1.1: interrupt enables
-==============================
+Interrupt enables
+=================
 
-Release 1.0 raises ``irq`` for STEP_DONE alone, so a host that runs 64 tiles must poll every
-tile's STATUS to find a step that ended on its cap, an overflow, a dropped row close, a load
-error or an exchange error. Release 1.1 adds IRQ_MASK at 0x02C, one enable for each sticky
-STATUS bit, with the rule given in the interface specification (section Registers). With
-IRQ_MASK at 0 the tile behaves exactly as release 1.0.
-
-The change came after both outlines were signed off, so it goes in as an ECO on their final
-databases, and release 1.0's RTL, testbench and flow scripts stay as they are, so that make
-still rebuilds release 1.0 exactly. The RTL and testbench changes are patches in ``eco/``
-that make applies to a copy under ``build/eco1/``. The frozen synthesis script synthesizes
-the copy, and that netlist is the reference for the equivalence check of both ECO
-databases.
-
-The ECO script (``eco/irq_mask.tcl``) runs on each outline's final database and writes the
-new logic cell by cell from the registers that it reads, which keep their names from
-synthesis to layout:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 56
-
-   * - Logic
-     - Cells
-     - Function
-   * - address decode
-     - 9
-     - the register access cycle (as the sequencer finds it from ``aclk_phase``), the
-       address 0x02C, and the read and write strobes of IRQ_MASK with byte strobe 0
-   * - IRQ_MASK[7:1]
-     - 7 + 7
-     - ``SDFHx1`` scan flops named as synthesis names them, each with an ``AOI221x1`` for
-       reset, write and hold
-   * - read data
-     - 7 + 7
-     - at the D input of RESPONSE bits 7:1, a ``NOR2x1`` that selects IRQ_MASK when it is
-       read and an ``OR2x2`` with the old next value, which is 0 at 0x02C
-   * - ``irq_request``
-     - 5
-     - the new rule as an OR-AND tree of inverted terms, replacing release 1.0's two gates
-
-Each new cell starts at the mean place of the cells that it connects to and is legalized
-with every start cell locked, after the fillers under it are taken out. The new flops join
-the nearest register clock leaf and go into the ``clk`` chain link that they lengthen
-least. The script times every new and changed endpoint on global routes, with the clock
-wires estimated as in the flow's global route stage, and adds a hold buffer where one is
-below its margin. It then routes only the nets that changed. A pin that the router finds
-without an access point stops it (DRT-1231), also on a net that the change did not touch,
-and that net then loses its wires as well and the route runs again. After the route the
-script extracts the wires and times the same endpoints again, and the stage fails if one of
-them is below its margin, because a repair then would need another route.
-
-The hold margins come from the route loss that run base-8 measured between its routed
-database and its final layout at FF: 1.91 ps on register paths below 20 ps, and 3.17 ps on
-input-port paths. Every path that the ECO adds or changes is a register path, so its margin
-is 2 ps. The scan links into and out of the new flops get 3.5 ps, above both figures, since
-they join chains that other flops already use. Setup keeps the
-3 ps of the flow's own ECO stage. On the extracted wires the flow's slack equals sign-off's
-within 0.005 ps at every endpoint (run base-8), so the check after the route reads what
-sign-off will read.
-
-Each ECO database has its own sign-off configuration (``signoff/nsol_tile_eco1.toml`` and
-``signoff/nsol_tile_b_eco1.toml``) with the same limits, a frozen table that keeps the start
-database's ports, pins, pin order, outline, placement and clock tree except for the cells
-that the ECO adds and removes, and the ECO's own goals for added cells, moved cells and
-rerouted nets.
+A host that runs 64 tiles would otherwise have to poll every tile's STATUS to find a step
+that ended on its cap, an overflow, a dropped row close, a load error or an exchange error.
+IRQ_MASK at 0x02C holds one enable for each sticky STATUS bit, with the rule given in the
+interface specification (section Registers). With IRQ_MASK at 0, its reset value, ``irq``
+follows STEP_DONE and IRQ_ENABLE alone, as in release 1.0. The seven enables are flops of
+the sequencer on ``clk``, and ``irq_request`` is one registered OR of the enabled bits.
 
 Test
 ====
@@ -1182,11 +1138,6 @@ reset synchronizer's second stage follows its first stage directly, so that the 
 feeds only the second in both modes and never ends a chain. ``SDFHx1`` has only an inverted output, so every flop inverts the shifted data,
 and a chain of odd length returns the stream inverted. In the RTL ``scan_in`` is unused and
 ``scan_out`` is tied to 0.
-
-Release 1.1's ECO puts its seven flops into chain 0, which then holds 1,123 flops on both
-outlines (runs eco1-base and eco1-b). The ECO writes each database's chain table by tracing
-the chains from ``scan_in`` to ``scan_out``, and the shift simulation takes its lengths from
-that table.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ SIMS_DIR ?= build/sims
 SCAN_DB ?= $(BUILD_DIR)/final.odb
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad random-start random-start-bad
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad random-start random-start-bad bench-two-lanes
 
 four-state:
 	scripts/four_state.sh $(SIMS_DIR)/four_state
@@ -68,3 +68,33 @@ random-start-bad:
 	sed 's/== last_issue_history\[7\]/== last_issue_history[6]/' rtl/nsol_lane.v > $(SIMS_DIR)/random_start_bad/nsol_lane.v
 	grep -q '== last_issue_history\[6\]' $(SIMS_DIR)/random_start_bad/nsol_lane.v
 	$(call random_start,$(SIMS_DIR)/random_start_bad,$(subst rtl/nsol_lane.v,$(SIMS_DIR)/random_start_bad/nsol_lane.v,$(RANDOM_START_RTL)))
+
+# Testbench at two lanes, for tests that only a two-lane build can run. Verilator sets the
+# parameters of the top module alone, which is the testbench, so the build takes a copy of
+# nsol_tile.v with LANES at 2. A test passes on BENCH PASS with no failed assertion, no error
+# line and a clean exit.
+TWO_LANES_DIR = $(SIMS_DIR)/two_lanes
+TWO_LANES_TESTS ?= pass_turn
+
+bench-two-lanes:
+	@mkdir -p $(TWO_LANES_DIR)
+	sed 's/^  parameter LANES = 1$$/  parameter LANES = 2/' rtl/nsol_tile.v > $(TWO_LANES_DIR)/nsol_tile.v
+	grep -q '^  parameter LANES = 2$$' $(TWO_LANES_DIR)/nsol_tile.v
+	verilator --binary --timing --assert -Wno-fatal -j 4 -Mdir $(TWO_LANES_DIR)/obj --top-module nsol_tile_tb \
+	  -o nsol_tile_tb $(subst rtl/nsol_tile.v,$(TWO_LANES_DIR)/nsol_tile.v,$(RANDOM_START_RTL)) $(RANDOM_START_BENCH) \
+	  > $(TWO_LANES_DIR)/build.log 2>&1 \
+	  || { grep -m 10 '^%Error' $(TWO_LANES_DIR)/build.log || tail -20 $(TWO_LANES_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for test in $(TWO_LANES_TESTS); do \
+	  log=$(TWO_LANES_DIR)/$$test.log; \
+	  status=0; \
+	  timeout 120 $(TWO_LANES_DIR)/obj/nsol_tile_tb +test=$$test +period_ns=1.176 > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && \
+	     ! grep -q -E 'Assertion failed|BENCH FAIL|^ERROR|%Error' $$log; then \
+	    echo "bench-two-lanes: $$test: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "bench-two-lanes: $$test: FAIL (exit $$status), log in $$log"; \
+	    grep -m 12 -E 'Assertion failed|BENCH FAIL|^ERROR|%Error' $$log || true; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]

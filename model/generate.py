@@ -84,6 +84,30 @@ def solve_float(net, injections, voltage=None, sweeps=200):
 
 # tile images
 
+def image_beats(banks, injection, machines, coefficients, sine, start):
+    """Load port beats for every memory, with load_last on the final beat."""
+    beats = []
+
+    def beat(target, address, data, quarter=0):
+        beats.append((target << 76) | (quarter << 72) | (address << 64) | data)
+
+    for target, image in enumerate(banks):
+        for address, word in enumerate(image):
+            beat(target, address, word)
+    for slot, word in enumerate(injection):
+        beat(8, slot, word)
+    for g, word in enumerate(machines):
+        for quarter in range(4):
+            beat(9, g, (word >> (64 * quarter)) & ((1 << 64) - 1), quarter)
+    for slot, word in enumerate(coefficients):
+        beat(10, slot, word)
+    for i, word in enumerate(sine):
+        beat(11, i, word)
+    for slot, word in enumerate(start):
+        beat(12, slot, word)
+    return [(b, n == len(beats) - 1) for n, b in enumerate(beats)]
+
+
 class System:
     """One tile's memory images and register settings for a network and schedule."""
 
@@ -164,31 +188,38 @@ class System:
         return words
 
     def beats(self):
-        beats = []
-
-        def beat(target, address, data, quarter=0):
-            beats.append((target << 76) | (quarter << 72) | (address << 64) | data)
-
-        for target, image in enumerate(self.sched.banks):
-            for address, word in enumerate(image):
-                beat(target, address, word)
         coefficients = self.coefficient_words()
-        for slot, word in enumerate(self.initial_injection(coefficients)):
-            beat(8, slot, word)
-        for g, fields in enumerate(self.machines):
-            word = tile.machine_word(fields)
-            for quarter in range(4):
-                beat(9, g, (word >> (64 * quarter)) & ((1 << 64) - 1), quarter)
-        for slot, word in enumerate(coefficients):
-            beat(10, slot, word)
-        for i, word in enumerate(self.sine):
-            beat(11, i, word)
-        for slot in range(network.BUSES):
-            if self.start_copy is None:
-                beat(12, slot, tile.pack(self.initial_voltage[self.sched.bus_of_slot[slot]]))
-            else:
-                beat(12, slot, tile.pack(self.start_copy[slot]))
-        return [(b, n == len(beats) - 1) for n, b in enumerate(beats)]
+        if self.start_copy is None:
+            start = [tile.pack(self.initial_voltage[bus]) for bus in self.sched.bus_of_slot]
+        else:
+            start = [tile.pack(value) for value in self.start_copy]
+        machines = [tile.machine_word(fields) for fields in self.machines]
+        return image_beats(self.sched.banks, self.initial_injection(coefficients), machines, coefficients,
+                           self.sine, start)
+
+    def make_tile(self):
+        unit = tile.Tile(self.sched.lanes)
+        unit.load(self.beats())
+        for address, value in self.registers.items():
+            unit.write_register(address, value)
+        return unit
+
+
+class StreamSystem:
+    """A tile image from factor streams written by hand, every other memory at rest."""
+
+    def __init__(self, streams, injection):
+        self.sched = schedule.Schedule()
+        self.sched.lanes = len(streams)
+        self.sched.banks = schedule.bank_images(streams, len(streams))
+        self.injection = injection
+        self.sine = sine_table()
+        self.start = [tile.pack(q20_pair(1.0 + 0j))] * network.BUSES
+        self.registers = {tile.TOLERANCE: 16, tile.ITERATION_CAP: 32, tile.INBOUND_COUNT: 0,
+                          tile.ANGLE_GAIN: round(ANGLE_GAIN * (1 << 24)), tile.CONTROL: 2}
+
+    def beats(self):
+        return image_beats(self.sched.banks, self.injection, [0] * 64, [0] * network.BUSES, self.sine, self.start)
 
     def make_tile(self):
         unit = tile.Tile(self.sched.lanes)
@@ -588,6 +619,45 @@ def case_header_level(context):
         "bypass_reads": figures["bypass_reads"], "bypass_back_to_back": figures["bypass_back_to_back"]}
 
 
+UNIT_PIVOT = (1 << 22, 0)
+
+
+def header_rows(slots, end_slot):
+    return [schedule.header_word(1, int(slot == end_slot), 0, slot, UNIT_PIVOT) for slot in slots]
+
+
+def case_pass_turn(context):
+    # Lane 1 ends its forward pass long before lane 0, turns, and closes backward rows 255
+    # and 254 while lane 0 still reads slot 254 for row 127. Every read must return the
+    # forward result of slot 254, which differs from its start value and its voltage.
+    reads = [schedule.to_mantissa(complex(0.015 + 0.0002 * k, -0.02 + 0.00015 * k), 22) for k in range(64)]
+    lane0 = header_rows(range(127), None)
+    lane0.append(schedule.header_word(0, 0, 0, 127, UNIT_PIVOT))
+    lane0 += [schedule.entry_word(int(k == 63), int(k == 63), 254, m) for k, m in enumerate(reads)]
+    lane0 += header_rows(reversed(range(128)), 0)
+    tie = schedule.to_mantissa(-0.5 + 0.25j, 22)
+    lane1 = header_rows(range(128, 256), 255)
+    lane1 += header_rows([255], None)
+    lane1.append(schedule.header_word(0, 0, 0, 254, UNIT_PIVOT))
+    lane1.append(schedule.entry_word(1, 0, 255, tie))
+    lane1 += header_rows(reversed(range(128, 254)), 128)
+
+    injection = [0] * network.BUSES
+    injection[254] = tile.pack(q20_pair(0.4 + 0.3j))
+    injection[255] = tile.pack(q20_pair(-0.2 + 0.6j))
+    system = StreamSystem([lane0, lane1], injection)
+    system.registers[tile.TOLERANCE] = 0
+    system.registers[tile.ITERATION_CAP] = 1
+
+    # slot 127 as it would be if its reads returned the voltage of slot 254 instead
+    flags = tile.Flags()
+    forward = {slot: tile.unpack(injection[slot]) for slot in (254, 255)}
+    voltage = tile.row_close(flags, forward[254], 0, UNIT_PIVOT, [(tie, forward[255])])
+    wrong = tile.row_close(flags, (0, 0), 0, UNIT_PIVOT, [(m, voltage) for m in reads])
+    return system, 1, QuietPartner(), {"column_254_reads": len(reads),
+                                       "slot127_after_backward_reads": "%016x" % tile.outbound_data(127, wrong)}
+
+
 CASES = [
     ("workload", case_workload),
     ("exchange", case_exchange),
@@ -600,6 +670,10 @@ CASES = [
     ("late_boundary", case_late_boundary),
     ("split_ties", case_split_ties),
     ("first_iteration", case_first_iteration),
+]
+
+TWO_LANE_CASES = [
+    ("pass_turn", case_pass_turn),
 ]
 
 
@@ -715,6 +789,12 @@ def check_case(name, system, steps, partner, notes, unit, record):
             other = run(system.make_tile(), steps, lossy)
             if other["outbound"] == record["outbound"] and other["results"] == record["results"]:
                 problems.append("losing inbound word %d changes no outbound word or result" % lost)
+    if name == "pass_turn":
+        results = record["results"][0][1]
+        if bit("overflow") or results[127] == int(notes["slot127_after_backward_reads"], 16):
+            problems.append("slot 127 does not tell the forward result of slot 254 from its voltage")
+        if results[254] == tile.outbound_data(254, tile.unpack(system.injection[254])):
+            problems.append("the backward close leaves slot 254 at its forward result")
     if problems:
         raise RuntimeError("case %s: %s" % (name, "; ".join(problems)))
 
@@ -727,7 +807,7 @@ def main():
     args = parser.parse_args()
     for lanes in args.lanes:
         context = Context(lanes)
-        for name, function in CASES:
+        for name, function in CASES + (TWO_LANE_CASES if lanes == 2 else []):
             if args.only and name not in args.only:
                 continue
             built = build_case(context, function)

@@ -48,6 +48,8 @@ module nsol_axi_slave (
   localparam [2:0] WAIT_CORE = 3'd3;
   localparam [2:0] WRITE_RESPONSE = 3'd4;
   localparam [2:0] READ_RESPONSE = 3'd5;
+  localparam [2:0] WRITE_CHECK = 3'd6;
+  localparam [2:0] READ_CHECK = 3'd7;
 
   // port registers, no register has bits in byte 3
   reg [9:0]  awaddr_port;
@@ -73,10 +75,15 @@ module nsol_axi_slave (
   // core_rst_n comes from a clk flop and is used here directly, a plain one-period path
   wire core_ready = core_rst_n;
 
-  // Ready is raised for one cycle only after the registered valid was seen with ready low,
-  // so the handshake at the end of that cycle is certain and the registered address and
-  // data already hold the transfer. The ready inputs of B and R feed their valid flops
-  // directly, because a registered ready could not drop valid in time.
+  // Ready is raised for one cycle after the registered valid was seen with ready low. A
+  // master in reset can drop valid before that edge, so the access goes to the core only
+  // one edge later, once the port registers show valid still high at the ready edge, and
+  // with the address and data of that edge.
+  wire write_handshake = state == WRITE_CHECK && awvalid_port && wvalid_port;
+  wire read_handshake = state == READ_CHECK && arvalid_port;
+
+  // The ready inputs of B and R feed their valid flops directly, because a registered ready
+  // could not drop valid in time.
   always @(posedge aclk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -109,7 +116,13 @@ module nsol_axi_slave (
         WRITE_ACCEPT: begin
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
-          if (core_ready) begin
+          state <= WRITE_CHECK;
+        end
+
+        WRITE_CHECK: begin
+          if (!write_handshake) begin
+            state <= IDLE;
+          end else if (core_ready) begin
             request <= 1'b1;
             state <= WAIT_CORE;
           end else begin
@@ -121,7 +134,13 @@ module nsol_axi_slave (
 
         READ_ACCEPT: begin
           s_axi_arready <= 1'b0;
-          if (core_ready) begin
+          state <= READ_CHECK;
+        end
+
+        READ_CHECK: begin
+          if (!read_handshake) begin
+            state <= IDLE;
+          end else if (core_ready) begin
             request <= 1'b1;
             state <= WAIT_CORE;
           end else begin
@@ -159,22 +178,18 @@ module nsol_axi_slave (
             state <= IDLE;
           end
         end
-
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
 
-  // request fields, held until the next access
+  // request fields from the handshake edge, held until the next access
   always @(posedge aclk) begin
-    if (state == WRITE_ACCEPT) begin
+    if (write_handshake) begin
       request_write <= 1'b1;
       request_address <= awaddr_port;
       request_wdata <= wdata_port;
       request_wstrb <= wstrb_port;
-    end else if (state == READ_ACCEPT) begin
+    end else if (read_handshake) begin
       request_write <= 1'b0;
       request_address <= araddr_port;
     end
@@ -182,7 +197,7 @@ module nsol_axi_slave (
 
   // read data, zero on SLVERR
   always @(posedge aclk) begin
-    if (state == READ_ACCEPT) begin
+    if (read_handshake) begin
       s_axi_rdata <= 32'd0;
     end else if (state == WAIT_CORE && core_ready && response && !request_write) begin
       s_axi_rdata <= response_data;

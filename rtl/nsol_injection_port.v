@@ -3,8 +3,8 @@
 // Every lane pushes its closes into its own queue, saves leave it as writes and backward
 // closes go to the next-injection pipeline. A prefetch FIFO per lane is filled with
 // right-hand sides in ascending slot order, then with previous voltages in descending order
-// once the lane's forward pass is done and its saves are written. We grant one access per
-// cycle: add write, next-injection write, saves, prefetch reads, add read.
+// once every lane's forward pass is done and the lane's own saves are written. We grant one
+// access per cycle: add write, next-injection write, saves, prefetch reads, add read.
 module nsol_injection_port #(
   parameter LANES = 2,
   parameter CLOSE_DEPTH = 20,
@@ -210,7 +210,13 @@ module nsol_injection_port #(
           fetch_slot[l] <= FIRST;
           forward_seen[l] <= 1'b0;
         end else begin
-          forward_seen[l] <= lane_forward_done[l];
+          // A backward close could replace a forward result that another lane has still to
+          // read, because a copy keeps one value per slot, so the backward prefetch waits for
+          // the forward pass of every lane. One lane skips the reduction to keep its netlist.
+          if (LANES > 1)
+            forward_seen[l] <= &lane_forward_done;
+          else
+            forward_seen[l] <= lane_forward_done[l];
           if (iteration_start) begin
             fetch_active[l] <= 1'b1;
             fetch_waiting[l] <= 1'b0;

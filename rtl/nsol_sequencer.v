@@ -152,9 +152,12 @@ module nsol_sequencer #(
   reg        load_error_seen;
   reg        exchange_error_seen;
   reg        last_converged;
+  reg        held_cap_end;
+  reg        held_converged;
 
   wire start_command = write_control && request_wstrb[0] && request_wdata[0] && state == IDLE;
   wire stop = inbound_taken ? stop_received : (converged || cap_reached);
+  wire step_end = state == RESULTS && result_done;
 
   always @* begin
     state_next = state;
@@ -264,7 +267,7 @@ module nsol_sequencer #(
       if (state == DECIDE) iteration_cycles <= cycle_count;
       cap_reached <= iteration >= cap_limit;
       if (state == END_WORD) last_max_delta <= max_delta;
-      if (state == RESULTS && result_done) step_count <= step_count + 32'd1;
+      if (step_end) step_count <= step_count + 32'd1;
     end
   end
 
@@ -274,6 +277,19 @@ module nsol_sequencer #(
   wire [7:1] status_sticky = {exchange_error_seen, load_error_seen, load_done_seen, queue_error_seen,
                               overflow_seen, cap_end, step_done};
   wire [7:1] irq_enables = {irq_mask[7:2], irq_mask[1] || irq_enable};
+
+  // stop flags held for the step end
+  // CAP_END and CONVERGED are decided at the stop but enter STATUS only with STEP_DONE, so
+  // that a busy step never shows them. Every stop loads both, so nothing passes to a later step.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held_cap_end <= 1'b0;
+      held_converged <= 1'b0;
+    end else if (state == DECIDE && stop) begin
+      held_cap_end <= cap_reached && !converged;
+      held_converged <= converged;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -287,14 +303,14 @@ module nsol_sequencer #(
       last_converged <= 1'b0;
       irq_request <= 1'b0;
     end else begin
-      step_done <= (step_done && !status_clear[1]) || (state == RESULTS && result_done);
-      cap_end <= (cap_end && !status_clear[2]) || (state == DECIDE && stop && cap_reached && !converged);
+      step_done <= (step_done && !status_clear[1]) || step_end;
+      cap_end <= (cap_end && !status_clear[2]) || (step_end && held_cap_end);
       overflow_seen <= (overflow_seen && !status_clear[3]) || overflow;
       queue_error_seen <= (queue_error_seen && !status_clear[4]) || queue_error;
       load_done_seen <= (load_done_seen && !status_clear[5]) || load_done;
       load_error_seen <= (load_error_seen && !status_clear[6]) || load_error;
       exchange_error_seen <= (exchange_error_seen && !status_clear[7]) || exchange_error;
-      if (state == DECIDE && stop) last_converged <= converged;
+      if (step_end) last_converged <= held_converged;
       irq_request <= |(status_sticky & irq_enables);
     end
   end

@@ -42,7 +42,8 @@ frozen compares (``frozen.except names that match no change: eco_irq_mask_*``), 
     setup_slack_ns=0.021975 hold_slack_ns=0.004495 timed_endpoints=34670
   SIGNOFF FAIL nsol_tile_eco1 (not signed off): 27 passed; failed: frozen, goals
 
-With the corrected ``except`` and bound, ``signoff run signoff/nsol_tile_eco1.toml --only
+With the corrected ``except`` and the bound raised to 490 (withdrawn since, see the end of
+section Before and after), ``signoff run signoff/nsol_tile_eco1.toml --only
 frozen,goals`` passed frozen (7 of 7) and the three ECO goals; the two goals that need other
 checks' figures could not be judged in that partial run. A full run of the base with the corrected configuration was stopped by the kernel for lack
 of memory (exit status 137) while other jobs ran beside it. Its repeat, ``signoff run
@@ -190,8 +191,17 @@ and SI pins each, 7 RESPONSE D pins, ``irq_request`` and the chain successor's S
 Cells moved: 0, since every start cell is locked. Nets rerouted: the change's own nets are
 the 42 new ones and the 40 existing ones whose pins change, plus one for each clock leaf that
 takes a flop (at most 7), so 89, and each hold buffer adds one net and cuts another, so at
-most 135; the router's repair moved 209 and 216 further nets on the two outlines, 2.6 for
-each own net, so the bound is 135 + 2.6 x 135, rounded to 490.
+most 135. The router's repair moved 209 and 216 further nets on the two outlines, so both
+ECO databases miss this goal: 292 nets rerouted on the base and 299 on revision b, against
+135.
+
+The bound had been raised to 490 after the base's first run failed, by a factor of 2.6
+neighbour nets for each own net that was fitted to these same runs. A bound fitted to the
+result cannot show the disturbance that the goal is there to find, so the configurations
+(now ``eco/nsol_tile_eco1.toml`` and ``eco/nsol_tile_b_eco1.toml``) hold 135 again, and the
+two passes with 490 quoted above do not count as passes of that goal. The ECO databases do
+not ship: the RTL repairs that followed release 1.1 go into a new layout run of both
+outlines, whose RTL contains IRQ_MASK, so no ECO configuration is signed off.
 
 
 Pictures

@@ -36,6 +36,7 @@ module nsol_tile_tb;
   localparam int AXI_TIMEOUT    = 400;      // aclk cycles
   localparam int LOAD_TIMEOUT   = 4000;     // clk cycles without a beat taken
   localparam int MAX_ERRORS     = 40;
+  localparam int REGISTER_WORDS = 12;       // CONFIG to IRQ_MASK
 
   // ports
   logic         clk;
@@ -156,6 +157,7 @@ module nsol_tile_tb;
   int     lanes;
   bit     lanes_printed;
   bit     random_inputs;
+  bit     hold_results;
   bit     assertions_on;
   longint unsigned watchdog_cycles;
 
@@ -211,6 +213,8 @@ module nsol_tile_tb;
   bit               axi_untracked;
   longint unsigned  read_done_edge;
   longint unsigned  write_done_edge;
+  bit               irq_low_required;
+  int               irq_low_until;
 
   always @(sample_point) begin
     if (!rst_n) begin
@@ -271,6 +275,13 @@ module nsol_tile_tb;
         if (s_axi_bvalid === 1'b1 && !write_busy && (cycle + 1) > write_done_edge)
           fail("bvalid without a write in flight");
       end
+    end
+
+    // irq low until the last result word of a held step
+    if (irq_low_required && aclk === 1'b0 && irq === 1'b1 && result_index < irq_low_until) begin
+      fail($sformatf("irq is high with %0d of %0d result words taken, before the step is done", result_index,
+                     irq_low_until));
+      irq_low_required = 1'b0;
     end
 
     // Assertions in the design stay off from time 0 until both resets have acted, because
@@ -571,6 +582,7 @@ module nsol_tile_tb;
   // ---------------------------------------------------------------------------------------------
 
   bit           result_random_ready;
+  bit           result_paused;
   int           result_index;
   int           result_limit;
   bit           result_silent;
@@ -582,6 +594,8 @@ module nsol_tile_tb;
   always @(negedge clk) begin
     if (random_inputs)
       result_ready = 1'($urandom());
+    else if (result_paused)
+      result_ready = 1'b0;
     else if (result_random_ready)
       result_ready = ($urandom_range(99, 0) < 55);
     else
@@ -1347,6 +1361,10 @@ module nsol_tile_tb;
   task automatic start_and_wait_step_procedure(input int step, input bit use_irq);
     bit reached;
     int limit;
+    if (hold_results) begin
+      start_and_wait_held_step(step);
+      return;
+    end
     limit = step_timeout(step);
     reg_write(ADDR_CONTROL, use_irq ? 32'h3 : 32'h1);
     if (use_irq) begin
@@ -1356,6 +1374,95 @@ module nsol_tile_tb;
     end else begin
       wait_status_bit(STATUS_STEP_DONE, 1'b1, limit / 16, $sformatf("step %0d of case %s", step, case_name));
     end
+  endtask
+
+  // The results of the step wait with result_ready low. Until the last word is taken the step
+  // is busy, STATUS shows neither STEP_DONE nor CAP_END, CONVERGED keeps the previous step's
+  // value, STEP_COUNT stays, and irq stays low with CAP_END enabled. The end of the step then
+  // shows in one STATUS word, with the flags of the step's last end word.
+  task automatic start_and_wait_held_step(input int step);
+    logic [31:0] value;
+    logic [31:0] step_count;
+    logic [63:0] end_word;
+    bit          converged_before;
+    bit          converged_after;
+    bit          cap_end_after;
+    int          group;
+    int          words_before;
+    int          waited;
+    int          reads;
+    bit          streaming_error;
+    string       what;
+
+    what = $sformatf("step %0d of case %s", step, case_name);
+    group = groups_through_step(step) - 1;
+    end_word = bnd_expect[bnd_group_first[group] + bnd_group_size[group] - 1];
+    converged_after = end_word[0];
+    cap_end_after = end_word[1] && !end_word[0];
+    reg_read(ADDR_STATUS, value);
+    converged_before = value[STATUS_CONVERGED];
+    reg_read(ADDR_STEP_COUNT, step_count);
+    reg_write(ADDR_STATUS, 32'd1 << STATUS_CAP_END);
+    reg_write(ADDR_IRQ_MASK, 32'd1 << STATUS_CAP_END);
+    words_before = result_index;
+    irq_low_until = result_step_end[step - 1];
+    irq_low_required = 1'b1;
+    result_paused = 1'b1;
+    reg_write(ADDR_CONTROL, 32'h3);
+
+    // solve and integrate
+    waited = 0;
+    while (result_valid !== 1'b1 && waited < step_timeout(step)) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (result_valid !== 1'b1)
+      fail($sformatf("%s: no result word within the step time-out", what));
+
+    // results waiting
+    repeat (20)
+      @(negedge clk);
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_BUSY] !== 1'b1 || value[STATUS_STEP_DONE] !== 1'b0 || value[STATUS_CAP_END] !== 1'b0 ||
+        value[STATUS_CONVERGED] !== converged_before)
+      fail($sformatf("%s: STATUS %h while the results wait, expected BUSY set, STEP_DONE and CAP_END clear, CONVERGED %0b",
+                     what, value, converged_before));
+    expect_register(ADDR_STEP_COUNT, step_count, {what, ", STEP_COUNT while the results wait"});
+    repeat (8)
+      axi_drive_point();
+    if (result_index != words_before || result_valid !== 1'b1)
+      fail($sformatf("%s: result word taken or withdrawn while result_ready was low", what));
+
+    // results taken, polling STATUS until the step is done
+    result_paused = 1'b0;
+    reads = 0;
+    streaming_error = 1'b0;
+    forever begin
+      reg_read(ADDR_STATUS, value);
+      reads++;
+      if (value[STATUS_STEP_DONE] === 1'b1) begin
+        if (value[STATUS_BUSY] !== 1'b0 || value[STATUS_CAP_END] !== cap_end_after ||
+            value[STATUS_CONVERGED] !== converged_after)
+          fail($sformatf("%s: STATUS %h with STEP_DONE, expected BUSY clear, CAP_END %0b, CONVERGED %0b",
+                         what, value, cap_end_after, converged_after));
+        if (result_index != result_step_end[step - 1])
+          fail($sformatf("%s: STEP_DONE with %0d of %0d result words taken", what, result_index, result_step_end[step - 1]));
+        break;
+      end
+      if (!streaming_error &&
+          (value[STATUS_BUSY] !== 1'b1 || value[STATUS_CAP_END] !== 1'b0 || value[STATUS_CONVERGED] !== converged_before)) begin
+        fail($sformatf("%s: STATUS %h during result streaming, expected BUSY set, CAP_END clear, CONVERGED %0b",
+                       what, value, converged_before));
+        streaming_error = 1'b1;
+      end
+      if (reads > 200) begin
+        fail($sformatf("%s: STEP_DONE not set after the results were released (STATUS %h)", what, value));
+        break;
+      end
+    end
+    expect_irq(1'b1, {"at the end of ", what});
+    irq_low_required = 1'b0;
+    reg_write(ADDR_IRQ_MASK, 32'h0);
   endtask
 
   task automatic finish_step_procedure(input int step, input int step_count_base, input bit use_irq);
@@ -1668,6 +1775,28 @@ module nsol_tile_tb;
     end
   endtask
 
+  // Every step holds its results after the stop. The cases end on the cap, with saturation
+  // and converged, and a cap step then follows the converged step without a reset, so that
+  // CONVERGED must stay set until that step is done.
+  task automatic test_limits();
+    string names[$];
+    watchdog_cycles = 400000;
+    hold_results = 1'b1;
+    names = '{"cap", "saturation", "boundary_saturate", "first_iteration"};
+    test_cases(names);
+
+    // cap step after a converged step
+    read_case("cap");
+    restart_streams();
+    load_case(1'b1);
+    write_case_registers();
+    expect_register(ADDR_STATUS, 32'd1 << STATUS_CONVERGED, "STATUS after a converged step and a new load");
+    result_limit = result_step_end[0];
+    bnd_group_limit = groups_through_step(1);
+    start_and_wait_step(1, 1'b1);
+    finish_step(1, 1, 1'b1);
+  endtask
+
   task automatic apply_stalls();
     load_gap_percent = 30;
     result_random_ready = 1'b1;
@@ -1681,6 +1810,16 @@ module nsol_tile_tb;
     apply_stalls();
     run_case("workload");
     report_iteration_cycles(1'b0);
+  endtask
+
+  // Two lanes only: lane 1 turns to its backward pass and closes slot 254 again while lane 0
+  // still reads slot 254's forward result, 64 times, for its forward row 127.
+  task automatic test_pass_turn();
+    watchdog_cycles = 100000;
+    if (lanes != 2)
+      fail($sformatf("test pass_turn needs a two-lane build, CONFIG gives LANES = %0d", lanes));
+    else
+      run_case("pass_turn");
   endtask
 
   // Core reset alone during a load burst, a solve and result streaming, then the workload.
@@ -1815,7 +1954,12 @@ module nsol_tile_tb;
     check_case_end();
   endtask
 
-  // AXI reset alone during a solve, during a read and a write, and during result streaming.
+  logic [31:0]  register_snapshot[REGISTER_WORDS];
+  int           withdrawn_count;
+  int           accepted_count;
+
+  // AXI reset alone during a solve, during a read and a write, and during result streaming,
+  // then accesses withdrawn at an AXI reset.
   task automatic test_axi_reset();
     logic [31:0] data;
     logic [31:0] tolerance;
@@ -1900,6 +2044,179 @@ module nsol_tile_tb;
       finish_step(step, 0, 1'b1);
     end
     check_case_end();
+
+    // accesses withdrawn at an AXI reset, with the pin falling in each clk cycle around the
+    // first aclk edges of the access
+    withdrawn_count = 0;
+    accepted_count = 0;
+    reg_write(ADDR_TOLERANCE, 32'h00000111);
+    snapshot_registers();
+    for (int synchronous = 1; synchronous >= 0; synchronous--) begin
+      for (int delay = 0; delay <= 5; delay++) begin
+        withdrawn_access_trial(1'b1, ADDR_TOLERANCE, 32'h00000222, 32'h00000222, synchronous[0], delay);
+        withdrawn_access_trial(1'b1, ADDR_CONTROL, 32'h00000001, 32'h00000000, synchronous[0], delay);
+        withdrawn_access_trial(1'b0, ADDR_STATUS, 32'd0, 32'd0, synchronous[0], delay);
+      end
+    end
+    $display("INFO accesses at an AXI reset: %0d withdrawn before a handshake, %0d taken", withdrawn_count, accepted_count);
+    if (withdrawn_count == 0)
+      fail("no access was withdrawn before its handshake at any point of the AXI reset");
+
+    // ordinary accesses afterwards
+    reg_write(ADDR_TOLERANCE, 32'h00000333);
+    expect_register(ADDR_TOLERANCE, 32'h00000333, "TOLERANCE written after the withdrawn accesses");
+    reg_write(ADDR_CONTROL, 32'h2);
+    expect_register(ADDR_CONTROL, 32'h2, "CONTROL written after the withdrawn accesses");
+  endtask
+
+  // An access presented just before an aclk edge and withdrawn at an AXI reset whose pin falls
+  // delay clk cycles later. A master with a synchronous reset drops its valids after the first
+  // aclk edge that samples aresetn low, another master as aresetn falls. Address and data
+  // stay on the pins. A response may come only for an access whose handshake took place.
+  task automatic withdrawn_access(input bit is_write, input logic [11:0] address, input logic [31:0] data,
+                                  input bit synchronous, input int delay, input string what, output bit handshake);
+    bit address_fire;
+    bit data_fire;
+    bit address_taken;
+    bit data_taken;
+    bit sampled_low;
+    int n;
+
+    axi_drive_point();
+    if (is_write) begin
+      s_axi_awaddr = address;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    address_fire = 1'b0;
+    data_fire = 1'b0;
+    address_taken = 1'b0;
+    data_taken = !is_write;
+    sampled_low = 1'b0;
+    n = 0;
+    forever begin
+      if (n == delay) begin
+        aresetn = 1'b0;
+        if (!synchronous) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+        end
+      end
+      if (n == delay + 8)
+        aresetn = 1'b1;
+      if (aclk === 1'b0) begin
+        if (sampled_low) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+        end
+        if (address_fire) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+        end
+        if (data_fire)
+          s_axi_wvalid = 1'b0;
+        if (is_write && s_axi_bvalid === 1'b1 && !(address_taken && data_taken))
+          fail($sformatf("%s: write response without a handshake", what));
+        if (!is_write && s_axi_rvalid === 1'b1 && !address_taken)
+          fail($sformatf("%s: read response without a handshake", what));
+        if (n > delay + 8)
+          break;
+        if (is_write) begin
+          address_fire = s_axi_awvalid && (s_axi_awready === 1'b1);
+          data_fire = s_axi_wvalid && (s_axi_wready === 1'b1);
+        end else begin
+          address_fire = s_axi_arvalid && (s_axi_arready === 1'b1);
+        end
+        address_taken = address_taken || address_fire;
+        data_taken = data_taken || data_fire;
+        sampled_low = sampled_low || !aresetn;
+      end
+      @(negedge clk);
+      n++;
+    end
+    handshake = address_taken && data_taken;
+  endtask
+
+  task automatic snapshot_registers();
+    for (int i = 0; i < REGISTER_WORDS; i++)
+      reg_read(12'(4 * i), register_snapshot[i]);
+  endtask
+
+  // Every register must read as before, unless the handshake took place, and no step may
+  // start. The first access after the reset is presented in its first aclk cycle.
+  task automatic withdrawn_access_trial(input bit is_write, input logic [11:0] address, input logic [31:0] data,
+                                        input logic [31:0] written_value, input bit synchronous, input int delay);
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          dropped;
+    bit          handshake;
+    bit          start;
+    bit          started;
+    string       what;
+
+    if (is_write)
+      what = $sformatf("write of %h to %h", data, address);
+    else
+      what = $sformatf("read of %h", address);
+    if (synchronous)
+      what = $sformatf("%s withdrawn at an AXI reset %0d clk cycles in, master with a synchronous reset", what, delay);
+    else
+      what = $sformatf("%s withdrawn at an AXI reset %0d clk cycles in, master with an asynchronous reset", what, delay);
+    start = is_write && address == ADDR_CONTROL && data[0];
+    withdrawn_access(is_write, address, data, synchronous, delay, what, handshake);
+    axi_read_raw(ADDR_CONFIG, 1'b1, value, response, dropped);
+    if (dropped || response !== RESP_OKAY || value !== config_value())
+      fail($sformatf("%s: CONFIG read in the first aclk cycle after the reset gives response %b data %h", what, response, value));
+    if (handshake)
+      accepted_count++;
+    else
+      withdrawn_count++;
+
+    // no step
+    reg_read(ADDR_STATUS, value);
+    started = value[STATUS_BUSY] !== 1'b0 || load_ready !== 1'b1;
+    if (started && !(handshake && start))
+      fail($sformatf("%s: a step started (STATUS %h, load_ready %b)", what, value, load_ready));
+
+    if (!started && value !== register_snapshot[ADDR_STATUS / 4])
+      fail($sformatf("%s: register %h reads %h, %h before", what, ADDR_STATUS, value, register_snapshot[ADDR_STATUS / 4]));
+
+    // the other registers, of which a started step changes ITERATIONS
+    for (int i = 0; i < REGISTER_WORDS; i++) begin
+      if (12'(4 * i) == ADDR_STATUS)
+        continue;
+      reg_read(12'(4 * i), value);
+      if (value === register_snapshot[i])
+        continue;
+      if (handshake && 12'(4 * i) == address && value === written_value)
+        continue;
+      if (started && 12'(4 * i) == ADDR_ITERATIONS)
+        continue;
+      fail($sformatf("%s: register %h reads %h, %h before", what, 12'(4 * i), value, register_snapshot[i]));
+    end
+
+    // A started step is cut off by a core reset before it sends a word.
+    if (started) begin
+      @(negedge clk);
+      pulse_core_reset(8);
+      repeat (8)
+        @(negedge clk);
+      restart_streams();
+      reg_write(ADDR_TOLERANCE, 32'h00000111);
+      reg_write(ADDR_CONTROL, 32'h2);
+      snapshot_registers();
+    end else if (is_write) begin
+      reg_write(address, register_snapshot[address / 4]);
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2766,6 +3083,10 @@ module nsol_tile_tb;
     lanes_printed = 1'b0;
     random_inputs = 1'b0;
     result_random_ready = 1'b0;
+    result_paused = 1'b0;
+    hold_results = 1'b0;
+    irq_low_required = 1'b0;
+    irq_low_until = 0;
     result_silent = 1'b0;
     result_hold = 1'b0;
     result_held = '0;
@@ -2841,16 +3162,13 @@ module nsol_tile_tb;
         "axi_reset":     test_axi_reset();
         "registers":     test_registers();
         "irq_mask":      test_irq_mask();
+        "pass_turn":     test_pass_turn();
         "directed": begin
           watchdog_cycles = 400000;
           names = '{"header_level", "root_turn", "late_boundary", "split_ties"};
           test_cases(names);
         end
-        "limits": begin
-          watchdog_cycles = 400000;
-          names = '{"cap", "saturation", "boundary_saturate", "first_iteration"};
-          test_cases(names);
-        end
+        "limits":        test_limits();
         default: begin
           watchdog_cycles = 400000;
           names = '{test_name};

@@ -51,9 +51,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 # macros on leaves of their own
 # Each macro clock pin gets its own buffer beside the macro, driven by the net that feeds the
-# nearest register leaf, so it sits at the register level of the tree. Hung directly on a
-# register leaf, two macro pins and their wire raised that leaf's register clock slew to 80 ps
-# at TT, against the limit of 60 ps.
+# nearest register leaf or by a net macro_clock_levels_up tree buffers above it, so the macro
+# is clocked that many tree levels ahead of its registers. Hung directly on a register leaf,
+# two macro pins and their wire raised that leaf's register clock slew to 80 ps at TT, against
+# the limit of 60 ps.
 proc tree_source {net} {
   while {1} {
     if {[llength [$net getBTerms]]} {
