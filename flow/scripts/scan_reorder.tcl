@@ -80,6 +80,7 @@ for {set index 0} {$index < [expr {[llength $scan_chains] / 2}]} {incr index} {
   set members {}
   set net $head
   set tail ""
+  set keep_last 0
   while {1} {
     set sinks [scan_sinks $net]
     if {[llength $sinks] != 1} {
@@ -87,9 +88,11 @@ for {set index 0} {$index < [expr {[llength $scan_chains] / 2}]} {incr index} {
     }
     lassign [lindex $sinks 0] kind object via
     if {$kind eq "port"} {
-      # The tail moves to the new last flop, so it must feed the port alone.
+      # The tail moves to the new last flop. Where repair has put the port on a buffer that
+      # also feeds the last flop's functional loads, that flop stays last instead.
       if {[string match *dbITerm* $via] && [load_count [output_net [$via getInst]]] != 1} {
-        error "chain $index: the path to [$object getName] also feeds other loads"
+        set keep_last 1
+        puts "scan: chain $index keeps [[lindex $members end] getName] last, since the path to [$object getName] also feeds other loads"
       }
       set tail $via
       break
@@ -100,7 +103,7 @@ for {set index 0} {$index < [expr {[llength $scan_chains] / 2}]} {incr index} {
     }
     set net [[$object findITerm QN] getNet]
   }
-  lappend chains [list $head $members $tail]
+  lappend chains [list $head $members $tail $keep_last]
 }
 
 # synchronizer pairs
@@ -116,11 +119,15 @@ set moved 0
 set leaf_groups 0
 set index 0
 foreach chain $chains {
-  lassign $chain head members tail
+  lassign $chain head members tail keep_last
   set groups [dict create]
   set seconds [dict values $second_stage]
+  set last [lindex $members end]
+  if {$keep_last && ($last in $seconds || [dict exists $second_stage [$last getName]])} {
+    error "chain $index: its last flop [$last getName] must stay last but is a synchronizer stage"
+  }
   foreach inst $members {
-    if {$inst in $seconds} {
+    if {$inst in $seconds || ($keep_last && $inst eq $last)} {
       continue
     }
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
@@ -134,6 +141,9 @@ foreach chain $chains {
         lappend order [dict get $second_stage [$inst getName]]
       }
     }
+  }
+  if {$keep_last} {
+    lappend order $last
   }
   if {[llength $order] != [llength $members]} {
     error "chain $index: reordering gave [llength $order] flops for [llength $members]"
