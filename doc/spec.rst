@@ -738,7 +738,7 @@ level ahead of its registers (``macro_clock_levels_up`` in the flow's clock sett
 directly on a register leaf, a macro pin (25 fF, as much as some 50 flop clock pins) and its
 wire raised that leaf's register clock slew to 80 ps at TT, against the limit of 60 ps.
 
-``aclk`` clocks 137 registers and ``clk`` 7,809, so the ``aclk`` tree comes out shallower.
+``aclk`` clocks 139 registers and ``clk`` 7,818, so the ``aclk`` tree comes out shallower.
 ``BUFx4`` buffers of about 20 ps each are added at its root until the two mean insertion
 delays at SS are within 10 ps, on wires estimated from placement. After routing, the match
 is made again on the extracted parasitics: the match buffers move between threshold voltage
@@ -1132,11 +1132,14 @@ enters on ``scan_in[k]`` at the west edge and leaves on ``scan_out[k]`` at the e
 ``aclk`` flops form chain 7 the same way. Once the clock trees are built, every chain keeps
 its flops, its head and its tail, and its flops are regrouped leaf by leaf: the leaves follow
 in the order of their first flop in the placed chain, and the flops under one leaf keep
-their placed order. Neighbours in a chain then share a leaf, except at about 890 leaf
-changes, so a shift path rarely spans the skew between two leaves and needs a hold buffer. A
-reset synchronizer's second stage follows its first stage directly, so that the first stage
-feeds only the second in both modes and never ends a chain. ``SDFHx1`` has only an inverted output, so every flop inverts the shifted data,
-and a chain of odd length returns the stream inverted. In the RTL ``scan_in`` is unused and
+their placed order. Neighbours in a chain then share a leaf, except at about 870 leaf
+changes, so a shift path rarely spans the skew between two leaves and needs a hold buffer.
+Where placement's repair has put ``scan_out[k]`` on a buffer that also drives the last
+flop's functional loads, that flop stays last (chains 3, 5 and 6 in run base-9). A reset
+synchronizer's second stage follows its first stage directly, so that the first stage feeds
+only the second in both modes and never ends a chain. ``SDFHx1`` has only an inverted
+output, so every flop inverts the shifted data, and a chain of odd length returns the stream
+inverted. In the RTL ``scan_in`` is unused and
 ``scan_out`` is tied to 0.
 
 .. list-table::
@@ -1145,16 +1148,16 @@ and a chain of odd length returns the stream inverted. In the RTL ``scan_in`` is
 
    * - Chain
      - Clock
-     - Flops (run pass2)
-   * - 0, 2, 4, 6
+     - Flops (run base-9)
+   * - 0 to 2, 4 to 6
+     - ``clk``
+     - 1,117
+   * - 3
      - ``clk``
      - 1,116
-   * - 1, 3, 5
-     - ``clk``
-     - 1,115
    * - 7
      - ``aclk``
-     - 137
+     - 139
 
 Clock gates are ``ICGx1`` cells behind ``nsol_clock_gate``, with ``scan_en`` on the test
 enable, so every gated register shifts. The synthesized netlist has 50 of them (counted in
@@ -1167,3 +1170,21 @@ through a gate whose test enable is held at 1, so the flow's shift-mode report
 the gates' test enables free. The project's own scripts simulate a shift through every chain and run a short
 four-state simulation in which no control output is unknown after reset (``make scan-shift``
 and ``make four-state``).
+
+Mutants
+-------
+
+Three mutants of sign-off's draw survive the bench, and each is equivalent, by the arguments
+below, which were worked out from the RTL and held by simulation (every bench run of each
+mutant gave the same port values in every cycle as the design) but are not proved formally.
+
+- ``rhs_valid`` without ``~fetch_backward`` (``nsol_injection_port``). The prefetch turns
+  to previous voltages only after the lane's forward last row has issued, which sets the
+  lane's pass bit, and the lane reads ``rhs_valid`` only while that bit is clear.
+- ``!rst_n`` stuck at 0 in the clock gate of close queue entry 14 (``nsol_sync_fifo``). The
+  entry then keeps its old contents through a core reset, but the reset clears the queue's
+  pointers and count, so the entry is read again only after it has been written, and the
+  head of an empty queue reaches nothing that is not qualified by a valid bit.
+- ``idle`` without ``!tag2_valid`` (``nsol_injection_port``). The sequencer reads ``idle``
+  only while draining, after every lane's backward pass, when every prefetch read has long
+  returned and no new one starts before the next iteration.

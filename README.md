@@ -93,48 +93,53 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched copy with `signoff run signoff/nsol_tile_eco1.toml --only design,bench` (`make eco-bench`), the refusals of the pin table, IR map, residual and patch-copy steps on bad inputs, the flow through global placement with its checks (`make ci-flow`), and `signoff run --early` on the placed database |
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench from random register and memory contents (`make random-start`), the two-lane bench run (`make bench-two-lanes`), the refusals of the pin table, IR map and residual steps on bad inputs, the flow through global placement with its checks (`make ci-flow`), and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each writes its database under `build/nsol_tile/`, `final` also the GDS |
 | `make views` | hand-off views in `build/nsol_tile/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
-| `make signoff` | every stage from the checkout to GDS and the views, `signoff run signoff/nsol_tile.toml`, then the project's own checks below; then release 1.1 on the base (`make signoff-eco1`): the ECO, its final stage and views, `signoff run signoff/nsol_tile_eco1.toml --release` and the same checks on the ECO's database |
-| `make signoff-b` | the outline revision from the base's final database: its stages, `signoff run signoff/nsol_tile_b.toml`, `make check-revision`, its scan shift and bump file check; then release 1.1 on the revision (`make signoff-eco1-b`) |
+| `make signoff` | every stage from the checkout to GDS and the views, `signoff run signoff/nsol_tile.toml`, the project's own checks below, and `signoff run signoff/nsol_tile.toml --release` |
+| `make signoff-b` | the outline revision from the base's final database: its stages, `signoff run signoff/nsol_tile_b.toml`, `make check-revision`, its scan shift and bump file check, and `signoff run signoff/nsol_tile_b.toml --release` |
 | `make signoff-all` | `make signoff`, then `make signoff-b`; every part runs even after a failure |
 | `make check-layout`, `scan-shift`, `four-state`, `bumps-check` | the project's own checks: outline, utilization, SLVT share, pins, chains and clock insertion of a database; a shift through every chain of the final netlist; a four-state RTL simulation with no control output unknown after reset; the committed IR sources against the final layout |
 | `make check-layout-bad`, `scan-shift-bad`, `four-state-bad` | each own check run on a damaged input, where it must fail |
 | `make timing-reports`, `ir-maps`, `pin-tables` | reports of the final layout: worst paths and a summary line for each mode at SS, TT and FF, one session each; the worst static drop of each rail with its map picture, from the sign-off command's IR analysis; the pin tables of both revisions from their LEF views |
 | `make slack-residual`, `slack-residual-bad` | the flow's setup and hold slack at every endpoint that sign-off timed, beside sign-off's, by path class, each mode and corner (`RESIDUAL_DB`, `RESIDUAL_SPEF`, `SIGNOFF_DIR`); the script on hand-written tables, where it must stop on the bad ones |
 | `make hold-breakdown` | hold buffers by path class and clock arrivals by group on a database with clock trees (`BREAKDOWN_DB`, default the tree stage's) |
-| `make eco1-copy`, `eco1-synth`, `eco1`, `eco1_b` | release 1.1: the patched copy of the RTL and bench in `build/eco1/src/` (patches in `eco/`), its synthesis by the frozen script, and the ECO (`eco/irq_mask.tcl`) on the base's and the revision's final databases, in `build/nsol_tile_eco1/` and `build/nsol_tile_b_eco1/` |
-| `make eco-faults`, `eco-faults-bad`, `four-state-eco1` | the faults in `eco/faults/`, each of which must fail a bench run of the patched copy (about 20 minutes); the same script on a patch that cannot be judged, where it must fail; the four-state simulation of the patched RTL |
+| `make random-start`, `random-start-bad`, `bench-two-lanes` | bench runs in Verilator from random and all-ones register and memory contents, and the same with a lane check one cycle early, where it must fail; the bench's `+test=pass_turn` on a two-lane build of the tile |
 | `make model` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks use and runs `make test`. A stage is redone when the
 content of its inputs changes. `LANES` (default 1) selects the lane count.
+
+`eco/` holds release 1.1's ECO, which added IRQ_MASK to release 1.0's final layouts: the
+RTL and bench patches, the ECO script, its make file (`eco/eco1.mk`), its sign-off
+configurations and its fault runs. Release 1.2 builds IRQ_MASK from the RTL, so nothing in
+`eco/` is part of the build or of CI. The ECO runs at commit 911c1cf, where `make
+signoff-eco1` and `make signoff-eco1-b` call it. Its databases missed the ECO's goal
+`nets_rerouted`: 292 nets on the base and 299 on revision b against the bound of 135 derived
+from the change, because the router's repair moved about 210 neighbouring nets
+(`runs/eco1.rst`).
 
 Port skew at the port registers and the signal layers are judged by `signoff` itself
 (checks clocks and routing), so the project's scripts leave them out.
 
 ## Open items
 
-Release 1.0 is signed off (runs base-6, base-7 and base-8, SIGNOFF PASS, `signoff/pending`
-empty). Open:
-
-- Release 1.1 is signed off only in development runs: runs eco1-base and eco1-b put the ECO
-  on run base-8's kept layouts. Both ended in SIGNOFF PASS, the base's after a correction of
-  its frozen table and one goal's bound (`runs/eco1.rst`). The clean `make signoff` (base and its ECO, about four and a half hours)
-  and `make signoff-b` (revision b and its ECO) of one commit have not been run, nor
-  `signoff run --release` on either ECO configuration, which those targets now include.
-- The ECO routes only its own 83 nets, but the router's repair moves their neighbours: sign-off
-  counts 292 and 299 nets rerouted, and each route takes 35 to 37 minutes because the
-  router's passes cover the whole die. Holding the other wires (the router's own nets only,
-  from a DEF with the rest as special wiring) is not tried.
+- Revision b of release 1.2 has not been run. `make signoff-b` (about three hours) builds it
+  from the base's final database, and until it passes release 1.2 is not signed off.
+- Three mutants of sign-off's draw survive the bench. Each is equivalent by an argument from
+  the RTL that simulation bears out but no formal proof covers (specification, section
+  Mutants).
 - QUEUE_ERROR cannot be caused through the ports, so IRQ_MASK[4]'s path onto `irq` is tested
   only by read-back and by `irq` staying low; a fault that stops bit 4 from raising `irq`
   is not caught (design review, row 26).
-- Global-route hold on the ECO's new paths read up to 65 ps kinder than the extracted wires,
-  since the estimate puts the routed clock trees early, so the ECO decides on the routed
-  check alone; a repair after the route would need a second route, which the script does
-  not do (it stops instead).
+- CAP_END takes its cap term at the stop decision from the comparison with ITERATION_CAP,
+  which a write during the step can change between the end word and the decision. MAX_DELTA
+  is latched at the end word and ITERATION_CYCLES at the decision, so during the inbound
+  phase the two describe different iterations. Both follow from writes and reads during a
+  step, whose timing the interface specification leaves free.
+- The reference model's cycle model (`model/schedule.py`) still starts a lane's previous
+  voltage reads after the lane's own forward pass, so its two-lane estimate (1,309 cycles)
+  predates the repair of the pass turn. The bench measures 1,328.
 - Hold buffers: 2,082 after the clock tree stage of base-6 (2,519 in base-5), of which about
   1,000 serve the macros' 50 ps hold time on their input pins, 520 shift paths and 440 input
   port paths (`make hold-breakdown`, `runs/base5.rst`). Sign-off reads 75.2 ps of clock skew;
@@ -147,7 +152,7 @@ empty). Open:
   route was seen to take from an input-port path (3.17 ps, run base-8); 4 ps would cover it.
   It is not lowered, since no run has been made with a lower margin, and the stage whole-die
   routes when it buffers (38 to 40 minutes).
-- `make signoff-all` (base, then revision, both with the ECO) has not been run as one
-  command; it would not fit one eight-hour session.
+- `make signoff-all` (base, then revision) has not been run as one command; it would not
+  fit one eight-hour session.
 - The SRAM and register file views are typical-only fakeram models, so timing through them
   and their power are estimates.
