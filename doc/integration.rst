@@ -45,8 +45,8 @@ only the east-side connections move, by the width that the die loses.
 The base outline is fixed. The core sits 2.16 um inside the die on every side. The width of
 revision b follows from the signed-off base's final cell area (11,651.3 um2 of cells,
 9,842.5 um2 of macros and 212.3 um2 of taps in the narrower rows fill 56.01% of a core
-153.198 um wide); the figures come from the floorplan of run base-7's revision part. Between
-the two outlines:
+153.198 um wide); the figures come from the floorplan of run base-7's revision part, of
+release 1.0. Between the two outlines:
 
 - the die loses 14.040 um on the east; its height, its west edge and all 252 west pins stay
   exactly where they are;
@@ -87,8 +87,7 @@ the ``clk`` tree at the slow corner. The chip's clock network therefore only has
 In scan shift mode the tester drives both ``clk`` and ``aclk`` at 10 ns.
 
 Mean clock insertion from each pin to the tile's registers, on the signed-off base layout
-(sign-off clocks on run base-6, functional mode; the register and macro clock pins of each
-tree, in ps):
+of release 1.2 (``make timing-reports`` on run base-9, functional mode, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -98,20 +97,20 @@ tree, in ps):
      - ``aclk``
      - ``aclk`` minus ``clk``
    * - SS
-     - 298.3
-     - 297.8
-     - -0.4
+     - 313.7
+     - 313.3
+     - -0.3
    * - TT
-     - 225.1
-     - 222.4
-     - -2.8
+     - 236.2
+     - 234.1
+     - -2.2
    * - FF
-     - 183.3
-     - 177.8
-     - -5.5
+     - 192.1
+     - 187.6
+     - -4.5
 
-On revision b (run base-7's revision part, ``make timing-reports``, equal to sign-off within
-0.05 ps) the trees keep the base's structure on the new placement: ``clk`` 295.7, 223.3 and
+On revision b of release 1.0 (run base-7's revision part, ``make timing-reports``, equal to
+sign-off within 0.05 ps) the trees keep the base's structure on the new placement: ``clk`` 295.7, 223.3 and
 181.8 ps and ``aclk`` 297.1, 221.7 and 177.2 ps at SS, TT and FF (``aclk`` minus ``clk``
 +1.4, -1.6 and -4.6 ps).
 
@@ -122,8 +121,9 @@ models in the views carry the insertion in their clock-to-output and setup value
 corner's model is written in a session of its own (``make views``), so the FF model holds
 fast-corner delays only.
 
-Hold inside the tile is +4.6 ps at FF on the base outline and +6.6 ps on revision b (sign-off,
-runs base-8 and base-7), on shift paths into scan inputs. The block's timing was not run flat
+Hold inside the tile is +3.5 ps at FF on the base outline of release 1.2 (sign-off, run
+base-9) and was +6.6 ps on revision b of release 1.0 (run base-7), on shift paths into scan
+inputs. The block's timing was not run flat
 inside a chip here; a flat run at the chip level, with the tile's SPEF, is the check that these
 figures hold there, since the chip's clock network and loads at the tile's pins can move
 them.
@@ -225,11 +225,11 @@ takes each 256x64 SRAM and each register file at 1.5 mW and the 64x256 SRAM at 3
 22.5 mW for the 14 macros, and the standard cells at the power of the workload run's
 activity.
 
-On the base outline the workload drew 79.96 mW at TT, 60.9 mW of it in the macros and
-19.0 mW in the standard cells, and the worst static drop was 1.30% (9.09 mV on VSS; VDD
-8.49 mV, 1.21%) (sign-off power and ir on run base-6, maps by ``make ir-maps``; the SRAM and
-register file views are typical-only models, so the macro share is an estimate). Revision
-b draws 80.06 mW at TT with a worst drop of 1.35% (9.44 mV on VSS; VDD 8.72 mV, 1.25%), from
+On the base outline of release 1.2 the workload drew 79.86 mW at TT, 60.9 mW of it in the
+macros and 18.9 mW in the standard cells, and the worst static drop was 1.30% (9.12 mV on
+VSS; VDD 8.54 mV, 1.22%) (sign-off power and ir on run base-9, maps by ``make ir-maps``; the
+SRAM and register file views are typical-only models, so the macro share is an estimate).
+Revision b of release 1.0 drew 80.06 mW at TT with a worst drop of 1.35% (9.44 mV on VSS; VDD 8.72 mV, 1.25%), from
 the same bump pattern counted from its own lower left corner, 45 feed points a rail in
 ``signoff/nsol_tile_b.bumps.toml`` (sign-off power and ir on run base-7's revision part).
 
@@ -306,7 +306,8 @@ Reading the views
 
 A timing model's clock-to-output and setup values include the tile's own clock insertion,
 so the chip balances its clock to the tile's ``clk`` and ``aclk`` pins, not to registers
-inside. The views of both revisions were built in run base-7.
+inside. The base's views of release 1.2 were built in run base-9, and revision b's views of
+release 1.0 in run base-7.
 
 
 Scan

@@ -322,7 +322,8 @@ something follows the table.
      - this record's commit (ECO script and sign-off configuration); start from base-8
      - 1
      - release 1.1 ECO on base-8's final layout, sign-off of nsol_tile_eco1 (development run,
-       not a clean make signoff); 42 cells, 83 own nets, 292 nets rerouted, route 2,130 s
+       not a clean make signoff); 42 cells, 83 own nets, 292 nets rerouted against the goal's
+       bound of 135 (missed), route 2,130 s
      - +22.0
      - 0
      - +4.5
@@ -334,7 +335,8 @@ something follows the table.
      - as eco1-base; start from base-8's revision part
      - 1
      - release 1.1 ECO on revision b's final layout, sign-off of nsol_tile_b_eco1 (development
-       run); 42 cells, 83 own nets, 299 nets rerouted, route 2,238 s
+       run); 42 cells, 83 own nets, 299 nets rerouted against the goal's bound of 135
+       (missed), route 2,238 s
      - +12.4
      - 0
      - +7.0
@@ -342,3 +344,16 @@ something follows the table.
      - 0
      - 21,505 (56%; sign-off's cell and macro areas)
      - `eco1.rst`
+   * - base-9
+     - ee9d3e8 (stages), c9e077b (sign-off)
+     - 1
+     - release 1.2 sign-off (make final views, then make signoff in the same clean clone,
+       which redid no stage; 2 h 14 min to the views, peak 38.1 GB; SIGNOFF PASS with the
+       lock compared; every project check passes in the run)
+     - +22.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 21,447 (51.2%; sign-off's cell and macro areas)
+     - `base9.rst`

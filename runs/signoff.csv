@@ -1,19 +1,19 @@
 name,figure,value
 nsol_tile,bench_iteration_cycles,2150
 nsol_tile,bench_lanes,1
-nsol_tile,cell_area_um2,11651.3
+nsol_tile,cell_area_um2,11604.3
 nsol_tile,core_area_um2,42309.5
 nsol_tile,die_area_um2,44143.6
 nsol_tile,excepted_endpoints,0
 nsol_tile,exceptions,4
-nsol_tile,hold_slack_ns,0.004567
+nsol_tile,hold_slack_ns,0.003481
 nsol_tile,iteration_cycles_times_lanes,2150
 nsol_tile,period_ns,1.176
-nsol_tile,power_mw,79.9594
-nsol_tile,setup_slack_ns,0.021971
-nsol_tile,synth_cells,76755
-nsol_tile,timed_endpoints,34642
-nsol_tile,wire_length_um,500410
+nsol_tile,power_mw,79.857
+nsol_tile,setup_slack_ns,0.022152
+nsol_tile,synth_cells,77192
+nsol_tile,timed_endpoints,34686
+nsol_tile,wire_length_um,502323
 nsol_tile_b,bench_iteration_cycles,2150
 nsol_tile_b,bench_lanes,1
 nsol_tile_b,cell_area_um2,11655.5

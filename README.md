@@ -9,16 +9,17 @@ exchange until the voltages converge. It then integrates the swing equation of i
 and streams out the results. The block is one flat level on ASAP7 at 850 MHz, with one solver
 lane and 14 SRAM macros.
 
-Release 1.0, both outlines, is signed off: one `make signoff` of commit f021e31 from a clean
-checkout (run base-8) ended in SIGNOFF PASS with every project check passing, and the 56%
-outline revision b in SIGNOFF PASS nsol_tile_b from the base's final database (runs base-7
-and base-8, `runs/base8.rst`, `runs/revision_b.rst`). Release 1.1 adds the IRQ_MASK register,
-one interrupt enable for each sticky status bit, by an ECO on both outlines' release 1.0
-layouts (`eco/`; specification, section Release 1.1). Both ECO databases pass sign-off in development runs on run base-8's layouts (runs
-eco1-base and eco1-b, SIGNOFF PASS nsol_tile_eco1 and nsol_tile_b_eco1, `runs/eco1.rst`), but the clean `make signoff` and `make signoff-b`
-that build them from one commit have not been run, so release 1.1 is not yet signed off.
+Release 1.2 holds IRQ_MASK, one interrupt enable for each sticky status bit, and three
+repairs in the RTL (CAP_END and CONVERGED enter STATUS with STEP_DONE, an AXI access reaches
+the core only after its handshake, and at two lanes the backward pass waits for every lane's
+forward pass). Its base outline is signed off: `make final views` and then `make signoff`
+in one clean clone (run base-9, `runs/base9.rst`) ended in SIGNOFF PASS, the release bars
+passed, and every project check passed. Its outline revision b has not been run yet, so
+release 1.2 as a whole is not signed off. Release 1.0 (both outlines, runs base-7 and base-8)
+is signed off, and release 1.1, which added IRQ_MASK by an ECO on release 1.0's layouts, does
+not ship.
 
-<img src="runs/images/eco1_base_die.png" alt="nsol_tile base outline, release 1.1, with the ECO's cells marked" width="300">
+<img src="runs/images/final_base9.png" alt="nsol_tile base outline, release 1.2, final layout" width="300">
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`,
 notes for chip integration in `doc/integration.rst`, and the plan review in
@@ -38,52 +39,43 @@ of macros) is the die of the base revision:
 
 ## Targets and results
 
-The table gives release 1.1, the two databases that ship: the base outline with the ECO (run
-eco1-base) and revision b with the ECO (run eco1-b), both in `runs/eco1.rst`. Those runs put
-the ECO on run base-8's release 1.0 layouts and judged the results with
-`signoff/nsol_tile_eco1.toml` and `signoff/nsol_tile_b_eco1.toml`; they are not yet the
-clean `make signoff` and `make signoff-b` of one commit (see the open items). Release 1.0's
-figures stay in `runs/base8.rst` and `runs/revision_b.rst`; the ECO moved no figure of the
-base by more than 0.1 ps of slack, 6.8 um2 of cells or 0.011 mW.
+The table gives the base outline of release 1.2 (run base-9). Release 1.0's figures of both
+outlines stay in `runs/base8.rst` and `runs/revision_b.rst`.
 
-| target | specification | base, release 1.1 (run eco1-base) | revision b, release 1.1 (run eco1-b) | source |
-|---|---|---|---|---|
-| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.0 ps at SS, +206.2 ps at TT, +281.8 ps at FF (functional); shift mode +3,912 ps at SS | +12.4 ps at SS, +207.4 ps at TT, +280.2 ps at FF; shift +3,918 ps at SS | sign-off slack; `make timing-reports` |
-| hold | met at SS and FF, 10 ps uncertainty | +17.6 ps at SS, +9.8 ps at TT, +4.5 ps at FF (both modes) | +25.5 ps at SS, +15.3 ps at TT, +7.0 ps at FF | sign-off slack |
-| AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 298.2 ps against clk's 297.0 ps at SS (1.2 ps apart), 4.5 ps apart at FF | 297.1 against 296.1 ps at SS (1.0 ps), 4.9 ps at FF | sign-off clocks, `make timing-reports` |
-| clock slew | 60 ps at TT (ASAP7) | 29.3 ps worst | 27.6 ps | sign-off clocks |
-| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met | met, 20.8 ps | sign-off sdc, clocks |
-| iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1 | same netlist | sign-off bench, goals |
-| lane count | 1 or 2, nearest 50,000 cells | LANES=1: 77,285 cells in the patched netlist | same netlist | `make eco1-synth` |
-| utilization, aspect | 52%, 1.5 | 51.36% of the fixed core (11,658.1 um2 of cells), die 171.56 by 257.31 um | 56.03%, die 157.52 by 257.31 um, 11.0 um2 (0.09%) of cells added to the base's release 1.0 against the 2% allowance | sign-off placement, `make check-layout`, `make check-revision` |
-| SLVT share | at most 35% of cells | 5.5% (4,781 of 86,515) | release 1.0's 5,016 SLVT cells; the ECO's cells are RVT and LVT flops | `make check-layout` |
-| pins | west and east edges only | release 1.0's 459 pins, unchanged (sign-off frozen: ports, pins, pin order, outline) | the same as revision b of release 1.0 (`make check-revision`) | sign-off frozen |
-| signal layers | M1 to M7 | M2 to M7, nothing above (501,560 um of wire) | the same (501,007 um) | sign-off routing |
-| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.09 mV, VSS; VDD 8.49 mV) at 79.97 mW | 1.35% (9.44 mV, VSS) at 80.07 mW | sign-off ir, power; `make ir-maps` |
-| DRC, LVS, routing | no marker | DRC 0 beyond a stock block's, LVS pass, 0 router violations | the same | sign-off drc, lvs, routing |
-| scan | 8 chains, 7 on clk and 1 on aclk | 1,123 (chain 0, with the seven IRQ_MASK flops), 6 x 1,115 or 1,116 and 1 x 137, shift simulation passes | the same chains, shift simulation passes | `make scan-shift` on the chain table traced from each ECO database |
-| bench, coverage, mutants | sign-off bars | pass with the new run `+test=irq_mask`: lines 99.4%, branches 97.9%, mutants 93.3% and 95.0% of control; the 20 faults in `eco/faults/` are all caught | same netlist | sign-off function, `eco/faults.sh` |
-| ECO size | the ECO's own goals | 42 cells added, 2 removed, 0 start cells moved, 292 nets rerouted (83 of the change, the rest moved by the router's repair) | 42, 2, 0 and 299 | sign-off frozen, goals |
-| outline revision at 56% | both revisions signed off | SIGNOFF PASS nsol_tile_eco1 (run eco1-base) | SIGNOFF PASS nsol_tile_b_eco1 (run eco1-b) | sign-off, `make check-revision` |
+| target | specification | base, release 1.2 (run base-9) | source |
+|---|---|---|---|
+| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.2 ps at SS, +190.4 ps at TT, +273.5 ps at FF (functional); shift mode +4,043 ps at SS | sign-off slack; `make timing-reports` |
+| hold | met at SS and FF, 10 ps uncertainty | +17.1 ps at SS, +12.8 ps at TT, +3.5 ps at FF (both modes) | sign-off slack |
+| AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 313.3 ps against clk's 313.7 ps at SS (0.3 ps apart), 4.5 ps apart at FF | sign-off clocks, `make timing-reports` |
+| clock slew | 60 ps at TT (ASAP7) | 47.4 ps worst (the `aclk` flop of `irq`) | sign-off clocks, `make timing-reports` |
+| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met | sign-off sdc, clocks |
+| iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1; 1,328 at LANES=2 (bench, not built) | sign-off bench, goals |
+| lane count | 1 or 2, nearest 50,000 cells | LANES=1: 77,192 cells | `make synth` |
+| utilization, aspect | 52%, 1.5 | 51.23% of the fixed core (11,604 um2 of cells), die 171.56 by 257.31 um | sign-off placement, `make check-layout` |
+| SLVT share | at most 35% of cells | 5.3% (4,580 of 85,783) | `make check-layout` |
+| pins | west and east edges only | 459 pins on M4, release 1.0's places | `make check-layout` |
+| signal layers | M1 to M7 | M2 to M7, nothing above (502,320 um of wire) | sign-off routing |
+| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.12 mV, VSS; VDD 8.54 mV) at 79.86 mW | sign-off ir, power; `make ir-maps` |
+| DRC, LVS, routing | no marker | DRC 0 beyond a stock block's, LVS pass, 0 router violations | sign-off drc, lvs, routing |
+| scan | 8 chains, 7 on clk and 1 on aclk | 6 x 1,117, 1 x 1,116 and 1 x 139 on `aclk`, shift simulation passes | `make scan-shift` |
+| bench, coverage, mutants | sign-off bars | pass: lines 99.6%, branches 98.1%, mutants 93.3% and 95.0% of control (three equivalent survivors) | sign-off function |
+| outline revision at 56% | both revisions signed off | not run for release 1.2 | `make signoff-b` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 ships both outlines with the ECO: the views of `make views_eco1` and `make views_eco1_b`
-(`build/nsol_tile_eco1/views/`, `build/nsol_tile_b_eco1/views/`). Its RTL and bench are
-release 1.0's with the patches in `eco/` applied to a copy (`make eco1-copy`), and the ECO is
-`eco/irq_mask.tcl` on each outline's final database. The pins and LEF views are release
-1.0's. With IRQ_MASK at 0 the tile behaves as release 1.0 at its ports.
+The base passes the release bars: `signoff run signoff/nsol_tile.toml --release`, last in
+run base-9's `make signoff`, ended in `SIGNOFF PASS nsol_tile: 29 passed`, its record check
+comparing the run with `runs/signoff.csv`. The hand-off views of the base are made by
+`make views` (`build/nsol_tile/views/`), its pin table is `doc/pins_base.rst`, and the notes
+for chip integration are `doc/integration.rst`.
 
 ## Release 1.0
 
 Both outlines pass the release bars: `signoff run signoff/nsol_tile.toml --release` and
 `signoff run signoff/nsol_tile_b.toml --release`, run on run base-7's build (commit 193acfb)
 after it, ended in `SIGNOFF PASS nsol_tile: 29 passed` and `SIGNOFF PASS nsol_tile_b: 30
-passed`, the record check comparing each with `runs/signoff.csv`. The hand-off views of each
-outline are made by `make views` (base) and `make views_b` (revision b); their pin tables are
-`doc/pins_base.rst` and `doc/pins_b.rst`, and the notes for chip integration are
-`doc/integration.rst`. Commits after 193acfb change records, documents and the revision's
-committed bump file (its header line) only.
+passed`, the record check comparing each with `runs/signoff.csv` as it stood then. Release
+1.0's views are made by `make views` and `make views_b` at commit 193acfb.
 
 ## Building and testing
 
