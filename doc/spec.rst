@@ -576,8 +576,9 @@ bus grid thinned to 321 lines (seed 20), so that its nested-dissection factors h
 768 off-diagonal entries per pass, or 2,048 entries with the headers. The full mesh would
 need 2,446. The factors have 27 levels, an elimination tree of depth 26 and a longest row
 of 32 entries. The scheduler places each row at the latest level that the rows reading it
-allow, which spreads out the header-only rows. At two lanes that gives 1,309 cycles,
-against 1,370 with every row at its earliest level.
+allow, which spreads out the header-only rows. At two lanes that gives 1,310 cycles,
+against 1,370 with every row at its earliest level. Like the RTL, the model starts the
+previous-voltage prefetch of every lane only after the forward pass of every lane has ended.
 
 The bench measures the iteration from outside as the distance between the first outbound
 boundary words of consecutive iterations, with the exchange partner answering within 8
@@ -598,8 +599,8 @@ lane count read from CONFIG as ``FIGURE lanes N``.
      - 2,132
    * - cycle model (estimate)
      - 2
-     - 1,309
-     - 2,618
+     - 1,310
+     - 2,620
    * - bench, ``+test=workload``
      - 1
      - 2,150
@@ -611,7 +612,19 @@ lane count read from CONFIG as ``FIGURE lanes N``.
 
 The cycle model figures come from ``python3 model/schedule.py``. The bench figures come
 from the workload run under ``signoff run --only bench``, the two-lane one with the top's
-LANES set to 2 (``signoff run --only design,bench``).
+LANES set to 2 (``signoff run --only design,bench``, or ``make bench-two-lanes
+TWO_LANES_TESTS=workload``).
+
+The model comes out 18 cycles short of the bench at both lane counts. At two lanes each
+lane's forward pass and the last backward close end within a cycle of the RTL's, and the
+whole difference comes after the last backward close. The model takes 13 cycles from there
+to the next forward pass, because its injection unit accepts one close per cycle into an
+8-cycle pipeline and it counts 3 cycles from the last injection write to the next pass.
+The RTL takes 31. Its next-injection pipeline accepts a close only every other cycle, so
+the last close waits 10 cycles in its close queue, and it then needs 12 cycles to its
+write. The drain check, the end word, the stop decision and the start of the next
+iteration take another 9 cycles. At one lane the RTL's closes already run 7 to 8 cycles
+behind the model's, which we have not traced, and the tail adds the other 10.
 
 Lane count
 ----------

@@ -362,12 +362,15 @@ def cycle_model(streams, boundary_slots=(), timing=None, inbound=0):
             last_write = t
             port_busy += 1
         else:
+            # A backward close replaces the slot's forward result, which another lane may still
+            # read, so no lane fetches previous voltages before every forward pass has ended.
+            forward_ended = all(forward_closed[l] == len(lane_entries[l][1]) for l in range(lanes))
             candidates = []
             for lane in range(lanes):
                 entries, forward_slots, backward_slots = lane_entries[lane]
                 if rhs_next[lane] < len(forward_slots) and len(rhs_queue[lane]) < timing.rhs_depth:
                     candidates.append((lane, "rhs"))
-                elif (forward_closed[lane] == len(forward_slots) and saves_pending[lane] == 0
+                elif (forward_ended and saves_pending[lane] == 0
                       and prev_next[lane] < len(backward_slots) and len(prev_queue[lane]) < timing.prev_depth):
                     candidates.append((lane, "prev"))
             if candidates:

@@ -153,6 +153,22 @@ def test_schedule_one_lane():
     assert sched.figures["iteration_cycles"] <= 3200
 
 
+def check_turn(figures):
+    forward, backward = figures["close_edge"]
+    last_forward = max(forward.values())
+    early = sorted(slot for slot, edge in backward.items() if edge <= last_forward)
+    assert not early, "backward rows %s close by edge %d, the last forward close" % (early, last_forward)
+
+
+def test_two_lane_turn():
+    """No backward row closes before the forward pass of every lane has ended."""
+    check_turn(context(2).workload_schedule.figures)
+    system = generate.case_pass_turn(context(2))[0]
+    unit = system.make_tile()
+    unit.prepare()
+    check_turn(unit.timing)
+
+
 def test_stream_words_round_trip():
     sched = context(2).workload_schedule
     forward, backward = schedule.parse_stream(sched.streams[1])

@@ -129,9 +129,10 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
   is latched at the end word and ITERATION_CYCLES at the decision, so during the inbound
   phase the two describe different iterations. Both follow from writes and reads during a
   step, whose timing the interface specification leaves free.
-- The reference model's cycle model (`model/schedule.py`) still starts a lane's previous
-  voltage reads after the lane's own forward pass, so its two-lane estimate (1,309 cycles)
-  predates the repair of the pass turn. The bench measures 1,328.
+- The reference model's cycle model (`model/schedule.py`) gives 1,310 cycles per iteration
+  at two lanes against the bench's 1,328, and 2,132 against 2,150 at one lane. It makes the
+  injection tail after the last backward close too short, since it takes a close every
+  cycle where the RTL takes one every other cycle (specification, section Throughput).
 - Hold buffers: 2,082 after the clock tree stage of base-6 (2,519 in base-5), of which about
   1,000 serve the macros' 50 ps hold time on their input pins, 520 shift paths and 440 input
   port paths (`make hold-breakdown`, `runs/base5.rst`). Sign-off reads 75.2 ps of clock skew;
