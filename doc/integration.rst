@@ -37,23 +37,24 @@ only the east-side connections move, by the width that the die loses.
      - 52%
      - ``build/nsol_tile/views/``
    * - b
-     - 157.518 x 257.310
-     - 153.198 x 252.990
-     - 56.01%
+     - 157.194 x 257.310
+     - 152.874 x 252.990
+     - 56.00%
      - ``build/nsol_tile_b/views/``
 
 The base outline is fixed. The core sits 2.16 um inside the die on every side. The width of
-revision b follows from the signed-off base's final cell area (11,651.3 um2 of cells,
-9,842.5 um2 of macros and 212.3 um2 of taps in the narrower rows fill 56.01% of a core
-153.198 um wide); the figures come from the floorplan of run base-7's revision part, of
-release 1.0. Between the two outlines:
+revision b follows from the signed-off base's final cell area (11,604.3 um2 of cells,
+9,842.5 um2 of macros and 212.3 um2 of taps in the narrower rows fill 56.00% of a core
+152.874 um wide); the figures come from the floorplan of run base-9's revision part, of
+release 1.2. Release 1.0's revision b, from a base with 47 um2 more cells, was 0.324 um
+wider. Between the two outlines:
 
-- the die loses 14.040 um on the east; its height, its west edge and all 252 west pins stay
+- the die loses 14.364 um on the east; its height, its west edge and all 252 west pins stay
   exactly where they are;
-- the east column of macros and the 207 east pins move 14.040 um west; the pins keep their
+- the east column of macros and the 207 east pins move 14.364 um west; the pins keep their
   order, layer and y positions;
-- the spine of register files moves 7.020 um west, and the north pair of memories (injection
-  and machine states) 10.584 um, so that most of the loss falls on the lightly used
+- the spine of register files moves 7.182 um west, and the north pair of memories (injection
+  and machine states) 10.098 um, so that most of the loss falls on the lightly used
   north-west channel (specification, section Outline revision);
 - the logic is placed again from the base's placement, each cell keeping its share of its
   channel, and the base's clock trees, sizes and hold buffers are kept.
@@ -109,10 +110,12 @@ of release 1.2 (``make timing-reports`` on run base-9, functional mode, in ps):
      - 187.6
      - -4.5
 
-On revision b of release 1.0 (run base-7's revision part, ``make timing-reports``, equal to
-sign-off within 0.05 ps) the trees keep the base's structure on the new placement: ``clk`` 295.7, 223.3 and
-181.8 ps and ``aclk`` 297.1, 221.7 and 177.2 ps at SS, TT and FF (``aclk`` minus ``clk``
-+1.4, -1.6 and -4.6 ps).
+On revision b of release 1.2 (run base-9's revision part, ``make timing-reports``) the
+trees keep the base's structure on the new placement: ``clk`` 308.2, 231.7 and 188.0 ps and
+``aclk`` 314.9, 235.5 and 188.8 ps at SS, TT and FF (``aclk`` minus ``clk`` +6.7, +3.8 and
++0.9 ps). The ECO stage tries to narrow an offset above 2 ps at SS by moving the
+``aclk`` tree's match buffers to another threshold voltage. Here the first swap did not
+narrow the 6.7 ps, so the stage kept the buffers as they were.
 
 The trees are matched at SS. Their difference at any corner stays inside the tile's
 constraints, which already hold the 20 ps pin alignment as inter-clock uncertainty, so the
@@ -122,8 +125,8 @@ corner's model is written in a session of its own (``make views``), so the FF mo
 fast-corner delays only.
 
 Hold inside the tile is +3.5 ps at FF on the base outline of release 1.2 (sign-off, run
-base-9) and was +6.6 ps on revision b of release 1.0 (run base-7), on shift paths into scan
-inputs. The block's timing was not run flat
+base-9), on a shift path into a scan input, and +6.4 ps on revision b (run base-9's revision
+part), on a register write path of the AXI slave. The block's timing was not run flat
 inside a chip here; a flat run at the chip level, with the tile's SPEF, is the check that these
 figures hold there, since the chip's clock network and loads at the tile's pins can move
 them.
@@ -229,9 +232,10 @@ On the base outline of release 1.2 the workload drew 79.86 mW at TT, 60.9 mW of 
 macros and 18.9 mW in the standard cells, and the worst static drop was 1.30% (9.12 mV on
 VSS; VDD 8.54 mV, 1.22%) (sign-off power and ir on run base-9, maps by ``make ir-maps``; the
 SRAM and register file views are typical-only models, so the macro share is an estimate).
-Revision b of release 1.0 drew 80.06 mW at TT with a worst drop of 1.35% (9.44 mV on VSS; VDD 8.72 mV, 1.25%), from
-the same bump pattern counted from its own lower left corner, 45 feed points a rail in
-``signoff/nsol_tile_b.bumps.toml`` (sign-off power and ir on run base-7's revision part).
+Revision b of release 1.2 drew 79.92 mW at TT with a worst drop of 1.35% (9.47 mV on VSS;
+VDD 8.76 mV, 1.25%), from the same bump pattern counted from its own lower left corner, 45
+feed points a rail in ``signoff/nsol_tile_b.bumps.toml`` (sign-off power and ir on run
+base-9's revision part).
 
 
 Pins and routing
@@ -306,8 +310,7 @@ Reading the views
 
 A timing model's clock-to-output and setup values include the tile's own clock insertion,
 so the chip balances its clock to the tile's ``clk`` and ``aclk`` pins, not to registers
-inside. The base's views of release 1.2 were built in run base-9, and revision b's views of
-release 1.0 in run base-7.
+inside. The views of release 1.2 were built in run base-9 and its revision part.
 
 
 Scan

@@ -1116,11 +1116,13 @@ legalizes from there. Cells keep their order along each row, and a path changes 
 squeeze of the channels that it crosses, by the legalizer's moves, and by the repair of what
 the new placement breaks.
 
-From the signed-off base (run base-7: 11,651.3 um2 of cells, 9,842.5 um2 of macros, and
-212.3 um2 of taps in the narrower rows) the core is 153.198 um wide on the site grid, 14.040 um
-narrower than the base's, and the die 157.518 by 257.310 um; the north pair's share of the
-shift is 10.584 um. The revision's repair added 56 cells, 4.1 um2 or 0.04% of the base's
-cell area, against the 2% allowance (run base-7's revision part, ``make check-revision``).
+From the signed-off base of release 1.2 (run base-9: 11,604.3 um2 of cells, 9,842.5 um2 of
+macros, and 212.3 um2 of taps in the narrower rows) the core is 152.874 um wide on the site
+grid, 14.364 um narrower than the base's, and the die 157.194 by 257.310 um. The north
+pair's share of the shift is 10.098 um. The revision's repair added 94 cells, 7.6 um2 or
+0.07% of the base's cell area, against the 2% allowance (run base-9's revision part,
+``make check-revision``). Release 1.0's revision b (run base-7's revision part) was 0.324 um
+wider, since its base had 47 um2 more cells.
 
 
 Interrupt enables

@@ -151,8 +151,123 @@ worst hold path a shift path into an SI pin.
 
 The final layout is ``images/final_base9.png``.
 
+The revision after it
+=====================
+
+Revision b was built from this run's final database with ``make final_b views_b
+NUM_THREADS=8 ROUTE_THREADS=12`` at commit d3d0e74 in the same clone and build folder,
+started at 16:21 UTC on 25 December, with no other flow job on the machine. It ended with
+exit status 0 after 1 h 20 min 24 s, with a peak of 35.1 GB. ``make bumps-b`` then wrote
+``signoff/nsol_tile_b.bumps.toml`` again with no change (45 feed points on each rail), and
+``make pin-tables`` wrote ``doc/pins_b.rst`` for the new width. ``make signoff-b`` with the
+same threads, also at d3d0e74, found every stage's stamp unchanged and ran the sign-off
+command, the revision's checks and the release bars. It ended with exit status 0 after
+36 min 9 s, with a peak of 13.8 GB.
+
+The revision's width follows from this run's cell area, which is 47 um2 smaller than
+release 1.0's, so the die is 0.324 um narrower than release 1.0's revision b::
+
+  base cells                11604.3 um2 (85783 cells, fill and taps removed)
+  width round 3            152.874 um = (21446.9 + 212.3 um2 taps) / (0.56 x 252.99 um), on the site grid
+  die                     157.194 x 257.31 um
+  east edge shift         -14.364 um, spine -7.182 um
+  north pair shift        -10.098 um: fullest band 15.58 um of 27.93 um west, 20.58 um of 27.87 um east
+  utilization             56.00%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - floorplan, placement, global route
+     - 11.6 s, 129.6 s, 582.3 s
+     - 207 east pins moved by -14.364 um; no overflow; 18 hold buffers in global route's
+       repair
+   * - detailed route
+     - 3,744.1 s
+     - 0 violations; setup +5.62 ps at SS, hold +6.41 ps at FF in the flow's session
+   * - ECO
+     - 123.3 s
+     - ``aclk`` offset 6.7 ps at SS before and after matching; no endpoint below its
+       margin, so 0 cells changed and no net routed again
+   * - final
+     - 11.5 s
+     -
+
+Sign-off (``signoff run signoff/nsol_tile_b.toml -j 8 --record``)::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 33 s
+  PASS  structure    7 of 7 items passed, 36 s
+  PASS  crossings    3 of 3 items passed, 70 s
+  PASS  bench        16 of 16 items passed, 71 s
+  PASS  design       14 of 14 items passed, 85 s
+  PASS  equiv        6 of 6 items passed, 98 s
+  PASS  coverage     3 of 3 items passed, 121 s
+  PASS  placement    4 of 4 items passed, 156 s
+  PASS  frozen       3 of 3 items passed, 182 s
+  PASS  grid         7 of 7 items passed, 195 s
+  PASS  parasitics   3 of 3 items passed, 261 s
+  PASS  electrical   13 of 13 items passed, 262 s
+  PASS  slack        36 of 36 items passed, 263 s
+  PASS  corners      11 of 11 items passed, 263 s
+  PASS  lvs          7 of 7 items passed, 282 s
+  PASS  exceptions   3 of 3 items passed, 480 s
+  PASS  constrained  19 of 19 items passed, 480 s
+  PASS  clocks       16 of 16 items passed, 480 s
+  PASS  sdc          21 of 21 items passed, 481 s
+  PASS  power        4 of 4 items passed, 547 s
+  PASS  macros       15 of 15 items passed, 604 s
+  PASS  routing      6 of 6 items passed, 709 s
+  PASS  ir           2 of 2 items passed, 734 s
+  PASS  gatesim      24 of 24 items passed, 776 s
+  PASS  rtl          6 of 6 items passed, 780 s
+  PASS  mutants      2 of 2 items passed, 836 s
+  PASS  drc          3 of 3 items passed, 906 s
+  PASS  goals        2 of 2 items passed, 0 s
+  figures: bench_lanes=1 bench_iteration_cycles=2150 synth_cells=77192 die_area_um2=40448
+    core_area_um2=38676 cell_area_um2=11612 wire_length_um=4.9705e+05 power_mw=79.921
+    period_ns=1.176 setup_slack_ns=0.005621 hold_slack_ns=0.006408 timed_endpoints=34686
+    exceptions=4 excepted_endpoints=0 iteration_cycles_times_lanes=2150
+  SIGNOFF PASS nsol_tile_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Worst paths from sign-off's slack check (ns)::
+
+  setup/func/SS 0.005621  u_injection.u_port.g_lane[0].u_close_queue.read_pointer[1]$_SDFFE_PN0P_/QN to u_injection.u_port.inj_wdata[47]$_DFF_P_/D
+  hold/func/SS  0.023414  u_injection.u_integrator.product_sum[9]$_DFF_P_/QN to u_injection.u_integrator.operand_a[19]$_DFF_P_/SI
+  hold/func/FF  0.006408  u_axi.request_wdata[14]$_DFFE_PP_/QN to u_sequencer.angle_gain[14]$_SDFFE_PN0P_/D
+  output_hold/func/FF 0.034635  u_result_port.result_data[35]$_DFFE_PP_/QN to result_data[35]
+
+The revision's worst setup path runs from the close queue's read pointer into the injection
+write data, not through the entry multiplier as in the base. The ECO stage found no setup or
+hold endpoint below its margin and left the path as routed.
+
+The revision's checks in the same command all passed: ``make timing-reports`` (below),
+``ir-maps`` (VSS 9.47 mV, 1.35%; VDD 8.76 mV, 1.25%), ``bumps-b-check`` (no difference from
+``signoff/nsol_tile_b.bumps.toml``), ``check-revision`` (``check_revision: all passed``,
+utilization 56.02%, SLVT 4,808 of 85,874 cells or 5.6%, 459 pins on their edges) and
+``scan-shift`` on the revision's netlist (``SCAN PASS``, chains of 1,117, 1,116 and 139 flops
+as in the base)::
+
+  summary mode func corner FF setup_ps 279.3 tns_ps 0.0 hold_ps 6.4 clk_insertion_ps 188.0 aclk_insertion_ps 188.8 aclk_offset_ps 0.9 clock_slew_ps 46.0 clock_slew_over 0
+  summary mode func corner SS setup_ps 5.6 tns_ps 0.0 hold_ps 23.4 clk_insertion_ps 308.2 aclk_insertion_ps 314.9 aclk_offset_ps 6.7 clock_slew_ps 48.4 clock_slew_over 0
+  summary mode func corner TT setup_ps 196.1 tns_ps 0.0 hold_ps 13.8 clk_insertion_ps 231.7 aclk_insertion_ps 235.5 aclk_offset_ps 3.8 clock_slew_ps 45.8 clock_slew_over 0
+  summary mode shift corner SS setup_ps 4026.0 tns_ps 0.0 hold_ps 23.4 ...
+
+The release bars, last in ``make signoff-b`` (``signoff run signoff/nsol_tile_b.toml
+--release -j 8 --out build/signoff/nsol_tile_b_release``)::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS nsol_tile_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Against release 1.0's revision b (run base-8's revision part), setup is 6.6 ps lower (+5.62
+against +12.24 ps), hold at FF 0.2 ps lower (+6.41 against +6.60 ps), cell area 44 um2
+smaller, power 0.14 mW lower (79.92 against 80.06 mW) and the worst drop the same (1.35%).
+``runs/signoff.csv`` as ``make signoff-b`` rewrote it is committed with this record, and the
+revision's final layout is ``images/final_b9.png``.
+
 Not run
 =======
 
-Revision b of release 1.2 (``make signoff-b`` from this run's final database) was not run,
-nor ``make slack-residual`` on this build.
+``make slack-residual`` was not run on either outline of this build.

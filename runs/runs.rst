@@ -357,3 +357,17 @@ something follows the table.
      - 0
      - 21,447 (51.2%; sign-off's cell and macro areas)
      - `base9.rst`
+   * - base-9, revision part
+     - d3d0e74
+     - 1
+     - release 1.2 revision sign-off (make final_b views_b, then make signoff-b in the same
+       clone, which redid no stage; 1 h 20 min to the views, peak 35.1 GB; SIGNOFF PASS
+       nsol_tile_b with the lock compared; check-revision, bumps-b-check and scan-shift pass
+       in the run)
+     - +5.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 21,455 (56%; sign-off's cell and macro areas)
+     - `base9.rst`

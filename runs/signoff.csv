@@ -16,19 +16,19 @@ nsol_tile,timed_endpoints,34686
 nsol_tile,wire_length_um,502323
 nsol_tile_b,bench_iteration_cycles,2150
 nsol_tile_b,bench_lanes,1
-nsol_tile_b,cell_area_um2,11655.5
-nsol_tile_b,core_area_um2,38757.6
-nsol_tile_b,die_area_um2,40531
+nsol_tile_b,cell_area_um2,11612.1
+nsol_tile_b,core_area_um2,38675.6
+nsol_tile_b,die_area_um2,40447.6
 nsol_tile_b,excepted_endpoints,0
 nsol_tile_b,exceptions,4
-nsol_tile_b,hold_slack_ns,0.006595
+nsol_tile_b,hold_slack_ns,0.006408
 nsol_tile_b,iteration_cycles_times_lanes,2150
 nsol_tile_b,period_ns,1.176
-nsol_tile_b,power_mw,80.0578
-nsol_tile_b,setup_slack_ns,0.012241
-nsol_tile_b,synth_cells,76755
-nsol_tile_b,timed_endpoints,34642
-nsol_tile_b,wire_length_um,499860
+nsol_tile_b,power_mw,79.9211
+nsol_tile_b,setup_slack_ns,0.005621
+nsol_tile_b,synth_cells,77192
+nsol_tile_b,timed_endpoints,34686
+nsol_tile_b,wire_length_um,497052
 nsol_tile_b_eco1,bench_iteration_cycles,2150
 nsol_tile_b_eco1,bench_lanes,1
 nsol_tile_b_eco1,cell_area_um2,11662.3

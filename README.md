@@ -12,12 +12,12 @@ lane and 14 SRAM macros.
 Release 1.2 holds IRQ_MASK, one interrupt enable for each sticky status bit, and three
 repairs in the RTL (CAP_END and CONVERGED enter STATUS with STEP_DONE, an AXI access reaches
 the core only after its handshake, and at two lanes the backward pass waits for every lane's
-forward pass). Its base outline is signed off: `make final views` and then `make signoff`
-in one clean clone (run base-9, `runs/base9.rst`) ended in SIGNOFF PASS, the release bars
-passed, and every project check passed. Its outline revision b has not been run yet, so
-release 1.2 as a whole is not signed off. Release 1.0 (both outlines, runs base-7 and base-8)
-is signed off, and release 1.1, which added IRQ_MASK by an ECO on release 1.0's layouts, does
-not ship.
+forward pass). Both of its outlines are signed off. `make final views` and then `make
+signoff` in one clean clone (run base-9, `runs/base9.rst`) ended in SIGNOFF PASS for the
+base, and `make final_b views_b` and then `make signoff-b` in the same clone for revision b.
+The release bars passed for both, and so did every project check in those commands. Release 1.0 (both
+outlines, runs base-7 and base-8) is signed off as well, and release 1.1, which added
+IRQ_MASK by an ECO on release 1.0's layouts, does not ship.
 
 <img src="runs/images/final_base9.png" alt="nsol_tile base outline, release 1.2, final layout" width="300">
 
@@ -39,35 +39,38 @@ of macros) is the die of the base revision:
 
 ## Targets and results
 
-The table gives the base outline of release 1.2 (run base-9). Release 1.0's figures of both
-outlines stay in `runs/base8.rst` and `runs/revision_b.rst`.
+The table gives both outlines of release 1.2 (run base-9 and its revision part). Release
+1.0's figures stay in `runs/base8.rst` and `runs/revision_b.rst`.
 
-| target | specification | base, release 1.2 (run base-9) | source |
-|---|---|---|---|
-| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.2 ps at SS, +190.4 ps at TT, +273.5 ps at FF (functional); shift mode +4,043 ps at SS | sign-off slack; `make timing-reports` |
-| hold | met at SS and FF, 10 ps uncertainty | +17.1 ps at SS, +12.8 ps at TT, +3.5 ps at FF (both modes) | sign-off slack |
-| AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 313.3 ps against clk's 313.7 ps at SS (0.3 ps apart), 4.5 ps apart at FF | sign-off clocks, `make timing-reports` |
-| clock slew | 60 ps at TT (ASAP7) | 47.4 ps worst (the `aclk` flop of `irq`) | sign-off clocks, `make timing-reports` |
-| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met | sign-off sdc, clocks |
-| iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1; 1,328 at LANES=2 (bench, not built) | sign-off bench, goals |
-| lane count | 1 or 2, nearest 50,000 cells | LANES=1: 77,192 cells | `make synth` |
-| utilization, aspect | 52%, 1.5 | 51.23% of the fixed core (11,604 um2 of cells), die 171.56 by 257.31 um | sign-off placement, `make check-layout` |
-| SLVT share | at most 35% of cells | 5.3% (4,580 of 85,783) | `make check-layout` |
-| pins | west and east edges only | 459 pins on M4, release 1.0's places | `make check-layout` |
-| signal layers | M1 to M7 | M2 to M7, nothing above (502,320 um of wire) | sign-off routing |
-| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.12 mV, VSS; VDD 8.54 mV) at 79.86 mW | sign-off ir, power; `make ir-maps` |
-| DRC, LVS, routing | no marker | DRC 0 beyond a stock block's, LVS pass, 0 router violations | sign-off drc, lvs, routing |
-| scan | 8 chains, 7 on clk and 1 on aclk | 6 x 1,117, 1 x 1,116 and 1 x 139 on `aclk`, shift simulation passes | `make scan-shift` |
-| bench, coverage, mutants | sign-off bars | pass: lines 99.6%, branches 98.1%, mutants 93.3% and 95.0% of control (three equivalent survivors) | sign-off function |
-| outline revision at 56% | both revisions signed off | not run for release 1.2 | `make signoff-b` |
+| target | specification | base (run base-9) | revision b (run base-9, revision part) | source |
+|---|---|---|---|---|
+| core clock | 1.176 ns (850 MHz) at SS | setup slack +22.2 ps at SS, +190.4 ps at TT, +273.5 ps at FF (functional); shift mode +4,043 ps at SS | +5.6 ps at SS, +196.1 ps at TT, +279.3 ps at FF; shift mode +4,026 ps at SS | sign-off slack; `make timing-reports` |
+| hold | met at SS and FF, 10 ps uncertainty | +17.1 ps at SS, +12.8 ps at TT, +3.5 ps at FF (both modes) | +23.4 ps at SS, +13.8 ps at TT, +6.4 ps at FF | sign-off slack |
+| AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 313.3 ps against clk's 313.7 ps at SS (0.3 ps apart), 4.5 ps apart at FF | 314.9 ps against 308.2 ps at SS (6.7 ps apart), 0.9 ps apart at FF | sign-off clocks, `make timing-reports` |
+| clock slew | 60 ps at TT (ASAP7) | 47.4 ps worst (the `aclk` flop of `irq`) | 45.8 ps worst | sign-off clocks, `make timing-reports` |
+| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met | met | sign-off sdc, clocks |
+| iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1; 1,328 at LANES=2 (bench, not built) | same netlist | sign-off bench, goals |
+| lane count | 1 or 2, nearest 50,000 cells | LANES=1: 77,192 cells | same netlist | `make synth` |
+| utilization, aspect | 52%, 1.5 (base); 56% (revision b) | 51.23% of the fixed core (11,604 um2 of cells), die 171.56 by 257.31 um | 56.02% (11,612 um2 of cells), die 157.19 by 257.31 um | sign-off placement, `make check-layout`, `make check-revision` |
+| SLVT share | at most 35% of cells | 5.3% (4,580 of 85,783) | 5.6% (4,808 of 85,874) | `make check-layout`, `make check-revision` |
+| pins | west and east edges only | 459 pins on M4, release 1.0's places | 459 pins on M4, east pins 14.364 um west of the base's | `make check-layout`, `make check-revision` |
+| signal layers | M1 to M7 | M2 to M7, nothing above (502,323 um of wire) | M2 to M7 (497,052 um) | sign-off routing |
+| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.12 mV, VSS; VDD 8.54 mV) at 79.86 mW | 1.35% (9.47 mV, VSS; VDD 8.76 mV) at 79.92 mW | sign-off ir, power; `make ir-maps` |
+| DRC, LVS, routing | no marker | DRC 0 beyond a stock block's, LVS pass, 0 router violations | the same | sign-off drc, lvs, routing |
+| scan | 8 chains, 7 on clk and 1 on aclk | 6 x 1,117, 1 x 1,116 and 1 x 139 on `aclk`, shift simulation passes | the same chains, shift simulation passes | `make scan-shift` |
+| bench, coverage, mutants | sign-off bars | pass: lines 99.6%, branches 98.1%, mutants 93.3% and 95.0% of control (three equivalent survivors) | the same | sign-off function |
 
 ## Release 1.2
 
-The base passes the release bars: `signoff run signoff/nsol_tile.toml --release`, last in
-run base-9's `make signoff`, ended in `SIGNOFF PASS nsol_tile: 29 passed`, its record check
-comparing the run with `runs/signoff.csv`. The hand-off views of the base are made by
-`make views` (`build/nsol_tile/views/`), its pin table is `doc/pins_base.rst`, and the notes
-for chip integration are `doc/integration.rst`.
+Both outlines pass the release bars. `signoff run signoff/nsol_tile.toml --release`, last in
+run base-9's `make signoff`, ended in `SIGNOFF PASS nsol_tile: 29 passed`, and `signoff run
+signoff/nsol_tile_b.toml --release`, last in its `make signoff-b`, in `SIGNOFF PASS
+nsol_tile_b: 30 passed`, each record check comparing the run with `runs/signoff.csv`. The
+hand-off views are made by `make views` (`build/nsol_tile/views/`) and `make views_b`
+(`build/nsol_tile_b/views/`), the pin tables are `doc/pins_base.rst` and `doc/pins_b.rst`,
+and the notes for chip integration are `doc/integration.rst`.
+
+<img src="runs/images/final_b9.png" alt="nsol_tile revision b, release 1.2, final layout" width="280">
 
 ## Release 1.0
 
@@ -116,8 +119,6 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 
 ## Open items
 
-- Revision b of release 1.2 has not been run. `make signoff-b` (about three hours) builds it
-  from the base's final database, and until it passes release 1.2 is not signed off.
 - Three mutants of sign-off's draw survive the bench. Each is equivalent by an argument from
   the RTL that simulation bears out but no formal proof covers (specification, section
   Mutants).
