@@ -139,7 +139,7 @@ signoff-early: $(BUILD_DIR)/global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb -j $(NUM_THREADS)
 
 # the test command: model, sign-off of the sources, flow through global placement with its checks
-test: test-model signoff-function random-start bench-two-lanes pin-table-bad ir-map-bad slack-residual-bad \
+test: test-model signoff-function random-start bench-two-lanes bench-queue-error pin-table-bad ir-map-bad slack-residual-bad \
   ci-flow signoff-early
 
 ci: test

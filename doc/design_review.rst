@@ -297,9 +297,16 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - done
    * - 26
      - QUEUE_ERROR cannot be set through the ports (the queue's reserve covers every row in
-       flight), so IRQ_MASK[4]'s path onto ``irq`` is not tested by a real event.
+       flight), so IRQ_MASK[4]'s path onto ``irq`` cannot be tested by a real event.
      - minor
-     - None in the design. IRQ_MASK[4] is tested by read-back and by ``irq`` staying low
-       while nothing is set; a fault that keeps bit 4 from raising ``irq`` survives.
-     - ``+test=irq_mask``, sign-off mutants
-     - open, listed in the README
+     - None in the design. The bench forces the close queue's overflow in the injection
+       unit for one ``clk`` cycle, so that QUEUE_ERROR takes its real path from there to
+       ``irq``. It checks that the bit is set alone and stays set, that only a write of 1
+       or a core reset clears it, and that ``irq`` follows IRQ_MASK[4] whichever way the
+       mask changes while the bit is set. The forced net exists only in the RTL, so the
+       force is compiled only by ``make bench-queue-error``.
+     - ``make bench-queue-error`` (``+test=irq_mask`` with the force, Verilator on the
+       RTL), ``make bench-queue-error-bad`` (IRQ_MASK[4] left out of the interrupt request)
+     - the run passes and the copy without IRQ_MASK[4] fails with 6 errors. Sign-off's
+       bench, gate-level and mutant runs leave the force out, so a mutant on this path can
+       still survive them.

@@ -4,7 +4,8 @@ SIMS_DIR ?= build/sims
 SCAN_DB ?= $(BUILD_DIR)/final.odb
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad random-start random-start-bad bench-two-lanes
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad random-start random-start-bad bench-two-lanes \
+  bench-queue-error bench-queue-error-bad
 
 four-state:
 	scripts/four_state.sh $(SIMS_DIR)/four_state
@@ -98,3 +99,39 @@ bench-two-lanes:
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Testbench run irq_mask with QUEUE_ERROR forced inside the injection unit. The bench names an
+# RTL net for it, which no netlist has, so only this build defines TB_FORCE_QUEUE_ERROR, and
+# sign-off's bench, gate-level and mutant runs leave the force out. The run must also report
+# both forces, so that a build without the define fails.
+QUEUE_ERROR_DIR = $(SIMS_DIR)/queue_error
+
+define queue_error_run
+	verilator --binary --timing --assert -Wno-fatal -j 4 -DTB_FORCE_QUEUE_ERROR -Mdir $(1)/obj \
+	  --top-module nsol_tile_tb -o nsol_tile_tb $(2) $(RANDOM_START_BENCH) > $(1)/build.log 2>&1 \
+	  || { grep -m 10 '^%Error' $(1)/build.log || tail -20 $(1)/build.log; exit 1; }
+	@log=$(1)/irq_mask.log; \
+	status=0; \
+	timeout 120 $(1)/obj/nsol_tile_tb +test=irq_mask +period_ns=1.176 > $$log 2>&1 || status=$$?; \
+	forces=$$(grep -c '^INFO QUEUE_ERROR forced' $$log || true); \
+	if [ $$status -eq 0 ] && [ $$forces -eq 2 ] && grep -q '^BENCH PASS' $$log && \
+	   ! grep -q -E 'Assertion failed|BENCH FAIL|^ERROR|%Error' $$log; then \
+	  echo "bench-queue-error: irq_mask with $$forces forces: pass"; \
+	else \
+	  echo "bench-queue-error: irq_mask with $$forces forces: FAIL (exit $$status), log in $$log"; \
+	  grep -m 12 -E 'Assertion failed|BENCH FAIL|^ERROR|%Error' $$log || true; \
+	  exit 1; \
+	fi
+endef
+
+bench-queue-error:
+	@mkdir -p $(QUEUE_ERROR_DIR)
+	$(call queue_error_run,$(QUEUE_ERROR_DIR),$(RANDOM_START_RTL))
+
+# Expected to fail: the sequencer's copy leaves IRQ_MASK[4] out of the interrupt request.
+bench-queue-error-bad:
+	@mkdir -p $(QUEUE_ERROR_DIR)_bad
+	sed 's/{irq_mask\[7:2\], irq_mask\[1\] || irq_enable}/{irq_mask[7:5], 1'"'"'b0, irq_mask[3:2], irq_mask[1] || irq_enable}/' \
+	  rtl/nsol_sequencer.v > $(QUEUE_ERROR_DIR)_bad/nsol_sequencer.v
+	grep -q "{irq_mask\[7:5\], 1'b0, irq_mask\[3:2\]" $(QUEUE_ERROR_DIR)_bad/nsol_sequencer.v
+	$(call queue_error_run,$(QUEUE_ERROR_DIR)_bad,$(subst rtl/nsol_sequencer.v,$(QUEUE_ERROR_DIR)_bad/nsol_sequencer.v,$(RANDOM_START_RTL)))

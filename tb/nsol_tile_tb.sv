@@ -2780,10 +2780,26 @@ module nsol_tile_tb;
     wait_status_bit(STATUS_LOAD_ERROR, 1'b1, 8, $sformatf("LOAD_ERROR after a target %0d beat", target));
   endtask
 
+`ifdef TB_FORCE_QUEUE_ERROR
+  // Forces the close queue's overflow for one clk cycle, because no close queue overflows
+  // through the ports. The net exists only in the RTL, since synthesis flattens the tile, so
+  // the reference is compiled only with TB_FORCE_QUEUE_ERROR (make bench-queue-error).
+  task automatic pulse_queue_error();
+    @(negedge clk);
+    force dut.u_injection.u_port.close_overflow = '1;
+    @(negedge clk);
+    release dut.u_injection.u_port.close_overflow;
+    $display("INFO QUEUE_ERROR forced for one clk cycle at cycle %0d", cycle);
+  endtask
+`endif
+
   task automatic test_irq_mask();
     logic [31:0] value;
     logic [31:0] step_bits;
     logic [1:0]  response;
+`ifdef TB_FORCE_QUEUE_ERROR
+    logic [31:0] bit_mask;
+`endif
     bit          dropped;
     bit          reached;
 
@@ -2996,6 +3012,73 @@ module nsol_tile_tb;
     expect_register(12'h030, 32'h0, "the word after IRQ_MASK");
     reg_write(ADDR_STATUS, 32'hFFFFFFFF);
     check_irq(1'b0, "after every STATUS bit is cleared");
+
+`ifdef TB_FORCE_QUEUE_ERROR
+    // QUEUE_ERROR with every enable but its own
+    bit_mask = 32'd1 << STATUS_QUEUE_ERROR;
+    reg_write(ADDR_CONTROL, 32'h2);
+    reg_write(ADDR_IRQ_MASK, IRQ_MASK_FIELD & ~bit_mask);
+    expect_sticky(32'h0, "before QUEUE_ERROR is forced");
+    check_irq(1'b0, "before QUEUE_ERROR is forced");
+    pulse_queue_error();
+    wait_status_bit(STATUS_QUEUE_ERROR, 1'b1, 8, "QUEUE_ERROR after a dropped row close");
+    expect_sticky(bit_mask, "QUEUE_ERROR alone");
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_BUSY] !== 1'b0)
+      fail($sformatf("BUSY set by a dropped row close (STATUS %h)", value));
+    check_irq(1'b0, "with QUEUE_ERROR set and every enable but its own");
+
+    // sticky after the condition has gone
+    repeat (200)
+      @(negedge clk);
+    expect_sticky(bit_mask, "QUEUE_ERROR 200 cycles after the dropped row close");
+    reg_write(ADDR_STATUS, STICKY_BITS & ~bit_mask);
+    expect_sticky(bit_mask, "QUEUE_ERROR after writing 1 to every other sticky bit");
+
+    // irq follows IRQ_MASK[4] while the bit stays set
+    reg_write(ADDR_IRQ_MASK, bit_mask);
+    check_irq(1'b1, "with QUEUE_ERROR set and IRQ_MASK[4] written to 1");
+    reg_write(ADDR_IRQ_MASK, 32'h0);
+    check_irq(1'b0, "with QUEUE_ERROR set and IRQ_MASK[4] written to 0");
+    reg_write(ADDR_IRQ_MASK, IRQ_MASK_FIELD);
+    check_irq(1'b1, "with QUEUE_ERROR set and every enable");
+    reg_write(ADDR_IRQ_MASK, IRQ_MASK_FIELD & ~bit_mask);
+    check_irq(1'b0, "with QUEUE_ERROR set and IRQ_MASK[4] cleared from every enable");
+    reg_write(ADDR_CONTROL, 32'h0);
+    reg_write(ADDR_IRQ_MASK, bit_mask);
+    check_irq(1'b1, "with QUEUE_ERROR set, IRQ_MASK[4] alone and IRQ_ENABLE clear");
+    expect_sticky(bit_mask, "QUEUE_ERROR after the IRQ_MASK writes");
+
+    // cleared by writing 1
+    reg_write(ADDR_STATUS, bit_mask);
+    check_irq(1'b0, "after QUEUE_ERROR is cleared by writing 1");
+    expect_sticky(32'h0, "QUEUE_ERROR cleared by writing 1");
+
+    // with its enable already set, the event itself raises irq
+    pulse_queue_error();
+    wait_irq(1'b1, 16, reached);
+    if (!reached)
+      fail("no irq within 16 aclk cycles of a dropped row close with IRQ_MASK[4] set");
+    expect_sticky(bit_mask, "QUEUE_ERROR with its enable set");
+    check_irq(1'b1, "with QUEUE_ERROR set by a dropped row close and IRQ_MASK[4] set");
+
+    // an AXI reset leaves it, a core reset clears it
+    axi_drive_point();
+    pulse_axi_reset(6);
+    wait_irq(1'b1, 8, reached);
+    if (!reached)
+      fail("irq does not return after an AXI reset with QUEUE_ERROR and its enable set");
+    expect_sticky(bit_mask, "QUEUE_ERROR after an AXI reset");
+    @(negedge clk);
+    pulse_core_reset(8);
+    wait_irq(1'b0, 4, reached);
+    if (!reached)
+      fail("irq is still high after a core reset with QUEUE_ERROR set");
+    expect_sticky(32'h0, "QUEUE_ERROR after a core reset");
+    expect_register(ADDR_IRQ_MASK, 32'h0, "IRQ_MASK after a core reset with QUEUE_ERROR set");
+`else
+    $display("INFO QUEUE_ERROR is not forced, since TB_FORCE_QUEUE_ERROR is not defined");
+`endif
   endtask
 
   // ---------------------------------------------------------------------------------------------

@@ -88,7 +88,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench from random register and memory contents (`make random-start`), the two-lane bench run (`make bench-two-lanes`), the refusals of the pin table, IR map and residual steps on bad inputs, the flow through global placement with its checks (`make ci-flow`), and `signoff run --early` on the placed database |
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench from random register and memory contents (`make random-start`), the two-lane bench run (`make bench-two-lanes`), the bench's `irq_mask` run with QUEUE_ERROR forced (`make bench-queue-error`), the refusals of the pin table, IR map and residual steps on bad inputs, the flow through global placement with its checks (`make ci-flow`), and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each writes its database under `build/nsol_tile/`, `final` also the GDS |
 | `make views` | hand-off views in `build/nsol_tile/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
 | `make signoff` | every stage from the checkout to GDS and the views, `signoff run signoff/nsol_tile.toml`, the project's own checks below, and `signoff run signoff/nsol_tile.toml --release` |
@@ -99,7 +99,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make timing-reports`, `ir-maps`, `pin-tables` | reports of the final layout: worst paths and a summary line for each mode at SS, TT and FF, one session each; the worst static drop of each rail with its map picture, from the sign-off command's IR analysis; the pin tables of both revisions from their LEF views |
 | `make slack-residual`, `slack-residual-bad` | the flow's setup and hold slack at every endpoint that sign-off timed, beside sign-off's, by path class, each mode and corner (`RESIDUAL_DB`, `RESIDUAL_SPEF`, `SIGNOFF_DIR`); the script on hand-written tables, where it must stop on the bad ones |
 | `make hold-breakdown` | hold buffers by path class and clock arrivals by group on a database with clock trees (`BREAKDOWN_DB`, default the tree stage's) |
-| `make random-start`, `random-start-bad`, `bench-two-lanes` | bench runs in Verilator from random and all-ones register and memory contents, and the same with a lane check one cycle early, where it must fail; the bench's `+test=pass_turn` on a two-lane build of the tile |
+| `make random-start`, `random-start-bad`, `bench-two-lanes`, `bench-queue-error`, `bench-queue-error-bad` | bench runs in Verilator from random and all-ones register and memory contents, and the same with a lane check one cycle early, where it must fail; the bench's `+test=pass_turn` on a two-lane build of the tile; `+test=irq_mask` with the close queue's overflow forced for one cycle, on the RTL and on a copy whose interrupt request leaves IRQ_MASK[4] out, where it must fail |
 | `make model` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks use and runs `make test`. A stage is redone when the
@@ -122,9 +122,11 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
 - Three mutants of sign-off's draw survive the bench. Each is equivalent by an argument from
   the RTL that simulation bears out but no formal proof covers (specification, section
   Mutants).
-- QUEUE_ERROR cannot be caused through the ports, so IRQ_MASK[4]'s path onto `irq` is tested
-  only by read-back and by `irq` staying low; a fault that stops bit 4 from raising `irq`
-  is not caught (design review, row 26).
+- QUEUE_ERROR cannot be caused through the ports. `make bench-queue-error` forces the close
+  queue's overflow on the RTL and checks the bit's path onto `irq` from there, but sign-off's
+  bench, gate-level and mutant runs leave the force out (the net exists only in the RTL), so
+  a mutant on that path can still survive them, and no real row close is dropped (design
+  review, row 26).
 - CAP_END takes its cap term at the stop decision from the comparison with ITERATION_CAP,
   which a write during the step can change between the end word and the decision. MAX_DELTA
   is latched at the end word and ITERATION_CYCLES at the decision, so during the inbound
