@@ -126,10 +126,12 @@ fast-corner delays only.
 
 Hold inside the tile is +3.5 ps at FF on the base outline of release 1.2 (sign-off, run
 base-9), on a shift path into a scan input, and +6.4 ps on revision b (run base-9's revision
-part), on a register write path of the AXI slave. The block's timing was not run flat
-inside a chip here; a flat run at the chip level, with the tile's SPEF, is the check that these
-figures hold there, since the chip's clock network and loads at the tile's pins can move
-them.
+part), on a register write path of the AXI slave. The tile's timing has not been run flat
+inside a chip. A flat run at the chip level with the tile's SPEF is the check that these
+figures hold there, because the chip's clock network and the loads at the tile's pins can
+move them. The flow's ECO stage keeps 3 ps of hold margin at register endpoints and 11 ps
+on input-port paths, so a flat run that reads the tile's internal hold a few ps worse than
+the tile alone can show misses at FF, first on the base outline.
 
 
 Resets

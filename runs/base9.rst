@@ -267,7 +267,41 @@ smaller, power 0.14 mW lower (79.92 against 80.06 mW) and the worst drop the sam
 ``runs/signoff.csv`` as ``make signoff-b`` rewrote it is committed with this record, and the
 revision's final layout is ``images/final_b9.png``.
 
+Both outlines in one command
+============================
+
+After the bench gained its forced QUEUE_ERROR check (commit 4dd8d98, which changes only the
+testbench, the cycle model and documents), ``make signoff-all NUM_THREADS=8
+ROUTE_THREADS=12`` ran at that commit in the same clone and build folder, from 18:43 UTC.
+Every stage's stamp was unchanged, so it redid no stage and ran both sign-offs with their
+checks and release bars. ``make timing-reports`` found its reports current. The command
+ended with exit status 0 after 1 h 7 min 16 s, with a peak of 15.3 GB::
+
+  SIGNOFF PASS nsol_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS nsol_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS nsol_tile_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS nsol_tile_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both records rewrote ``runs/signoff.csv`` with the same figures, and every project check in
+the command passed as before (``check_floorplan: all passed``, ``check_revision: all
+passed``, ``FOUR-STATE PASS``, ``SCAN PASS`` on both netlists, both bump files without a
+difference, the same IR maps).
+
+``make slack-residual`` then ran on both final layouts against this command's sign-off
+folders (``SIGNOFF_DIR=build/signoff/nsol_tile`` and, with ``BUILD_DIR=build/nsol_tile_b``,
+``build/signoff/nsol_tile_b``). All 36 lines of each summary, two modes, three corners,
+setup and hold, three path classes, read a residual of 0.00 ps, for example::
+
+  residual func_FF check hold class register endpoints 16962 flow_kinder_ps 0.00 largest_abs_ps 0.00 at u_load_gate.u_cell/ENA (sign-off 287.12 ps)
+  residual func_SS check setup class register endpoints 16828 flow_kinder_ps 0.00 largest_abs_ps 0.00 at u_injection.u_port.stage2_delta[36]$_DFF_P_/SI (sign-off 1026.02 ps)
+
+On the final layouts the flow's timing sessions therefore agree with sign-off's at every
+endpoint.
+
 Not run
 =======
 
-``make slack-residual`` was not run on either outline of this build.
+No command here started from an empty build folder for both outlines at once. The stages
+were built by ``make final views`` and ``make final_b views_b`` as described above.

@@ -371,3 +371,16 @@ something follows the table.
      - 0
      - 21,455 (56%; sign-off's cell and macro areas)
      - `base9.rst`
+   * - base-9, both outlines
+     - 4dd8d98
+     - 1
+     - make signoff-all in the same clone, which redid no stage (1 h 7 min, peak 15.3 GB;
+       SIGNOFF PASS for both, release bars 29 and 30 passed, every project check passes);
+       make slack-residual on both layouts reads 0.00 ps everywhere
+     - +22.2, +5.6
+     - 0
+     - +3.5, +6.4
+     - 0
+     - 0
+     - as base-9 and its revision part
+     - `base9.rst`

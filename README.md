@@ -15,9 +15,10 @@ the core only after its handshake, and at two lanes the backward pass waits for 
 forward pass). Both of its outlines are signed off. `make final views` and then `make
 signoff` in one clean clone (run base-9, `runs/base9.rst`) ended in SIGNOFF PASS for the
 base, and `make final_b views_b` and then `make signoff-b` in the same clone for revision b.
-The release bars passed for both, and so did every project check in those commands. Release 1.0 (both
-outlines, runs base-7 and base-8) is signed off as well, and release 1.1, which added
-IRQ_MASK by an ECO on release 1.0's layouts, does not ship.
+The release bars passed for both, and so did every project check in those commands. `make
+signoff-all` at commit 4dd8d98 then signed off both outlines again in one command on the
+same stages. Release 1.0 (both outlines, runs base-7 and base-8) is signed off as well, and
+release 1.1, which added IRQ_MASK by an ECO on release 1.0's layouts, does not ship.
 
 <img src="runs/images/final_base9.png" alt="nsol_tile base outline, release 1.2, final layout" width="300">
 
@@ -141,6 +142,10 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
   port paths (`make hold-breakdown`, `runs/base5.rst`). Sign-off reads 75.2 ps of clock skew;
   the clock gates' branches differ by up to 22 ps at FF, which the tree builder does not
   balance.
+- Hold at FF is +3.5 ps on the base and +6.4 ps on revision b, against the ECO stage's
+  3 ps margin at register endpoints. The tile has not been timed flat inside a chip, which
+  can read hold inside a block a few ps worse than the block alone (integration notes,
+  section Clocks).
 - The global route's estimate of port wires read 64% more capacitance than extraction on
   base-5's worst input path; the port-path hold margin at global route (30 ps) covers it, the
   estimate is not corrected.
@@ -148,7 +153,9 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
   route was seen to take from an input-port path (3.17 ps, run base-8); 4 ps would cover it.
   It is not lowered, since no run has been made with a lower margin, and the stage whole-die
   routes when it buffers (38 to 40 minutes).
-- `make signoff-all` (base, then revision) has not been run as one command; it would not
-  fit one eight-hour session.
+- `make signoff-all` has been run as one command only on stages that were already built
+  (run base-9, at commit 4dd8d98). From an empty build folder it takes about five hours
+  (the base's stages 2 h 14 min, the revision's 1 h 20 min, and both sign-offs), which has
+  not been done in one command.
 - The SRAM and register file views are typical-only fakeram models, so timing through them
   and their power are estimates.
