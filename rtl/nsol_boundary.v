@@ -18,7 +18,7 @@ module nsol_boundary (
   output reg         end_sent,
 
   input  wire        inbound_enable,
-  input  wire [8:0]  inbound_count,
+  input  wire [8:0]  inbound_expected,
   output reg         inbound_end,
   output reg         inbound_stop,
   output reg         exchange_error,
@@ -157,7 +157,7 @@ module nsol_boundary (
       end
 
       inbound_end <= finish;
-      exchange_error <= bad_beat || (finish && data_count != {1'b0, inbound_count});
+      exchange_error <= bad_beat || (finish && data_count != {1'b0, inbound_expected});
     end
   end
 

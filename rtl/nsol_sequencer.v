@@ -44,7 +44,7 @@ module nsol_sequencer #(
   output wire [2:0]       end_flags,
   output wire [15:0]      end_iteration,
   input  wire             end_sent,
-  output reg  [8:0]       inbound_count,
+  output reg  [8:0]       inbound_expected,
   input  wire             inbound_end,
   input  wire             inbound_stop,
   input  wire             exchange_error,
@@ -139,6 +139,7 @@ module nsol_sequencer #(
   reg [31:0] step_count;
   reg [24:0] last_max_delta;
   reg [15:0] iteration_cap;
+  reg [8:0]  inbound_count;
   reg        irq_enable;
   reg [7:1]  irq_mask;
   reg        cap_reached;
@@ -184,7 +185,7 @@ module nsol_sequencer #(
         state_next = END_WAIT;
       end
       END_WAIT: begin
-        if (end_sent) state_next = (inbound_count != 9'd0) ? INBOUND : DECIDE;
+        if (end_sent) state_next = (inbound_expected != 9'd0) ? INBOUND : DECIDE;
       end
       INBOUND: begin
         if (inbound_end) state_next = INBOUND_DRAIN;
@@ -235,12 +236,16 @@ module nsol_sequencer #(
       owner_integrate <= state_next == INTEGRATE;
       owner_result <= state_next == RESULTS;
       load_enable <= state_next == IDLE;
-      if (state == END_WAIT && end_sent) inbound_taken <= inbound_count != 9'd0;
+      if (state == END_WAIT && end_sent) inbound_taken <= inbound_expected != 9'd0;
       if (state == INBOUND && inbound_end) stop_received <= inbound_stop;
     end
   end
 
   // iteration counters
+  // The cap comparison and the inbound count are taken once per iteration, at the snapshot,
+  // before the end word is formed. The end word's cap flag, the branch into the inbound phase,
+  // the inbound word count, the stop decision and CAP_END therefore all use the same values,
+  // even when the host writes ITERATION_CAP or INBOUND_COUNT during the iteration.
   wire [15:0] cap_limit = (iteration_cap == 16'd0) ? 16'd1 : iteration_cap;
 
   always @(posedge clk) begin
@@ -249,6 +254,7 @@ module nsol_sequencer #(
       cycle_count <= 16'd0;
       iteration_cycles <= 16'd0;
       cap_reached <= 1'b0;
+      inbound_expected <= 9'd0;
       last_max_delta <= 25'd0;
       step_count <= 32'd0;
     end else begin
@@ -265,7 +271,10 @@ module nsol_sequencer #(
       end
 
       if (state == DECIDE) iteration_cycles <= cycle_count;
-      cap_reached <= iteration >= cap_limit;
+      if (snapshot) begin
+        cap_reached <= iteration >= cap_limit;
+        inbound_expected <= inbound_count;
+      end
       if (state == END_WORD) last_max_delta <= max_delta;
       if (step_end) step_count <= step_count + 32'd1;
     end

@@ -108,7 +108,7 @@ module nsol_tile #(
   wire [2:0]  end_flags;
   wire [15:0] end_iteration;
   wire        end_sent;
-  wire [8:0]  inbound_count;
+  wire [8:0]  inbound_expected;
   wire        inbound_end;
   wire        inbound_stop;
   wire        exchange_error;
@@ -194,7 +194,7 @@ module nsol_tile #(
     .end_flags(end_flags),
     .end_iteration(end_iteration),
     .end_sent(end_sent),
-    .inbound_count(inbound_count),
+    .inbound_expected(inbound_expected),
     .inbound_end(inbound_end),
     .inbound_stop(inbound_stop),
     .exchange_error(exchange_error),
@@ -552,7 +552,7 @@ module nsol_tile #(
     .end_iteration(end_iteration),
     .end_sent(end_sent),
     .inbound_enable(inbound_enable),
-    .inbound_count(inbound_count),
+    .inbound_expected(inbound_expected),
     .inbound_end(inbound_end),
     .inbound_stop(inbound_stop),
     .exchange_error(exchange_error),
