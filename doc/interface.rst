@@ -305,7 +305,8 @@ every ``clk`` edge from the fourth after ``rst_n`` falls until the third after i
 first load beat is taken at the fifth edge after the rise, because the synchronizer, the
 sequencer's load enable and the ``load_ready`` flop each take a cycle. Each of these edges
 comes one later when the first synchronizer stage goes metastable. The AXI ready and valid
-outputs and ``irq`` follow the same counts in ``aclk`` edges for ``aresetn``.
+outputs and ``irq`` follow the same counts in ``aclk`` edges for ``aresetn``. The AXI slave
+can take its first access at the fourth ``aclk`` edge after ``aresetn`` rises.
 
 A core reset resets the solver, the ports on ``clk`` and the register map. The SRAMs keep
 their contents. The factor banks, load coefficients and sine table are written only by the
@@ -615,9 +616,13 @@ AXI reset leaves them as they are.
      - [15:0] ``clk`` cycles of the last finished iteration, saturating at 0xFFFF. The
        count runs from the cycle after the previous decision, or from the fourth cycle
        after the core takes START (the fifth when a load beat is taken in the cycle after
-       it), up to the decision cycle. The decision cycle starts 1 cycle after the handshake
-       of the tile's own end word when INBOUND_COUNT is 0, and 4 to 14 cycles after the
-       handshake of the inbound end word otherwise.
+       it), up to the decision cycle, which is not counted. The decision cycle starts 1
+       cycle after the handshake of the tile's own end word when INBOUND_COUNT is 0, and 4
+       to 14 cycles after the handshake of the inbound end word otherwise. The core takes
+       START at the fourth ``clk`` edge after the handshake of the START write, so at
+       INBOUND_COUNT 0 the first iteration's count is 6 less than the ``clk`` cycles from
+       that handshake to the handshake of the own end word, and 7 less when a load beat is
+       taken at the fifth edge.
    * - 0x02C
      - IRQ_MASK
      - RW
