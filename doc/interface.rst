@@ -919,8 +919,11 @@ Where requests meet
      - a write during a step
      - The value takes effect at its next use (end of iteration, or integration). Whether
        that falls in the current iteration is free, so the host writes them between steps.
-       During the integration each generator reads ANGLE_GAIN, so a write then takes
-       effect from some generator on, and which one is free.
+       TOLERANCE, ITERATION_CAP and INBOUND_COUNT are read once in each iteration, as its
+       end word is formed, and that iteration's end word, inbound phase, stop and CAP_END
+       all follow the values read then. During the integration each generator reads
+       ANGLE_GAIN, so a write then takes effect from some generator on, and which one is
+       free.
    * - STEP_COUNT, ITERATIONS, MAX_DELTA, ITERATION_CYCLES
      - a read in the cycle of an update
      - Old or new value, both correct.

@@ -301,7 +301,9 @@ An iteration ends in this order.
    the boundary unit. The injection unit reports this as drained.
 3. The end-of-iteration word is formed and sent. The flags are taken at this point and the
    overflow flag is cleared, so an overflow raised later counts in the next iteration and
-   clears that iteration's converged flag.
+   clears that iteration's converged flag. INBOUND_COUNT is read at the same point, and the
+   rest of the iteration (inbound phase, decision and CAP_END) uses these values, even if
+   the host writes a register in the meantime.
 4. With INBOUND_COUNT not zero, ``bnd_in_ready`` goes high and each inbound data word is
    added into the injection word of its slot, until the inbound end word arrives. Its stop
    bit is the decision. With INBOUND_COUNT zero the decision is converged or cap.

@@ -128,10 +128,8 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
   bench, gate-level and mutant runs leave the force out (the net exists only in the RTL), so
   a mutant on that path can still survive them, and no real row close is dropped (design
   review, row 26).
-- CAP_END takes its cap term at the stop decision from the comparison with ITERATION_CAP,
-  which a write during the step can change between the end word and the decision. MAX_DELTA
-  is latched at the end word and ITERATION_CYCLES at the decision, so during the inbound
-  phase the two describe different iterations. Both follow from writes and reads during a
+- MAX_DELTA is latched at the end word and ITERATION_CYCLES at the decision, so during the
+  inbound phase the two describe different iterations. This follows from reads during a
   step, whose timing the interface specification leaves free.
 - The reference model's cycle model (`model/schedule.py`) gives 1,310 cycles per iteration
   at two lanes against the bench's 1,328, and 2,132 against 2,150 at one lane. It makes the
