@@ -139,8 +139,8 @@ signoff-early: $(BUILD_DIR)/global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb -j $(NUM_THREADS)
 
 # the test command: model, sign-off of the sources, flow through global placement with its checks
-test: test-model signoff-function random-start bench-two-lanes bench-queue-error pin-table-bad ir-map-bad slack-residual-bad \
-  ci-flow signoff-early
+test: test-model signoff-function random-start bench-two-lanes bench-queue-error bench-cap-write-bad \
+  pin-table-bad ir-map-bad slack-residual-bad ci-flow signoff-early
 
 ci: test
 

@@ -5,7 +5,7 @@ SCAN_DB ?= $(BUILD_DIR)/final.odb
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
 
 .PHONY: four-state four-state-bad scan-shift scan-shift-bad random-start random-start-bad bench-two-lanes \
-  bench-queue-error bench-queue-error-bad
+  bench-queue-error bench-queue-error-bad bench-cap-write-bad
 
 four-state:
 	scripts/four_state.sh $(SIMS_DIR)/four_state
@@ -135,3 +135,34 @@ bench-queue-error-bad:
 	  rtl/nsol_sequencer.v > $(QUEUE_ERROR_DIR)_bad/nsol_sequencer.v
 	grep -q "{irq_mask\[7:5\], 1'b0, irq_mask\[3:2\]" $(QUEUE_ERROR_DIR)_bad/nsol_sequencer.v
 	$(call queue_error_run,$(QUEUE_ERROR_DIR)_bad,$(subst rtl/nsol_sequencer.v,$(QUEUE_ERROR_DIR)_bad/nsol_sequencer.v,$(RANDOM_START_RTL)))
+
+# The testbench run limits must fail on a sequencer that compares the cap and takes the inbound
+# count in every cycle instead of at the snapshot: the cap flag of the held end word and the
+# stop disagree, CAP_END disagrees with the last end word, and EXCHANGE_ERROR is set although
+# the partner sent the count that the iteration took. The target passes only on those failures.
+CAP_WRITE_DIR = $(SIMS_DIR)/cap_write_bad
+
+bench-cap-write-bad:
+	@mkdir -p $(CAP_WRITE_DIR)
+	sed 's/^      if (snapshot) begin$$/      if (1'"'"'b1) begin/' rtl/nsol_sequencer.v > $(CAP_WRITE_DIR)/nsol_sequencer.v
+	grep -q "^      if (1'b1) begin$$" $(CAP_WRITE_DIR)/nsol_sequencer.v
+	! grep -q '^      if (snapshot) begin$$' $(CAP_WRITE_DIR)/nsol_sequencer.v
+	verilator --binary --timing --assert -Wno-fatal -j 4 -Mdir $(CAP_WRITE_DIR)/obj --top-module nsol_tile_tb \
+	  -o nsol_tile_tb $(subst rtl/nsol_sequencer.v,$(CAP_WRITE_DIR)/nsol_sequencer.v,$(RANDOM_START_RTL)) \
+	  $(RANDOM_START_BENCH) > $(CAP_WRITE_DIR)/build.log 2>&1 \
+	  || { grep -m 10 '^%Error' $(CAP_WRITE_DIR)/build.log || tail -20 $(CAP_WRITE_DIR)/build.log; exit 1; }
+	@log=$(CAP_WRITE_DIR)/limits.log; \
+	status=0; \
+	timeout 120 $(CAP_WRITE_DIR)/obj/nsol_tile_tb +test=limits +period_ns=1.176 > $$log 2>&1 || status=$$?; \
+	grep -E '^ERROR|^BENCH' $$log | head -12; \
+	missing=0; \
+	for message in 'with INBOUND_COUNT 0: the tile did not stop' 'with INBOUND_COUNT 0: the tile stopped' \
+	  'CAP_END is 1, expected 0' 'CAP_END is 0, expected 1' 'EXCHANGE_ERROR set although'; do \
+	  grep -q -F "$$message" $$log || { echo "bench-cap-write-bad: no error line with '$$message'"; missing=1; }; \
+	done; \
+	if [ $$status -eq 0 ] && [ $$missing -eq 0 ] && grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
+	  echo "bench-cap-write-bad: limits fails on the sequencer without the snapshot gate, as it must"; \
+	else \
+	  echo "bench-cap-write-bad: FAIL (exit $$status), log in $$log"; \
+	  exit 1; \
+	fi

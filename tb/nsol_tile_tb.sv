@@ -172,6 +172,8 @@ module nsol_tile_tb;
   task automatic finish_run();
     if (!assertions_on)
       fail("the design's assertions never came on, because a reset never acted");
+    $display("INFO stop decisions checked after %0d end words, CAP_END and CONVERGED in %0d STATUS reads",
+             decisions_checked, status_reads_checked);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -227,6 +229,8 @@ module nsol_tile_tb;
     if (!rst_n && core_low_count >= 4)
       core_acted = 1'b1;
     core_held = core_acted && ((!rst_n && core_low_count >= 4) || (rst_n && core_high_count <= 3));
+    if (core_held)
+      note_core_reset();
     if (core_held) begin
       if (load_ready !== 1'b0)
         fail("load_ready is not low while the core is in reset");
@@ -621,6 +625,20 @@ module nsol_tile_tb;
       fail($sformatf("result word %h after the step was cut off by a reset", word));
       return;
     end
+    if (stop_expect != STOP_NONE)
+      check_decision(1'b0, word);
+    else if (!step_has_end_word)
+      fail($sformatf("result word %h before any end-of-iteration word of its step", word));
+    if (last)
+      note_step_end();
+    if (!streams_from_model) begin
+      results_in_step++;
+      if (last != (results_in_step == 320))
+        fail($sformatf("result word %0d of the step has result_last %0b", results_in_step, last));
+      if (last)
+        results_in_step = 0;
+      return;
+    end
     if (result_index >= result_expect.size() || result_index >= result_limit) begin
       fail($sformatf("unexpected result word %h (word %0d)", word, result_index));
       result_index++;
@@ -675,6 +693,194 @@ module nsol_tile_tb;
   bit               partner_offered;
   bit               partner_bad_word;
   logic [63:0]      partner_bad_value;
+
+  // streams checked for consistency only, with a partner of the bench's own
+  bit               streams_from_model;
+  int               results_in_step;
+  int               directed_inbound_words;
+  int               directed_stop_iteration;
+  int               directed_hold_iteration;
+  bit               partner_held;
+  int               end_hold_iteration;
+  bit               end_word_held;
+  logic [63:0]      end_word_at_hold;
+
+  // INBOUND_COUNT as the bench wrote it. A write during a step may or may not count in the
+  // iteration in which it lands, so that iteration may use the value before it.
+  localparam int COUNT_ZERO    = 0;
+  localparam int COUNT_NONZERO = 1;
+  localparam int COUNT_EITHER  = 2;
+
+  bit               inbound_count_known;
+  logic [8:0]       inbound_count_written;
+  logic [8:0]       inbound_count_before;
+  bit               inbound_count_before_known;
+  longint unsigned  inbound_write_done_edge;
+  longint unsigned  iteration_begin_edge;
+  int               window_count_kind;
+
+  // Stop decision after each own end word, as the pins show it
+  localparam int STOP_NONE         = 0;
+  localparam int STOP_EXPECTED     = 1;
+  localparam int CONTINUE_EXPECTED = 2;
+  localparam int INBOUND_EXPECTED  = 3;
+  localparam int INBOUND_OR_OWN    = 4;
+
+  int               stop_expect;
+  int               decisions_checked;
+  int               status_reads_checked;
+  bit               step_has_end_word;
+  logic [63:0]      step_last_end_word;
+  logic [63:0]      inbound_end_word;
+
+  // CAP_END and CONVERGED as the bench expects them, from the last end word of each step
+  bit               status_known;
+  bit               cap_end_expected;
+  bit               converged_expected;
+  longint unsigned  status_change_edge;
+
+  function automatic int count_kind(input logic [8:0] value);
+    return (value == 9'd0) ? COUNT_ZERO : COUNT_NONZERO;
+  endfunction
+
+  // Kind of count that the iteration closed by an end word at this edge may have taken.
+  function automatic int iteration_count_kind();
+    int kind;
+    if (!inbound_count_known)
+      return COUNT_EITHER;
+    if (write_busy && write_request_address[11:2] == ADDR_INBOUND_COUNT[11:2] && write_accept_edge != 0)
+      return COUNT_EITHER;
+    kind = count_kind(inbound_count_written);
+    if (inbound_write_done_edge > iteration_begin_edge &&
+        (!inbound_count_before_known || count_kind(inbound_count_before) != kind))
+      return COUNT_EITHER;
+    return kind;
+  endfunction
+
+  function automatic bit own_stop(input logic [63:0] end_word);
+    return end_word[0] || end_word[1];
+  endfunction
+
+  function automatic string end_word_text(input logic [63:0] end_word);
+    return $sformatf("end word %h of iteration %0d (converged %0b, cap reached %0b)", end_word, end_word[31:16],
+                     end_word[0], end_word[1]);
+  endfunction
+
+  // The first word after an end word shows the decision: an outbound word means another
+  // iteration, a result word a stop.
+  task automatic check_decision(input bit continued, input logic [63:0] word);
+    int rule;
+    rule = stop_expect;
+    decisions_checked++;
+    if (rule == INBOUND_OR_OWN)
+      rule = own_stop(step_last_end_word) ? STOP_EXPECTED : CONTINUE_EXPECTED;
+    if (rule == INBOUND_EXPECTED) begin
+      fail($sformatf("%s word %h after %s, before the inbound end word", continued ? "outbound" : "result", word,
+                     end_word_text(step_last_end_word)));
+    end else if (rule == STOP_EXPECTED && continued) begin
+      if (window_count_kind == COUNT_NONZERO)
+        fail($sformatf("outbound word %h after the inbound end word %h with stop set", word, inbound_end_word));
+      else
+        fail($sformatf("outbound word %h after %s with INBOUND_COUNT 0: the tile did not stop", word,
+                       end_word_text(step_last_end_word)));
+    end else if (rule == CONTINUE_EXPECTED && !continued) begin
+      if (window_count_kind == COUNT_NONZERO)
+        fail($sformatf("result word %h after the inbound end word %h with stop clear", word, inbound_end_word));
+      else
+        fail($sformatf("result word %h after %s with INBOUND_COUNT 0: the tile stopped", word,
+                       end_word_text(step_last_end_word)));
+    end
+    stop_expect = STOP_NONE;
+  endtask
+
+  task automatic note_own_end_word(input logic [63:0] end_word, input longint unsigned edge_index);
+    window_count_kind = iteration_count_kind();
+    case (window_count_kind)
+      COUNT_ZERO:    stop_expect = own_stop(end_word) ? STOP_EXPECTED : CONTINUE_EXPECTED;
+      COUNT_NONZERO: stop_expect = INBOUND_EXPECTED;
+      default:       stop_expect = INBOUND_OR_OWN;
+    endcase
+    step_has_end_word = 1'b1;
+    step_last_end_word = end_word;
+    inbound_end_word = '0;
+    iteration_begin_edge = edge_index;
+  endtask
+
+  task automatic note_inbound_end_word(input logic [63:0] word);
+    inbound_end_word = word;
+    if (stop_expect == INBOUND_EXPECTED || stop_expect == INBOUND_OR_OWN) begin
+      stop_expect = word[0] ? STOP_EXPECTED : CONTINUE_EXPECTED;
+      window_count_kind = COUNT_NONZERO;
+    end
+  endtask
+
+  // The last result word ends the step, and CAP_END and CONVERGED follow its last end word.
+  task automatic note_step_end();
+    if (!step_has_end_word)
+      status_known = 1'b0;
+    cap_end_expected = cap_end_expected || (step_last_end_word[1] && !step_last_end_word[0]);
+    converged_expected = step_last_end_word[0];
+    status_change_edge = cycle + 1;
+    step_has_end_word = 1'b0;
+    iteration_begin_edge = cycle + 1;
+  endtask
+
+  // STEP_DONE, CAP_END and CONVERGED change within 4 clk cycles of the last result word, and
+  // a register write takes effect before its response. A read accepted later must agree.
+  task automatic check_status_read(input logic [31:0] value, input longint unsigned accept_edge);
+    if (!status_known || random_inputs || accept_edge <= status_change_edge + 4)
+      return;
+    status_reads_checked++;
+    if (value[STATUS_CAP_END] !== cap_end_expected)
+      fail($sformatf("STATUS %h: CAP_END is %0b, expected %0b from the last end word %h of the last step", value,
+                     value[STATUS_CAP_END], cap_end_expected, step_last_end_word));
+    if (value[STATUS_CONVERGED] !== converged_expected)
+      fail($sformatf("STATUS %h: CONVERGED is %0b, expected %0b from the last end word %h of the last step", value,
+                     value[STATUS_CONVERGED], converged_expected, step_last_end_word));
+  endtask
+
+  // Register writes that the bench tracks, applied at the response. A write without OKAY may
+  // or may not have taken effect.
+  task automatic note_register_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                     input bit certain);
+    if (address[11:2] == ADDR_INBOUND_COUNT[11:2] && (strobe[0] || strobe[1])) begin
+      if (inbound_write_done_edge > iteration_begin_edge)
+        inbound_count_before_known = 1'b0;
+      else
+        inbound_count_before_known = inbound_count_known;
+      inbound_count_before = inbound_count_written;
+      if (strobe[0])
+        inbound_count_written[7:0] = data[7:0];
+      if (strobe[1])
+        inbound_count_written[8] = data[8];
+      inbound_write_done_edge = cycle + 1;
+      if (!certain)
+        inbound_count_known = 1'b0;
+    end
+    if (address[11:2] == ADDR_STATUS[11:2] && strobe[0] && data[STATUS_CAP_END]) begin
+      if (certain) begin
+        cap_end_expected = 1'b0;
+        status_change_edge = write_accept_edge;
+      end else begin
+        status_known = 1'b0;
+      end
+    end
+    if (address[11:2] == ADDR_CONTROL[11:2] && strobe[0] && data[0] && certain && !step_has_end_word)
+      iteration_begin_edge = write_accept_edge;
+  endtask
+
+  // A core reset clears every register.
+  task automatic note_core_reset();
+    inbound_count_known = 1'b1;
+    inbound_count_written = 9'd0;
+    inbound_count_before = 9'd0;
+    inbound_count_before_known = 1'b1;
+    inbound_write_done_edge = 0;
+    status_known = 1'b1;
+    cap_end_expected = 1'b0;
+    converged_expected = 1'b0;
+    status_change_edge = cycle;
+  endtask
 
   function automatic int lane_of(input logic [63:0] word);
     return (lanes == 2) ? int'(word[55]) : 0;
@@ -769,19 +975,45 @@ module nsol_tile_tb;
     bnd_group_index++;
   endtask
 
+  // The bench's own partner sends directed_inbound_words data words of current 0 and an end
+  // word after every own end word, with stop from directed_stop_iteration on. At
+  // directed_hold_iteration it holds them back until the bench releases partner_start_edge.
+  task automatic offer_directed_inbound(input logic [63:0] end_word, input longint unsigned edge_index);
+    int iteration;
+    bnd_current.delete();
+    if (directed_inbound_words == 0)
+      return;
+    iteration = int'(end_word[31:16]);
+    for (int i = 0; i < directed_inbound_words; i++)
+      partner_queue.push_back({2'b00, 6'd0, 8'(i), 48'd0});
+    partner_queue.push_back({2'b01, 61'd0, iteration >= directed_stop_iteration});
+    if (iteration == directed_hold_iteration) begin
+      partner_start_edge = '1;
+      partner_held = 1'b1;
+    end else begin
+      partner_start_edge = edge_index + 1;
+    end
+  endtask
+
   task automatic take_outbound(input logic [63:0] word, input longint unsigned edge_index);
     if (bnd_silent) begin
       fail($sformatf("outbound word %h after the step was cut off by a reset", word));
       return;
     end
+    if (stop_expect != STOP_NONE)
+      check_decision(1'b1, word);
     if (word[63:62] == 2'b01) begin
-      close_outbound_group(word, edge_index);
+      note_own_end_word(word, edge_index);
+      if (streams_from_model)
+        close_outbound_group(word, edge_index);
+      else
+        offer_directed_inbound(word, edge_index);
       inbound_allowed = 1'b1;
       inbound_allowed_from = edge_index + 1;
     end else begin
       if (bnd_current.size() == 0) begin
         bnd_current_first_edge = edge_index;
-        if (partner_early && bnd_group_index % 2 == 0)
+        if (partner_early && bnd_group_index % 2 == 0 && streams_from_model)
           schedule_partner(bnd_group_index, edge_index);
       end
       // a data word means that the previous iteration's inbound window has closed
@@ -806,6 +1038,7 @@ module nsol_tile_tb;
           if (partner_queue[0][63:62] == 2'b01) begin
             inbound_allowed = 1'b0;
             inbound_end_edge = next_edge - 1;
+            note_inbound_end_word(partner_queue[0]);
           end
           void'(partner_queue.pop_front());
           inbound_taken++;
@@ -827,7 +1060,7 @@ module nsol_tile_tb;
         if (bnd_in_valid && !inbound_allowed)
           early_offer_cycles++;
         partner_fire = bnd_in_valid && (bnd_in_ready === 1'b1);
-        if (partner_fire && case_inbound_count == 0)
+        if (partner_fire && window_count_kind == COUNT_ZERO)
           fail($sformatf("inbound word %h taken although INBOUND_COUNT is 0", bnd_in_data));
         else if (partner_fire && !(inbound_allowed && next_edge >= inbound_allowed_from))
           fail($sformatf("inbound word %h taken before the tile sent its end-of-iteration word", bnd_in_data));
@@ -850,6 +1083,12 @@ module nsol_tile_tb;
         end
       end else begin
         bnd_out_ready = 1'b1;
+      end
+      if (end_hold_iteration >= 0 && bnd_out_valid === 1'b1 && bnd_out_data[63:62] == 2'b01 &&
+          int'(bnd_out_data[31:16]) == end_hold_iteration) begin
+        bnd_out_ready = 1'b0;
+        end_word_held = 1'b1;
+        end_word_at_hold = bnd_out_data;
       end
 
       if (core_acted && rst_n && core_high_count > 3) begin
@@ -890,6 +1129,15 @@ module nsol_tile_tb;
     inbound_taken = 0;
     early_offer_cycles = 0;
     load_ready_low_required = 1'b0;
+    results_in_step = 0;
+    partner_held = 1'b0;
+    end_hold_iteration = -1;
+    end_word_held = 1'b0;
+    stop_expect = STOP_NONE;
+    step_has_end_word = 1'b0;
+    step_last_end_word = '0;
+    inbound_end_word = '0;
+    window_count_kind = COUNT_EITHER;
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -978,6 +1226,8 @@ module nsol_tile_tb;
           read_result_data = s_axi_rdata;
           read_result_response = s_axi_rresp;
           read_done_edge = cycle + 1;
+          if (read_request_address[11:2] == ADDR_STATUS[11:2] && s_axi_rresp === RESP_OKAY)
+            check_status_read(s_axi_rdata, read_accept_edge);
           break;
         end
         hold = (s_axi_rvalid === 1'b1) && cycle + 1 > read_done_edge;
@@ -1078,6 +1328,9 @@ module nsol_tile_tb;
         end
         axi_drive_point();
       end
+      if (address_done && data_done)
+        note_register_write(write_request_address, write_request_data, write_request_strobe,
+                            !write_result_dropped && write_result_response === RESP_OKAY);
       write_busy = 1'b0;
       write_request = 1'b0;
     end
@@ -1669,6 +1922,10 @@ module nsol_tile_tb;
 
   task automatic randomize_inputs(input int cycles, input bit streams, input bit axi_reads, input bit axi_writes);
     random_inputs = streams;
+    if (streams || axi_writes) begin
+      status_known = 1'b0;
+      inbound_count_known = 1'b0;
+    end
     repeat (cycles) begin
       @(negedge clk);
       if (streams) begin
@@ -1795,6 +2052,116 @@ module nsol_tile_tb;
     bnd_group_limit = groups_through_step(1);
     start_and_wait_step(1, 1'b1);
     finish_step(1, 1, 1'b1);
+
+    test_writes_during_step();
+  endtask
+
+  // One step with TOLERANCE 0 in which the bench writes a register in the window after the
+  // snapshot of iteration write_iteration. The window is held open by bnd_out_ready low under
+  // that iteration's end word, or by the partner holding back its inbound words.
+  task automatic write_during_step(input string what, input logic [15:0] cap, input logic [8:0] inbound_count,
+                                   input int write_iteration, input bit hold_end_word, input logic [11:0] address,
+                                   input logic [31:0] value, output logic [31:0] status, output logic [31:0] iterations);
+    int waited;
+    reg_write(ADDR_TOLERANCE, 32'd0);
+    reg_write(ADDR_ITERATION_CAP, 32'(cap));
+    reg_write(ADDR_INBOUND_COUNT, 32'(inbound_count));
+    reg_write(ADDR_STATUS, STICKY_BITS);
+    directed_inbound_words = int'(inbound_count);
+    directed_stop_iteration = write_iteration;
+    directed_hold_iteration = hold_end_word ? -1 : write_iteration;
+    end_hold_iteration = hold_end_word ? write_iteration : -1;
+    end_word_held = 1'b0;
+    partner_held = 1'b0;
+    reg_write(ADDR_CONTROL, 32'h1);
+
+    waited = 0;
+    while (!(hold_end_word ? end_word_held : partner_held) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(hold_end_word ? end_word_held : partner_held)) begin
+      fail($sformatf("%s: iteration %0d never reached the write window", what, write_iteration));
+    end else begin
+      reg_write(address, value);
+      if (hold_end_word && bnd_out_valid !== 1'b1)
+        fail($sformatf("%s: the end word was withdrawn while bnd_out_ready was low", what));
+      end_hold_iteration = -1;
+      partner_start_edge = cycle + 1;
+    end
+
+    wait_status_bit(STATUS_STEP_DONE, 1'b1, 4000, what);
+    repeat (8)
+      @(negedge clk);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_ITERATIONS, iterations);
+    $display("INFO %s: %0d iterations, last %s, STATUS %h", what, iterations, end_word_text(step_last_end_word), status);
+    if (results_in_step != 0)
+      fail($sformatf("%s: %0d result words after the last result_last", what, results_in_step));
+    reg_write(ADDR_STATUS, STICKY_BITS);
+  endtask
+
+  task automatic expect_step_end(input string what, input logic [31:0] status, input logic [31:0] iterations,
+                                 input int expected_iterations, input logic [63:0] end_word);
+    bit cap_end;
+    cap_end = end_word[1] && !end_word[0];
+    if (iterations !== 32'(expected_iterations))
+      fail($sformatf("%s: ITERATIONS reads %0d, expected %0d", what, iterations, expected_iterations));
+    if (status[STATUS_CAP_END] !== cap_end)
+      fail($sformatf("%s: STATUS %h, CAP_END %0b although the last %s", what, status, status[STATUS_CAP_END],
+                     end_word_text(end_word)));
+    if (status[STATUS_EXCHANGE_ERROR] !== 1'b0)
+      fail($sformatf("%s: STATUS %h, EXCHANGE_ERROR set although the partner sent as many words as the iteration took",
+                     what, status));
+  endtask
+
+  // Writes of ITERATION_CAP and INBOUND_COUNT during a step. Where the write falls in its
+  // iteration is free, but the end word's cap flag, the stop, CAP_END, the inbound branch and
+  // the inbound word count of one iteration must all agree. The streams of these steps are
+  // checked for that alone, since no case file holds them.
+  task automatic test_writes_during_step();
+    logic [31:0] status;
+    logic [31:0] iterations;
+    string       what;
+
+    restart_streams();
+    streams_from_model = 1'b0;
+
+    // ITERATION_CAP 2 raised to 9 with the cap-reached end word of iteration 2 waiting
+    what = "ITERATION_CAP 2 written to 9 under the end word of iteration 2";
+    write_during_step(what, 16'd2, 9'd0, 2, 1'b1, ADDR_ITERATION_CAP, 32'd9, status, iterations);
+    if (end_word_at_hold[1] !== 1'b1)
+      fail($sformatf("%s: the held %s shows no cap reached", what, end_word_text(end_word_at_hold)));
+    expect_step_end(what, status, iterations, 2, step_last_end_word);
+
+    // ITERATION_CAP 9 lowered to 2 in the same window, so iteration 3 takes the cap
+    what = "ITERATION_CAP 9 written to 2 under the end word of iteration 2";
+    write_during_step(what, 16'd9, 9'd0, 2, 1'b1, ADDR_ITERATION_CAP, 32'd2, status, iterations);
+    if (end_word_at_hold[1] !== 1'b0)
+      fail($sformatf("%s: the held %s shows cap reached", what, end_word_text(end_word_at_hold)));
+    expect_step_end(what, status, iterations, 3, step_last_end_word);
+
+    // the same writes with INBOUND_COUNT 3, while the partner holds back iteration 2's words
+    what = "ITERATION_CAP 2 written to 9 while the partner holds back iteration 2";
+    write_during_step(what, 16'd2, 9'd3, 2, 1'b0, ADDR_ITERATION_CAP, 32'd9, status, iterations);
+    if (step_last_end_word[1] !== 1'b1)
+      fail($sformatf("%s: the last %s shows no cap reached", what, end_word_text(step_last_end_word)));
+    expect_step_end(what, status, iterations, 2, step_last_end_word);
+
+    what = "ITERATION_CAP 9 written to 2 while the partner holds back iteration 2";
+    write_during_step(what, 16'd9, 9'd3, 2, 1'b0, ADDR_ITERATION_CAP, 32'd2, status, iterations);
+    if (step_last_end_word[1] !== 1'b0)
+      fail($sformatf("%s: the last %s shows cap reached", what, end_word_text(step_last_end_word)));
+    expect_step_end(what, status, iterations, 2, step_last_end_word);
+
+    // INBOUND_COUNT 3 written to 0 in the inbound phase of iteration 1
+    what = "INBOUND_COUNT 3 written to 0 while the partner holds back iteration 1";
+    write_during_step(what, 16'd9, 9'd3, 1, 1'b0, ADDR_INBOUND_COUNT, 32'd0, status, iterations);
+    expect_step_end(what, status, iterations, 1, step_last_end_word);
+
+    streams_from_model = 1'b1;
+    directed_inbound_words = 0;
+    directed_hold_iteration = -1;
   endtask
 
   task automatic apply_stalls();
@@ -3210,6 +3577,23 @@ module nsol_tile_tb;
     core_held = 1'b0;
     axi_held = 1'b0;
     case_inbound_count = 0;
+    streams_from_model = 1'b1;
+    decisions_checked = 0;
+    status_reads_checked = 0;
+    directed_inbound_words = 0;
+    directed_stop_iteration = 1;
+    directed_hold_iteration = -1;
+    end_word_at_hold = '0;
+    inbound_count_known = 1'b0;
+    inbound_count_written = 9'd0;
+    inbound_count_before = 9'd0;
+    inbound_count_before_known = 1'b0;
+    inbound_write_done_edge = 0;
+    iteration_begin_edge = 0;
+    status_known = 1'b0;
+    cap_end_expected = 1'b0;
+    converged_expected = 1'b0;
+    status_change_edge = 0;
     case_steps = 0;
     case_name = "";
     case_step_base = 1;
