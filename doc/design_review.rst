@@ -16,8 +16,8 @@ Rows 20 to 25 come from a review of release 1.1's change (specification, section
 enables), made before its first sign-off by a reviewer who had no part in it and was given
 only the requirements and the plan. Row 26 is a limit that writing the change's testbench
 found. Release 1.1 added IRQ_MASK by an ECO, whose scripts and checks in ``eco/`` run at
-commit 911c1cf. Release 1.2 synthesizes IRQ_MASK from the RTL and lays it out with the rest
-of the tile, so rows 20 to 23 concern the ECO alone.
+commit 911c1cf. Releases 1.2 and 1.3 synthesize IRQ_MASK from the RTL and lay it out with
+the rest of the tile, so rows 20 to 23 concern the ECO alone.
 
 The "Covered by" column names the test or run that covers each row. Bench runs are named by
 their ``+test=`` argument, with the case inside the run in brackets. The reference model's
@@ -156,9 +156,10 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
        sit back to back in the north centre. The core stays at least 218 um tall.
      - the floorplan check script on both outlines
      - passes on the base outline (runs pass2 and base-6: core 252.99 um tall, macros in R0
-       or MY with 2 um halos); the 56% outline passes ``make check-revision`` and its
-       sign-off (run base-9's revision part: core 152.874 um wide, macros in R0 or MY with
-       2 um halos, the north pair 10.098 um west)
+       or MY with 2 um halos); the 56% outline passes ``make check-revision`` and sign-off's
+       placement and macro checks (run base-10's revision part: core 153.144 um wide,
+       macros in R0 or MY with 2 um halos, the north pair 10.908 um west), while that run's
+       sign-off fails on port skew
    * - 12
      - With every M9 strap as a source the IR check sees only the tile's own drop and hides
        the chip grid's drop within the tile, which adds to it.
@@ -190,8 +191,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - the floorplan check script's utilization on both outlines
      - base outline: core 167.24 by 252.99 um in a die of 171.56 by 257.31 um (aspect 1.5
        on the die), 52.0% after routing on run pass2, which sized it, and 51.3% on run
-       base-6 (fewer hold buffers); the 56% outline: core 152.874 by 252.99 um, 56.02%
-       (run base-9's revision part)
+       base-6 (fewer hold buffers); the 56% outline: core 153.144 by 252.99 um, 56.02%
+       (run base-10's revision part)
    * - 15
      - On a tie line of y = -j10 the tiles send boundary voltages but add what they receive
        as currents, so tile B adds 1.0 where yV = -j10 is needed.

@@ -37,24 +37,24 @@ only the east-side connections move, by the width that the die loses.
      - 52%
      - ``build/nsol_tile/views/``
    * - b
-     - 157.194 x 257.310
-     - 152.874 x 252.990
+     - 157.464 x 257.310
+     - 153.144 x 252.990
      - 56.00%
      - ``build/nsol_tile_b/views/``
 
 The base outline is fixed. The core sits 2.16 um inside the die on every side. The width of
-revision b follows from the signed-off base's final cell area (11,604.3 um2 of cells,
+revision b follows from the signed-off base's final cell area (11,641.9 um2 of cells,
 9,842.5 um2 of macros and 212.3 um2 of taps in the narrower rows fill 56.00% of a core
-152.874 um wide); the figures come from the floorplan of run base-9's revision part, of
-release 1.2. Release 1.0's revision b, from a base with 47 um2 more cells, was 0.324 um
-wider. Between the two outlines:
+153.144 um wide); the figures come from the floorplan of run base-10's revision part, of
+release 1.3. Release 1.2's revision b, from a base with 38 um2 fewer cells, was 0.270 um
+narrower. Between the two outlines:
 
-- the die loses 14.364 um on the east; its height, its west edge and all 252 west pins stay
+- the die loses 14.094 um on the east; its height, its west edge and all 252 west pins stay
   exactly where they are;
-- the east column of macros and the 207 east pins move 14.364 um west; the pins keep their
+- the east column of macros and the 207 east pins move 14.094 um west; the pins keep their
   order, layer and y positions;
-- the spine of register files moves 7.182 um west, and the north pair of memories (injection
-  and machine states) 10.098 um, so that most of the loss falls on the lightly used
+- the spine of register files moves 7.020 um west, and the north pair of memories (injection
+  and machine states) 10.908 um, so that most of the loss falls on the lightly used
   north-west channel (specification, section Outline revision);
 - the logic is placed again from the base's placement, each cell keeping its share of its
   channel, and the base's clock trees, sizes and hold buffers are kept.
@@ -62,14 +62,15 @@ wider. Between the two outlines:
 The pin table of the base, generated from its LEF view by ``make pin-tables``, is
 ``doc/pins_base.rst``; the same command writes ``doc/pins_b.rst`` from revision b's LEF view.
 
-Release 1.2 lays out both outlines anew from a netlist that holds the IRQ_MASK register
-(interface specification, section Registers). Besides IRQ_MASK a host sees three
+Release 1.3 lays out both outlines anew from a netlist that holds the IRQ_MASK register
+(interface specification, section Registers). Besides IRQ_MASK a host sees four
 differences from release 1.0. CAP_END and CONVERGED change together with STEP_DONE at the
 end of a step, an AXI access that the master withdraws before its handshake has no effect,
-and at two lanes a lane's backward pass waits for the forward pass of every lane. The ports,
-pins and outline of the base are those of release 1.0, so its LEF view and pin table hold
-for both releases. Release 1.1, which added IRQ_MASK by an ECO on release 1.0's layouts,
-does not ship.
+at two lanes a lane's backward pass waits for the forward pass of every lane, and a write of
+ITERATION_CAP or INBOUND_COUNT during a step takes effect for whole iterations only. The
+ports, pins and outline of the base are those of release 1.0, so its LEF view and pin table
+hold for every release. Release 1.2 differs from release 1.3 only in the last point, and
+release 1.1, which added IRQ_MASK by an ECO on release 1.0's layouts, does not ship.
 
 
 Clocks
@@ -88,7 +89,7 @@ the ``clk`` tree at the slow corner. The chip's clock network therefore only has
 In scan shift mode the tester drives both ``clk`` and ``aclk`` at 10 ns.
 
 Mean clock insertion from each pin to the tile's registers, on the signed-off base layout
-of release 1.2 (``make timing-reports`` on run base-9, functional mode, in ps):
+of release 1.3 (``make timing-reports`` on run base-10, functional mode, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -99,23 +100,25 @@ of release 1.2 (``make timing-reports`` on run base-9, functional mode, in ps):
      - ``aclk`` minus ``clk``
    * - SS
      - 313.7
-     - 313.3
-     - -0.3
+     - 315.5
+     - +1.8
    * - TT
-     - 236.2
-     - 234.1
-     - -2.2
+     - 237.4
+     - 235.8
+     - -1.7
    * - FF
-     - 192.1
-     - 187.6
-     - -4.5
+     - 193.8
+     - 189.1
+     - -4.7
 
-On revision b of release 1.2 (run base-9's revision part, ``make timing-reports``) the
-trees keep the base's structure on the new placement: ``clk`` 308.2, 231.7 and 188.0 ps and
-``aclk`` 314.9, 235.5 and 188.8 ps at SS, TT and FF (``aclk`` minus ``clk`` +6.7, +3.8 and
-+0.9 ps). The ECO stage tries to narrow an offset above 2 ps at SS by moving the
-``aclk`` tree's match buffers to another threshold voltage. Here the first swap did not
-narrow the 6.7 ps, so the stage kept the buffers as they were.
+On revision b of release 1.3 (run base-10's revision part, ``make timing-reports``) the
+trees keep the base's structure on the new placement: ``clk`` 309.8, 233.7 and 190.4 ps and
+``aclk`` 315.4, 236.0 and 189.6 ps at SS, TT and FF (``aclk`` minus ``clk`` +5.6, +2.3 and
+-0.8 ps). The ECO stage tries to narrow an offset above 2 ps at SS by moving the ``aclk``
+tree's match buffers to another threshold voltage. Here the first swap did not narrow the
+offset, so the stage kept the buffers as they were. This revision is not signed off: the
+earliest ``clk`` port register (``u_load_port.word_port[39]``) is clocked 58.814 ps before
+the mean of the port registers at SS, over the limit of 58.8 ps.
 
 The trees are matched at SS. Their difference at any corner stays inside the tile's
 constraints, which already hold the 20 ps pin alignment as inter-clock uncertainty, so the
@@ -124,9 +127,9 @@ models in the views carry the insertion in their clock-to-output and setup value
 corner's model is written in a session of its own (``make views``), so the FF model holds
 fast-corner delays only.
 
-Hold inside the tile is +3.5 ps at FF on the base outline of release 1.2 (sign-off, run
-base-9), on a shift path into a scan input, and +6.4 ps on revision b (run base-9's revision
-part), on a register write path of the AXI slave. The tile's timing has not been run flat
+Hold inside the tile is +4.1 ps at FF on the base outline of release 1.3 (sign-off, run
+base-10), on the register read data from ``clk`` to ``aclk``, and +4.2 ps on its revision b
+(run base-10's revision part), on a path inside the lane. The tile's timing has not been run flat
 inside a chip. A flat run at the chip level with the tile's SPEF is the check that these
 figures hold there, because the chip's clock network and the loads at the tile's pins can
 move them. The flow's ECO stage keeps 3 ps of hold margin at register endpoints and 11 ps
@@ -230,14 +233,14 @@ takes each 256x64 SRAM and each register file at 1.5 mW and the 64x256 SRAM at 3
 22.5 mW for the 14 macros, and the standard cells at the power of the workload run's
 activity.
 
-On the base outline of release 1.2 the workload drew 79.86 mW at TT, 60.9 mW of it in the
-macros and 18.9 mW in the standard cells, and the worst static drop was 1.30% (9.12 mV on
-VSS; VDD 8.54 mV, 1.22%) (sign-off power and ir on run base-9, maps by ``make ir-maps``; the
+On the base outline of release 1.3 the workload drew 79.94 mW at TT, 60.9 mW of it in the
+macros and 19.0 mW in the standard cells, and the worst static drop was 1.30% (9.11 mV on
+VSS; VDD 8.51 mV, 1.22%) (sign-off power and ir on run base-10, maps by ``make ir-maps``; the
 SRAM and register file views are typical-only models, so the macro share is an estimate).
-Revision b of release 1.2 drew 79.92 mW at TT with a worst drop of 1.35% (9.47 mV on VSS;
-VDD 8.76 mV, 1.25%), from the same bump pattern counted from its own lower left corner, 45
+Revision b of release 1.3 drew 80.05 mW at TT with a worst drop of 1.35% (9.46 mV on VSS;
+VDD 8.74 mV, 1.25%), from the same bump pattern counted from its own lower left corner, 45
 feed points a rail in ``signoff/nsol_tile_b.bumps.toml`` (sign-off power and ir on run
-base-9's revision part).
+base-10's revision part, whose sign-off failed only on port skew).
 
 
 Pins and routing
@@ -312,7 +315,7 @@ Reading the views
 
 A timing model's clock-to-output and setup values include the tile's own clock insertion,
 so the chip balances its clock to the tile's ``clk`` and ``aclk`` pins, not to registers
-inside. The views of release 1.2 were built in run base-9 and its revision part.
+inside. The views of release 1.3 were built in run base-10 and its revision part.
 
 
 Scan

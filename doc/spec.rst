@@ -1118,13 +1118,13 @@ legalizes from there. Cells keep their order along each row, and a path changes 
 squeeze of the channels that it crosses, by the legalizer's moves, and by the repair of what
 the new placement breaks.
 
-From the signed-off base of release 1.2 (run base-9: 11,604.3 um2 of cells, 9,842.5 um2 of
-macros, and 212.3 um2 of taps in the narrower rows) the core is 152.874 um wide on the site
-grid, 14.364 um narrower than the base's, and the die 157.194 by 257.310 um. The north
-pair's share of the shift is 10.098 um. The revision's repair added 94 cells, 7.6 um2 or
-0.07% of the base's cell area, against the 2% allowance (run base-9's revision part,
-``make check-revision``). Release 1.0's revision b (run base-7's revision part) was 0.324 um
-wider, since its base had 47 um2 more cells.
+From the signed-off base of release 1.3 (run base-10: 11,641.9 um2 of cells, 9,842.5 um2 of
+macros, and 212.3 um2 of taps in the narrower rows) the core is 153.144 um wide on the site
+grid, 14.094 um narrower than the base's, and the die 157.464 by 257.310 um. The north
+pair's share of the shift is 10.908 um. The revision's repair added 100 cells, 7.3 um2 or
+0.06% of the base's cell area, against the 2% allowance (run base-10's revision part, ``make
+check-revision``). Release 1.2's revision b (run base-9's revision part) was 0.270 um
+narrower, since its base had 38 um2 fewer cells.
 
 
 Interrupt enables
@@ -1152,7 +1152,7 @@ in the order of their first flop in the placed chain, and the flops under one le
 their placed order. Neighbours in a chain then share a leaf, except at about 870 leaf
 changes, so a shift path rarely spans the skew between two leaves and needs a hold buffer.
 Where placement's repair has put ``scan_out[k]`` on a buffer that also drives the last
-flop's functional loads, that flop stays last (chains 3, 5 and 6 in run base-9). A reset
+flop's functional loads, that flop stays last (chains 3, 5, 6 and 7 in run base-10). A reset
 synchronizer's second stage follows its first stage directly, so that the first stage feeds
 only the second in both modes and never ends a chain. ``SDFHx1`` has only an inverted
 output, so every flop inverts the shifted data, and a chain of odd length returns the stream
@@ -1165,13 +1165,13 @@ inverted. In the RTL ``scan_in`` is unused and
 
    * - Chain
      - Clock
-     - Flops (run base-9)
+     - Flops (run base-10)
    * - 0 to 2, 4 to 6
      - ``clk``
-     - 1,117
+     - 1,118
    * - 3
      - ``clk``
-     - 1,116
+     - 1,119
    * - 7
      - ``aclk``
      - 139

@@ -384,3 +384,29 @@ something follows the table.
      - 0
      - as base-9 and its revision part
      - `base9.rst`
+   * - base-10
+     - 80d81f1 (stages), c120e68 (sign-off)
+     - 1
+     - release 1.3 sign-off (make final views, then make signoff in the same clean clone,
+       which redid no stage; 2 h 9 min to the views, peak 38.2 GB; SIGNOFF PASS with the
+       lock compared, release bars 29 passed; every project check passes in the run)
+     - +3.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 21,484 (51.3%; sign-off's cell and macro areas)
+     - `base10.rst`
+   * - base-10, revision part
+     - 80d81f1 (stages), c120e68 (sign-off)
+     - 1
+     - release 1.3 revision (make final_b views_b, 2 h 16 min, peak 37.7 GB; make signoff-b:
+       SIGNOFF FAIL nsol_tile_b, clocks port_skew/func/SS/clk 58.814 ps against 58.8 ps;
+       check-revision, bumps-b-check and scan-shift pass)
+     - +1.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 21,492 (56%; sign-off's cell and macro areas)
+     - `base10.rst`
