@@ -258,9 +258,14 @@ against +5.62 ps), hold at FF 2.2 ps lower (+4.23 against +6.41 ps), cell area 3
 larger, power 0.12 mW higher (80.05 against 79.92 mW) and the worst drop the same (1.35%).
 The revision's final layout is ``images/final_b10.png``.
 
-Not run
-=======
+Revision b's release bars
+=========================
 
-The release bars of revision b, last in ``make signoff-b``, were still running when this
-record was written; with the clocks item failed they cannot pass. ``make slack-residual``
-was not run on either layout, and ``make signoff-all`` was not run as one command.
+``make signoff-b`` ended with exit status 2 after 53 min 36 s. Its release bars
+(``signoff run signoff/nsol_tile_b.toml --release``) compared the record (17 of 17 passed)
+and failed the same clocks item::
+
+  SIGNOFF FAIL nsol_tile_b (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults
+
+``make slack-residual`` was not run on either layout, and ``make signoff-all`` was not run
+as one command.
