@@ -18,18 +18,109 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Clock arrival of a register's clock pin at SS, in ps
+proc arrival_at_ss {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# The registers of clk furthest from their mean clock arrival at SS, on the stage's estimate.
+# Sign-off holds every register on a port path within 5% of the period of the mean at every
+# corner (58.8 ps); this report takes every register of clk.
+proc register_spread {label} {
+  set mean [mean_clock_arrival clk ss]
+  set early {}
+  set late {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "register_spread: no clock arrival at [get_full_name $pin]"
+    }
+    set offset [expr {$arrival - $mean}]
+    if {$early eq "" || $offset < [lindex $early 0]} {
+      set early [list $offset [get_full_name $pin]]
+    }
+    if {$late eq "" || $offset > [lindex $late 0]} {
+      set late [list $offset [get_full_name $pin]]
+    }
+  }
+  report_to $::build_dir/grt_timing.txt -append puts [format \
+    "registers of clk %s: mean arrival at SS %.1f ps, earliest %+.1f ps (%s), latest %+.1f ps (%s), port bound %.1f ps" \
+    $label $mean {*}$early {*}$late [expr {0.05 * $::clock_period}]]
+}
+
+# Registers on a branch net of the tree
+# The base's tree hangs u_load_port.word_port[39] on the first branch net of the gated load
+# clock, beside that net's nine leaf buffers, so that it is clocked a leaf buffer's delay before
+# the registers around it. In run base-10's revision sign-off found it 58.814 ps before the mean
+# clock arrival at SS, against a bound of 58.8 ps (port_skew, the one item that failed). Each
+# register on a clock net that also drives clock buffers gets a leaf buffer of its own, of the
+# master that most of that net's buffers have, beside the register. The legalizer needs the
+# rows read first; the placement is legal, so nothing else moves.
+file delete $build_dir/grt_timing.txt
+detailed_placement
+set own_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffer_masters {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend buffer_masters [$master getName]
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $buffer_masters] || ![llength $registers]} {
+    continue
+  }
+  set counts [dict create]
+  foreach master $buffer_masters {
+    dict incr counts $master
+  }
+  set leaf_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set arrival_before [arrival_at_ss $pin_name]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set name clkbuf_own_$own_leaves
+    insert_buffer -buffer_cell $leaf_master -load_pins [get_pins $pin_name] -buffer_name $name \
+      -net_name clknet_own_$own_leaves -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set leaf_net [$iterm getNet]
+    $leaf_net setSigType CLOCK
+    set driver [lindex [lmap leaf_iterm [$leaf_net getITerms] {
+      expr {[$leaf_iterm isOutputSignal] ? [[$leaf_iterm getInst] getName] : [continue]}
+    }] 0]
+    estimate_parasitics -placement
+    report_to $build_dir/grt_timing.txt -append puts [format \
+      "leaf buffer %s (%s) for %s, which was on %s: clock arrival at SS %.1f ps before, %.1f ps after (placement estimate)" \
+      $driver $leaf_master $pin_name [$net getName] $arrival_before [arrival_at_ss $pin_name]]
+    incr own_leaves
+  }
+}
+report_to $build_dir/grt_timing.txt -append puts "registers given a leaf buffer of their own: $own_leaves"
+register_spread "before global route"
 
 # routes
 pin_access
 global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_to $build_dir/grt_timing.txt puts "before repair"
+report_to $build_dir/grt_timing.txt -append puts "before repair"
 report_to $build_dir/grt_timing.txt -append report_worst_slack -max
 report_to $build_dir/grt_timing.txt -append report_worst_slack -min
 report_to $build_dir/grt_timing.txt -append report_tns
 
 # cells before repair
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -72,6 +163,7 @@ report_to $build_dir/grt_timing.txt -append puts "after repair"
 report_to $build_dir/grt_timing.txt -append report_worst_slack -max
 report_to $build_dir/grt_timing.txt -append report_worst_slack -min
 report_to $build_dir/grt_timing.txt -append report_tns
+register_spread "after repair"
 report_to $build_dir/grt_setup_ss.txt report_checks -path_delay max -scenes ss \
   -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew}
 report_to $build_dir/grt_hold_ff.txt report_checks -path_delay min -scenes ff -format end -group_path_count 20
