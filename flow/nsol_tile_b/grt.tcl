@@ -57,11 +57,13 @@ proc register_spread {label} {
 # the registers around it. In run base-10's revision sign-off found it 58.814 ps before the mean
 # clock arrival at SS, against a bound of 58.8 ps (port_skew, the one item that failed). Each
 # register on a clock net that also drives clock buffers gets a leaf buffer of its own, of the
-# master that most of that net's buffers have, beside the register. The legalizer needs the
-# rows read first; the placement is legal, so nothing else moves.
+# master that most of that net's buffers have, beside the register. insert_buffer leaves the
+# buffer where it is told, on top of the register (DPL-0033 at the stage's later legalization),
+# so the new buffers are legalized with every other cell locked. The legalizer needs the rows
+# read first; the placement is legal, so nothing moves there.
 file delete $build_dir/grt_timing.txt
 detailed_placement
-set own_leaves 0
+set own_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -93,22 +95,41 @@ foreach net [$block getNets] {
     set arrival_before [arrival_at_ss $pin_name]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     lassign [$inst getLocation] x y
-    set name clkbuf_own_$own_leaves
-    insert_buffer -buffer_cell $leaf_master -load_pins [get_pins $pin_name] -buffer_name $name \
-      -net_name clknet_own_$own_leaves -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set index [llength $own_leaves]
+    insert_buffer -buffer_cell $leaf_master -load_pins [get_pins $pin_name] -buffer_name clkbuf_own_$index \
+      -net_name clknet_own_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set leaf_net [$iterm getNet]
     $leaf_net setSigType CLOCK
+    # insert_buffer may add a number to the name: the new buffer is the net's driver.
     set driver [lindex [lmap leaf_iterm [$leaf_net getITerms] {
-      expr {[$leaf_iterm isOutputSignal] ? [[$leaf_iterm getInst] getName] : [continue]}
+      expr {[$leaf_iterm isOutputSignal] ? [$leaf_iterm getInst] : [continue]}
     }] 0]
-    estimate_parasitics -placement
-    report_to $build_dir/grt_timing.txt -append puts [format \
-      "leaf buffer %s (%s) for %s, which was on %s: clock arrival at SS %.1f ps before, %.1f ps after (placement estimate)" \
-      $driver $leaf_master $pin_name [$net getName] $arrival_before [arrival_at_ss $pin_name]]
-    incr own_leaves
+    lappend own_leaves [list $driver $leaf_master $pin_name [$net getName] $arrival_before]
   }
 }
-report_to $build_dir/grt_timing.txt -append puts "registers given a leaf buffer of their own: $own_leaves"
+if {[llength $own_leaves]} {
+  set new_buffers [lmap entry $own_leaves { lindex $entry 0 }]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $new_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+foreach entry $own_leaves {
+  lassign $entry driver leaf_master pin_name branch arrival_before
+  report_to $build_dir/grt_timing.txt -append puts [format \
+    "leaf buffer %s (%s) for %s, which was on %s: clock arrival at SS %.1f ps before, %.1f ps after (placement estimate)" \
+    [$driver getName] $leaf_master $pin_name $branch $arrival_before [arrival_at_ss $pin_name]]
+}
+report_to $build_dir/grt_timing.txt -append puts "registers given a leaf buffer of their own: [llength $own_leaves]"
 register_spread "before global route"
 
 # routes
