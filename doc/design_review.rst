@@ -157,9 +157,9 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - the floorplan check script on both outlines
      - passes on the base outline (runs pass2 and base-6: core 252.99 um tall, macros in R0
        or MY with 2 um halos); the 56% outline passes ``make check-revision`` and sign-off's
-       placement and macro checks (run base-10's revision part: core 153.144 um wide,
-       macros in R0 or MY with 2 um halos, the north pair 10.908 um west), while that run's
-       sign-off fails on port skew
+       placement and macro checks (run base-10's revision part, second layout, signed off:
+       core 153.144 um wide, macros in R0 or MY with 2 um halos, the north pair 10.908 um
+       west)
    * - 12
      - With every M9 strap as a source the IR check sees only the tile's own drop and hides
        the chip grid's drop within the tile, which adds to it.
@@ -191,8 +191,8 @@ far. The built tile has one lane, and every bench run also passes at two lanes (
      - the floorplan check script's utilization on both outlines
      - base outline: core 167.24 by 252.99 um in a die of 171.56 by 257.31 um (aspect 1.5
        on the die), 52.0% after routing on run pass2, which sized it, and 51.3% on run
-       base-6 (fewer hold buffers); the 56% outline: core 153.144 by 252.99 um, 56.02%
-       (run base-10's revision part)
+       base-6 (fewer hold buffers); the 56% outline: core 153.144 by 252.99 um, 56.03%
+       (run base-10's revision part, second layout)
    * - 15
      - On a tie line of y = -j10 the tiles send boundary voltages but add what they receive
        as currents, so tile B adds 1.0 where yV = -j10 is needed.

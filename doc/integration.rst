@@ -57,7 +57,9 @@ narrower. Between the two outlines:
   and machine states) 10.908 um, so that most of the loss falls on the lightly used
   north-west channel (specification, section Outline revision);
 - the logic is placed again from the base's placement, each cell keeping its share of its
-  channel, and the base's clock trees, sizes and hold buffers are kept.
+  channel, and the base's clock trees, sizes and hold buffers are kept, except that the one
+  register that the base's tree hangs on a branch net (``u_load_port.word_port[39]``) gets
+  a leaf buffer of its own.
 
 The pin table of the base, generated from its LEF view by ``make pin-tables``, is
 ``doc/pins_base.rst``; the same command writes ``doc/pins_b.rst`` from revision b's LEF view.
@@ -111,14 +113,14 @@ of release 1.3 (``make timing-reports`` on run base-10, functional mode, in ps):
      - 189.1
      - -4.7
 
-On revision b of release 1.3 (run base-10's revision part, ``make timing-reports``) the
-trees keep the base's structure on the new placement: ``clk`` 309.8, 233.7 and 190.4 ps and
-``aclk`` 315.4, 236.0 and 189.6 ps at SS, TT and FF (``aclk`` minus ``clk`` +5.6, +2.3 and
--0.8 ps). The ECO stage tries to narrow an offset above 2 ps at SS by moving the ``aclk``
-tree's match buffers to another threshold voltage. Here the first swap did not narrow the
-offset, so the stage kept the buffers as they were. This revision is not signed off: the
-earliest ``clk`` port register (``u_load_port.word_port[39]``) is clocked 58.814 ps before
-the mean of the port registers at SS, over the limit of 58.8 ps.
+On revision b of release 1.3 (run base-10's revision part, second layout, ``make
+timing-reports``) the trees keep the base's structure on the new placement: ``clk`` 309.8,
+233.7 and 190.3 ps and ``aclk`` 315.9, 236.4 and 189.8 ps at SS, TT and FF (``aclk`` minus
+``clk`` +6.1, +2.7 and -0.5 ps). The ECO stage tries to narrow an offset above 2 ps at SS by
+moving the ``aclk`` tree's match buffers to another threshold voltage. Here the first swap
+did not narrow the offset, so the stage kept the buffers as they were. The port registers
+of ``clk`` lie within 23.8 ps of their mean at SS on revision b and within 57.7 ps on the
+base, against sign-off's limit of 58.8 ps (5% of the period).
 
 The trees are matched at SS. Their difference at any corner stays inside the tile's
 constraints, which already hold the 20 ps pin alignment as inter-clock uncertainty, so the
@@ -128,8 +130,8 @@ corner's model is written in a session of its own (``make views``), so the FF mo
 fast-corner delays only.
 
 Hold inside the tile is +4.1 ps at FF on the base outline of release 1.3 (sign-off, run
-base-10), on the register read data from ``clk`` to ``aclk``, and +4.2 ps on its revision b
-(run base-10's revision part), on a path inside the lane. The tile's timing has not been run flat
+base-10), on the register read data from ``clk`` to ``aclk``, and +3.8 ps on its revision b
+(run base-10's revision part, second layout), on the same crossing. The tile's timing has not been run flat
 inside a chip. A flat run at the chip level with the tile's SPEF is the check that these
 figures hold there, because the chip's clock network and the loads at the tile's pins can
 move them. The flow's ECO stage keeps 3 ps of hold margin at register endpoints and 11 ps
@@ -237,10 +239,10 @@ On the base outline of release 1.3 the workload drew 79.94 mW at TT, 60.9 mW of 
 macros and 19.0 mW in the standard cells, and the worst static drop was 1.30% (9.11 mV on
 VSS; VDD 8.51 mV, 1.22%) (sign-off power and ir on run base-10, maps by ``make ir-maps``; the
 SRAM and register file views are typical-only models, so the macro share is an estimate).
-Revision b of release 1.3 drew 80.05 mW at TT with a worst drop of 1.35% (9.46 mV on VSS;
+Revision b of release 1.3 drew 80.02 mW at TT with a worst drop of 1.35% (9.46 mV on VSS;
 VDD 8.74 mV, 1.25%), from the same bump pattern counted from its own lower left corner, 45
 feed points a rail in ``signoff/nsol_tile_b.bumps.toml`` (sign-off power and ir on run
-base-10's revision part, whose sign-off failed only on port skew).
+base-10's revision part, second layout).
 
 
 Pins and routing
@@ -315,7 +317,8 @@ Reading the views
 
 A timing model's clock-to-output and setup values include the tile's own clock insertion,
 so the chip balances its clock to the tile's ``clk`` and ``aclk`` pins, not to registers
-inside. The views of release 1.3 were built in run base-10 and its revision part.
+inside. The views of release 1.3 were built in run base-10 and the second layout of its
+revision part.
 
 
 Scan

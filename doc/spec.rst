@@ -1118,12 +1118,21 @@ legalizes from there. Cells keep their order along each row, and a path changes 
 squeeze of the channels that it crosses, by the legalizer's moves, and by the repair of what
 the new placement breaks.
 
+The revision keeps the base's clock trees, with one change before its global route: a
+register whose clock pin sits on a branch net of a tree, beside clock buffers, gets a leaf
+buffer of its own, of the master that most of that net's buffers have. Such a register is
+otherwise clocked a leaf buffer's delay before its neighbours, which can take a port
+register past sign-off's port skew limit of 5% of the period (58.8 ps). The base's tree has
+one, ``u_load_port.word_port[39]`` on the gated load clock, 57.7 ps before the mean of the
+port registers at SS on the base of release 1.3 (run base-10); with its own leaf on revision
+b it is 22.5 ps before theirs (run base-10's revision part, second layout).
+
 From the signed-off base of release 1.3 (run base-10: 11,641.9 um2 of cells, 9,842.5 um2 of
 macros, and 212.3 um2 of taps in the narrower rows) the core is 153.144 um wide on the site
 grid, 14.094 um narrower than the base's, and the die 157.464 by 257.310 um. The north
-pair's share of the shift is 10.908 um. The revision's repair added 100 cells, 7.3 um2 or
-0.06% of the base's cell area, against the 2% allowance (run base-10's revision part, ``make
-check-revision``). Release 1.2's revision b (run base-9's revision part) was 0.270 um
+pair's share of the shift is 10.908 um. The revision's leaf buffer and repair added 145
+cells, 10.7 um2 or 0.09% of the base's cell area, against the 2% allowance (run base-10's
+revision part, second layout, ``make check-revision``). Release 1.2's revision b (run base-9's revision part) was 0.270 um
 narrower, since its base had 38 um2 fewer cells.
 
 

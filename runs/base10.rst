@@ -20,6 +20,10 @@ found every stage's stamp unchanged. ``make signoff`` ran beside the revision's 
 its OOM score raised, and its last part, the release bars, was stopped by the kernel for
 lack of memory (exit status 137) while the revision's detailed route ran, as was a first
 repeat. The second repeat ran after the revision's stages, beside ``make signoff-b``.
+Revision b's first layout failed sign-off on one clock item. Its global-route stage then
+gave the flop behind it a leaf buffer of its own (commits 2cadc04 and f6149cd), and ``make
+signoff-b`` at f6149cd, in the same clone, laid the revision out again from global route
+and signed it off (section Revision b, second layout).
 
 Verdict
 =======
@@ -234,9 +238,8 @@ register on the base as well, where sign-off read 57.7 ps of port skew (0.256 ag
 of 0.3137 ns), 1.1 ps inside the limit. It also has the base's worst clock slew (41.7 ps at
 TT). The revision keeps the base's clock tree and moves its cells, and the port registers'
 mean arrival fell by 4 ps while this flop's fell by 5 ps. Neither the tree stage nor the ECO
-stage looks at port-register skew, so nothing in the flow held the 0.014 ps. A layout change
-that clocks ``u_load_port.word_port[39]`` later, on another leaf or behind a delay cell on
-its clock pin, and a new sign-off of the revision are what it needs. Neither has been made.
+stage looks at port-register skew, so nothing in the flow held the 0.014 ps. The section
+Revision b, second layout gives the change that clocks the flop later and its sign-off.
 
 The revision's own checks in the same command passed: ``make timing-reports`` (below),
 ``ir-maps``, ``bumps-b-check`` (no difference), ``check-revision`` (``check_revision: all
@@ -266,6 +269,146 @@ Revision b's release bars
 and failed the same clocks item::
 
   SIGNOFF FAIL nsol_tile_b (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults
+
+Revision b, second layout
+=========================
+
+Cause. The flop's clock pin sits on the first branch net of the gated load clock
+(``clknet_1_0__leaf_load_clk``, driven by ``clkbuf_1_0__f_load_clk``), beside that net's
+nine leaf buffers, where every other register of the tree hangs on a leaf buffer's output.
+The flop is therefore clocked one leaf buffer's delay before its neighbours: 251.0 ps at SS
+in sign-off, where the next register of ``clk`` came at 282.4 ps. The base's tree has the
+same net; the revision keeps the base's tree. A search of both final databases for clock
+nets that drive both clock buffers and a register found this flop and no other (the clock
+gates' own nets aside).
+
+Change. Revision b's global-route stage (``flow/nsol_tile_b/grt.tcl``, commits 2cadc04
+and f6149cd) now gives each register on a clock net that also drives clock buffers a leaf
+buffer of its own, of the master that most of that net's buffers have (``BUFx8_ASAP7_75t_L``),
+beside the register, and legalizes it with every other cell locked. It also reports the
+spread of ``clk``'s register arrivals at SS before global route and after repair. The first
+try, 2cadc04, stopped at the stage's later legalization with DPL-0033, since
+``insert_buffer`` had left the buffer on top of the flop; f6149cd legalizes the buffer
+first. The base's stages are unchanged, so the base's layout and sign-off above stand.
+
+The run is ``make signoff-b NUM_THREADS=8 ROUTE_THREADS=12`` at commit f6149cd in
+``/work/clean12``, whose build folder held run base-10's stages. It redid the revision's
+global route and every stage after it, and ended with no error from make after 2 h 10 min
+49 s (02:51:24 to 05:02:13 UTC, from the command's start and the log's last write; the
+release bars took the last 23 min 6 s; the peak size was not measured). The stages, from the stage logs and reports in the build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - global route
+     - 607.6 s
+     - 1 leaf buffer, ``clkbuf_own_032178`` for ``u_load_port.word_port[39]``: its clock
+       arrival at SS 291.4 ps before and 330.5 ps after, against a mean of 331.4 ps
+       (placement estimate); no overflow; SS -17.2 ps before repair, +6.7 ps after it,
+       hold +10.1 ps
+   * - detailed route
+     - 3,484.2 s
+     - 0 violations; setup -12.15 ps at SS (TNS -23.2 ps), hold +3.76 ps at FF
+   * - ECO
+     - 183.7 s
+     - ``aclk`` offset 6.1 ps at SS before and after matching; 3 cells to faster twins for
+       setup, no hold endpoint below its margin, no buffer and no wire changed; setup
+       +8.29 ps at SS, hold +3.76 ps at FF
+   * - final
+     - 18.5 s
+     -
+
+Sign-off, inside ``make signoff-b`` (``signoff run signoff/nsol_tile_b.toml -j 8
+--record``)::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 64 s
+  PASS  design       14 of 14 items passed, 77 s
+  PASS  structure    7 of 7 items passed, 93 s
+  PASS  bench        16 of 16 items passed, 129 s
+  PASS  equiv        6 of 6 items passed, 162 s
+  PASS  coverage     3 of 3 items passed, 174 s
+  PASS  frozen       3 of 3 items passed, 267 s
+  PASS  placement    4 of 4 items passed, 294 s
+  PASS  grid         7 of 7 items passed, 308 s
+  PASS  crossings    3 of 3 items passed, 345 s
+  PASS  parasitics   3 of 3 items passed, 355 s
+  PASS  electrical   13 of 13 items passed, 355 s
+  PASS  slack        36 of 36 items passed, 359 s
+  PASS  corners      11 of 11 items passed, 362 s
+  PASS  lvs          7 of 7 items passed, 427 s
+  PASS  exceptions   3 of 3 items passed, 668 s
+  PASS  clocks       16 of 16 items passed, 668 s
+  PASS  constrained  19 of 19 items passed, 668 s
+  PASS  sdc          21 of 21 items passed, 669 s
+  PASS  power        4 of 4 items passed, 789 s
+  PASS  macros       15 of 15 items passed, 849 s
+  PASS  mutants      2 of 2 items passed, 1039 s
+  PASS  gatesim      24 of 24 items passed, 1122 s
+  PASS  ir           2 of 2 items passed, 1123 s
+  PASS  routing      6 of 6 items passed, 1145 s
+  PASS  drc          3 of 3 items passed, 1242 s
+  PASS  rtl          7 of 7 items passed, 1310 s
+  PASS  goals        2 of 2 items passed, 0 s
+  figures: bench_lanes=1 bench_iteration_cycles=2150 synth_cells=75378 die_area_um2=40517
+    core_area_um2=38744 cell_area_um2=11653 wire_length_um=5.0387e+05 power_mw=80.022
+    period_ns=1.176 setup_slack_ns=0.008289 hold_slack_ns=0.003758 timed_endpoints=34722
+    exceptions=4 excepted_endpoints=0 iteration_cycles_times_lanes=2150
+  SIGNOFF PASS nsol_tile_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The clocks item's port skew of ``clk``, from sign-off's report::
+
+  port_skew/func/SS/clk pass 0.023843 ns (at most 0.0588), u_load_port.last_port$_DFF_P_/CLK at 0.2859, mean 0.3098; 0 of 291 port registers over
+  port_skew/func/TT/clk pass 0.01941 ns (at most 0.0588), u_load_port.last_port$_DFF_P_/CLK at 0.2143, mean 0.2337; 0 of 291 port registers over
+  port_skew/func/FF/clk pass 0.017181 ns (at most 0.0588), u_load_port.last_port$_DFF_P_/CLK at 0.1732, mean 0.1903; 0 of 291 port registers over
+
+``u_load_port.word_port[39]`` is now clocked at 287.3 ps at SS (from sign-off's timing
+facts of the SS session), 22.5 ps before the mean, where the first layout read 58.8 ps.
+The worst clock slew is 51.3 ps at TT, at ``u_axi.wdata_port[21]``.
+
+Worst paths from sign-off's slack check (ns)::
+
+  setup/func/SS 0.008289  u_injection.u_port.g_lane[0].u_close_queue.read_pointer[0]$_SDFFE_PN0P_/QN to u_injection.u_port.inj_wdata[6]$_DFF_P_/D
+  hold/func/SS  0.01762   u_injection.u_integrator.product_carry[50]$_DFF_P_/QN to u_injection.u_integrator.operand_b[22]$_DFF_P_/SI
+  hold/func/FF  0.003758  u_sequencer.response_data[21]$_SDFFCE_PN0P_/QN to u_axi.s_axi_rdata[21]$_SDFFE_PP0P_/D
+  output_hold/func/FF 0.037783 u_result_port.result_data[54]$_SDFFE_PP0P_/QN to result_data[54]
+
+The project's checks in the same command all passed: ``make timing-reports`` (below),
+``ir-maps`` (VSS 9.46 mV, 1.35%; VDD 8.74 mV, 1.25%), ``bumps-b-check`` (no difference from
+``signoff/nsol_tile_b.bumps.toml``, 45 feed points a rail), ``check-revision``
+(``check_revision: all passed``: utilization 56.03%, SLVT 4,487 of 86,870 cells or 5.2%,
+145 cells added, 10.7 um2 or 0.09% of the base's cell area) and ``scan-shift`` on the
+revision's netlist (``SCAN PASS``, chains of 1,118, 1,119 on chain 3, and 139 flops)::
+
+  summary mode func corner FF setup_ps 290.6 tns_ps 0.0 hold_ps 3.8 clk_insertion_ps 190.3 aclk_insertion_ps 189.8 aclk_offset_ps -0.5 clock_slew_ps 51.2 clock_slew_over 0
+  summary mode func corner SS setup_ps 8.3 tns_ps 0.0 hold_ps 17.6 clk_insertion_ps 309.8 aclk_insertion_ps 315.9 aclk_offset_ps 6.1 clock_slew_ps 54.6 clock_slew_over 0
+  summary mode func corner TT setup_ps 211.7 tns_ps 0.0 hold_ps 10.8 clk_insertion_ps 233.7 aclk_insertion_ps 236.4 aclk_offset_ps 2.7 clock_slew_ps 51.3 clock_slew_over 0
+  summary mode shift corner SS setup_ps 4052.0 tns_ps 0.0 hold_ps 17.6 ...
+
+The release bars (``signoff run signoff/nsol_tile_b.toml --release -j 8 --out
+build/signoff/nsol_tile_b_release``) compared the run's figures with the record that the
+sign-off run before it in the same command had just written::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS nsol_tile_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make pin-tables``' script, run on the new LEF view, wrote ``doc/pins_b.rst`` with no
+change: the pins stand where the first layout put them.
+
+Against the first layout, setup at SS is 7.2 ps higher (+8.29 against +1.11 ps), hold at
+FF 0.5 ps lower (+3.76 against +4.23 ps), cell area 3.5 um2 larger (11,653 against 11,650
+um2), wire 1,492 um shorter (503,872 against 505,364 um), power 0.02 mW lower (80.02
+against 80.05 mW), and the worst drop the same (1.35%). The detailed route lost 19 ps
+against global route's estimate (+6.7 to -12.2 ps), about as on the first layout (-24 ps),
+and the ECO needed no buffers, so it routed nothing again. The revision's final layout is
+``images/final_b10b.png``; ``runs/signoff.csv`` holds this sign-off's row for revision b.
+
+The base's own port skew of ``clk`` stays at 57.7 ps at SS (1.1 ps inside the limit), on
+the same flop and the same branch net: the change is in the revision's stage only, since a
+change to the base's stages would lay out the signed-off base again.
 
 ``make slack-residual`` was not run on either layout, and ``make signoff-all`` was not run
 as one command.

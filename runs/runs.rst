@@ -410,3 +410,17 @@ something follows the table.
      - 0
      - 21,492 (56%; sign-off's cell and macro areas)
      - `base10.rst`
+   * - base-10, revision part, second layout
+     - f6149cd
+     - 1
+     - release 1.3 revision laid out again from global route, with a leaf buffer of its own
+       for the one register on a branch net of the tree (make signoff-b, which redid global
+       route and every later stage, 2 h 11 min; SIGNOFF PASS with the record written,
+       release bars 30 passed; check-revision, bumps-b-check and scan-shift pass)
+     - +8.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 21,496 (56%; sign-off's cell and macro areas)
+     - `base10.rst`

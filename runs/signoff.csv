@@ -16,19 +16,19 @@ nsol_tile,timed_endpoints,34722
 nsol_tile,wire_length_um,503079
 nsol_tile_b,bench_iteration_cycles,2150
 nsol_tile_b,bench_lanes,1
-nsol_tile_b,cell_area_um2,11649.5
+nsol_tile_b,cell_area_um2,11653
 nsol_tile_b,core_area_um2,38743.9
 nsol_tile_b,die_area_um2,40517.1
 nsol_tile_b,excepted_endpoints,0
 nsol_tile_b,exceptions,4
-nsol_tile_b,hold_slack_ns,0.004233
+nsol_tile_b,hold_slack_ns,0.003758
 nsol_tile_b,iteration_cycles_times_lanes,2150
 nsol_tile_b,period_ns,1.176
-nsol_tile_b,power_mw,80.0459
-nsol_tile_b,setup_slack_ns,0.00111
+nsol_tile_b,power_mw,80.0221
+nsol_tile_b,setup_slack_ns,0.008289
 nsol_tile_b,synth_cells,75378
 nsol_tile_b,timed_endpoints,34722
-nsol_tile_b,wire_length_um,505364
+nsol_tile_b,wire_length_um,503872
 nsol_tile_b_eco1,bench_iteration_cycles,2150
 nsol_tile_b_eco1,bench_lanes,1
 nsol_tile_b_eco1,cell_area_um2,11662.3

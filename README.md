@@ -14,13 +14,12 @@ repairs of release 1.2 (CAP_END and CONVERGED enter STATUS with STEP_DONE, an AX
 reaches the core only after its handshake, and at two lanes the backward pass waits for
 every lane's forward pass). It adds one more: ITERATION_CAP's comparison and INBOUND_COUNT
 are taken once per iteration, so that a write during a step cannot split an iteration's end
-word, stop decision and CAP_END. Its base outline is signed off: `make final views` and then `make signoff` in one clean
-clone (run base-10, `runs/base10.rst`) ended in SIGNOFF PASS, and its release bars and
-every project check in that command passed. Its revision b, built in the same clone by
-`make final_b views_b`, is not signed off. Its sign-off failed one item, the port skew of
-`clk` at SS, which reads 58.814 ps against the limit of 58.8 ps (see Open items).
-Release 1.2 (run base-9), whose two outlines are signed off, keeps the fault that release
-1.3 repairs. Release 1.0 (runs base-7 and base-8) is signed off as well. Release 1.1, which
+word, stop decision and CAP_END. Both outlines are signed off (run base-10,
+`runs/base10.rst`). `make final views` and then `make signoff` in one clean clone ended in
+SIGNOFF PASS for the base, and `make signoff-b` in the same clone, at commit f6149cd, in
+SIGNOFF PASS for revision b; in each command the release bars and every project check
+passed. Release 1.2 (run base-9), whose two outlines are signed off too, keeps the fault
+that release 1.3 repairs. Release 1.0 (runs base-7 and base-8) is signed off as well. Release 1.1, which
 added IRQ_MASK by an ECO on release 1.0's layouts, does not ship.
 
 <img src="runs/images/final_base10.png" alt="nsol_tile base outline, release 1.3, final layout" width="300">
@@ -43,39 +42,39 @@ of macros) is the die of the base revision:
 
 ## Targets and results
 
-The table gives both outlines of release 1.3 (run base-10 and its revision part). Revision
-b's figures come from a sign-off run that failed the port skew item. Release 1.2's figures
+The table gives both outlines of release 1.3 (run base-10 and the second layout of its
+revision part). Release 1.2's figures
 stay in `runs/base9.rst`, release 1.0's in `runs/base8.rst` and `runs/revision_b.rst`.
 
-| target | specification | base (run base-10) | revision b (run base-10, revision part, not signed off) | source |
+| target | specification | base (run base-10) | revision b (run base-10, revision part, second layout) | source |
 |---|---|---|---|---|
-| core clock | 1.176 ns (850 MHz) at SS | setup slack +3.8 ps at SS, +209.8 ps at TT, +286.0 ps at FF (functional); shift mode +4,076 ps at SS | +1.1 ps at SS, +217.4 ps at TT, +293.7 ps at FF | sign-off slack; `make timing-reports` |
-| hold | met at SS and FF, 10 ps uncertainty | +15.0 ps at SS, +10.0 ps at TT, +4.1 ps at FF (both modes) | +15.5 ps at SS, +9.4 ps at TT, +4.2 ps at FF | sign-off slack |
-| AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 315.5 ps against clk's 313.7 ps at SS (1.8 ps apart), 4.7 ps apart at FF | 315.4 ps against 309.8 ps at SS (5.6 ps apart), 0.8 ps apart at FF | sign-off clocks, `make timing-reports` |
-| clock slew | 60 ps at TT (ASAP7) | 41.7 ps worst (`u_load_port.word_port[39]`) | 50.4 ps worst | sign-off clocks, `make timing-reports` |
-| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met; `clk` port skew 57.7 ps at SS against 58.8 ps | `clk` port skew 58.814 ps at SS against 58.8 ps, not met (`u_load_port.word_port[39]`) | sign-off sdc, clocks |
+| core clock | 1.176 ns (850 MHz) at SS | setup slack +3.8 ps at SS, +209.8 ps at TT, +286.0 ps at FF (functional); shift mode +4,076 ps at SS | +8.3 ps at SS, +211.7 ps at TT, +290.6 ps at FF | sign-off slack; `make timing-reports` |
+| hold | met at SS and FF, 10 ps uncertainty | +15.0 ps at SS, +10.0 ps at TT, +4.1 ps at FF (both modes) | +17.6 ps at SS, +10.8 ps at TT, +3.8 ps at FF | sign-off slack |
+| AXI clock | 2.352 ns, tree matched to clk at SS | mean arrival 315.5 ps against clk's 313.7 ps at SS (1.8 ps apart), 4.7 ps apart at FF | 315.9 ps against 309.8 ps at SS (6.1 ps apart), 0.5 ps apart at FF | sign-off clocks, `make timing-reports` |
+| clock slew | 60 ps at TT (ASAP7) | 41.7 ps worst (`u_load_port.word_port[39]`) | 51.3 ps worst (`u_axi.wdata_port[21]`) | sign-off clocks, `make timing-reports` |
+| port budgets, skew at port registers | per interface, within 5% of the period or 30 ps | met; `clk` port skew 57.7 ps at SS against 58.8 ps | met; `clk` port skew 23.8 ps at SS against 58.8 ps | sign-off sdc, clocks |
 | iteration over 2,048 factor entries | at most 3,200 / LANES cycles | 2,150 cycles at LANES=1; 1,328 at LANES=2 (bench, not built) | same netlist | sign-off bench, goals |
 | lane count | 1 or 2, nearest 50,000 cells | LANES=1: 75,378 cells | same netlist | `make synth` |
-| utilization, aspect | 52%, 1.5 (base); 56% (revision b) | 51.32% of the fixed core (11,642 um2 of cells), die 171.56 by 257.31 um | 56.02% (11,650 um2 of cells), die 157.46 by 257.31 um | sign-off placement, `make check-layout`, `make check-revision` |
-| SLVT share | at most 35% of cells | 5.1% (4,395 of 86,727) | 5.2% (4,477 of 86,826) | `make check-layout`, `make check-revision` |
+| utilization, aspect | 52%, 1.5 (base); 56% (revision b) | 51.32% of the fixed core (11,642 um2 of cells), die 171.56 by 257.31 um | 56.03% (11,653 um2 of cells), die 157.46 by 257.31 um | sign-off placement, `make check-layout`, `make check-revision` |
+| SLVT share | at most 35% of cells | 5.1% (4,395 of 86,727) | 5.2% (4,487 of 86,870) | `make check-layout`, `make check-revision` |
 | pins | west and east edges only | 459 pins on M4, release 1.0's places | 459 pins on M4, east pins 14.094 um west of the base's | `make check-layout`, `make check-revision` |
-| signal layers | M1 to M7 | M2 to M7, nothing above (503,079 um of wire) | M2 to M7 (505,364 um) | sign-off routing |
-| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.11 mV, VSS; VDD 8.51 mV) at 79.94 mW | 1.35% (9.46 mV, VSS; VDD 8.74 mV) at 80.05 mW | sign-off ir, power; `make ir-maps` |
+| signal layers | M1 to M7 | M2 to M7, nothing above (503,079 um of wire) | M2 to M7 (503,872 um) | sign-off routing |
+| static IR drop | 3% per rail, bumps every 50 um | 1.30% worst (9.11 mV, VSS; VDD 8.51 mV) at 79.94 mW | 1.35% (9.46 mV, VSS; VDD 8.74 mV) at 80.02 mW | sign-off ir, power; `make ir-maps` |
 | DRC, LVS, routing | no marker | DRC 0 beyond a stock block's, LVS pass, 0 router violations | the same | sign-off drc, lvs, routing |
 | scan | 8 chains, 7 on clk and 1 on aclk | 6 x 1,118, 1 x 1,119 and 1 x 139 on `aclk`, shift simulation passes | the same chains, shift simulation passes | `make scan-shift` |
 | bench, coverage, mutants | sign-off bars | pass: lines 99.6%, branches 98.1%, mutants 93.3% and 95.0% of control (three equivalent survivors) | the same | sign-off function |
 
 ## Release 1.3
 
-The base passes the release bars. `signoff run signoff/nsol_tile.toml --release`, run on run
-base-10's build, ended in `SIGNOFF PASS nsol_tile: 29 passed`, its record check comparing
-the run with `runs/signoff.csv`. `signoff run signoff/nsol_tile_b.toml` on revision b ended
-in `SIGNOFF FAIL nsol_tile_b (not signed off): 28 passed; failed: clocks`. The hand-off
-views are made by `make views` (`build/nsol_tile/views/`) and `make views_b`
+Both outlines pass the release bars. `signoff run signoff/nsol_tile.toml --release`, run on
+run base-10's build, ended in `SIGNOFF PASS nsol_tile: 29 passed`, and `signoff run
+signoff/nsol_tile_b.toml --release` on the second layout of its revision part in `SIGNOFF
+PASS nsol_tile_b: 30 passed`, each record check comparing the run with
+`runs/signoff.csv`. The hand-off views are made by `make views` (`build/nsol_tile/views/`) and `make views_b`
 (`build/nsol_tile_b/views/`), the pin tables are `doc/pins_base.rst` and `doc/pins_b.rst`,
 and the notes for chip integration are `doc/integration.rst`.
 
-<img src="runs/images/final_b10.png" alt="nsol_tile revision b, release 1.3, final layout, not signed off" width="280">
+<img src="runs/images/final_b10b.png" alt="nsol_tile revision b, release 1.3, final layout" width="280">
 
 ## Release 1.2
 
@@ -150,15 +149,13 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
   port paths (`make hold-breakdown`, `runs/base5.rst`). Sign-off reads 75.2 ps of clock skew;
   the clock gates' branches differ by up to 22 ps at FF, which the tree builder does not
   balance.
-- Revision b of release 1.3 is not signed off. Sign-off's port skew item reads 58.814 ps
-  for `clk` at SS against 58.8 ps: `u_load_port.word_port[39]` is clocked at 251 ps against
-  the port registers' mean of 309.8 ps. The same flop is the earliest on the base too
-  (57.7 ps, 1.1 ps inside the limit), and neither the clock tree stage nor the ECO stage
-  bounds port-register skew, so a layout change that clocks that flop later (a later leaf or
-  a delay cell on its clock pin) and a new sign-off of the revision are needed.
-- Revision b's setup slack is +1.1 ps at SS. Its detailed route read -19.0 ps, and the ECO
-  stage recovered it by moving 4 cells to faster threshold voltages.
-- Hold at FF is +4.1 ps on the base and +4.2 ps on revision b, against the ECO stage's
+- The base's port skew of `clk` is 57.7 ps at SS, 1.1 ps inside the limit of 58.8 ps. The
+  base's tree stage hangs `u_load_port.word_port[39]` on a branch net beside nine leaf
+  buffers, so that it is clocked a leaf buffer's delay early. Revision b's global-route stage
+  gives such a register a leaf buffer of its own (23.8 ps there), but the base's stages do
+  not, and neither its tree stage nor its ECO stage bounds port-register skew. Adding the
+  step to the base's stages would lay out the signed-off base again, which has not been done.
+- Hold at FF is +4.1 ps on the base and +3.8 ps on revision b, against the ECO stage's
   3 ps margin at register endpoints. The tile has not been timed flat inside a chip, which
   can read hold inside a block a few ps worse than the block alone (integration notes,
   section Clocks).
@@ -171,8 +168,9 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
   routes when it buffers (38 to 59 minutes).
 - `make signoff-all` has been run as one command only on stages that were already built
   (run base-9, at commit 4dd8d98). Run base-10 built every stage of both outlines from an
-  empty build folder, but in four commands (the base's stages 2 h 9 min, the revision's
-  2 h 16 min, then each sign-off). As one command that would take about six hours, which
+  empty build folder, but in separate commands (the base's stages 2 h 9 min, the revision's
+  2 h 16 min, then each sign-off, and revision b's second layout from global route in
+  `make signoff-b`, 2 h 11 min). As one command that would take about six hours, which
   has not been done.
 - The SRAM and register file views are typical-only fakeram models, so timing through them
   and their power are estimates.
