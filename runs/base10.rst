@@ -278,9 +278,10 @@ Cause. The flop's clock pin sits on the first branch net of the gated load clock
 nine leaf buffers, where every other register of the tree hangs on a leaf buffer's output.
 The flop is therefore clocked one leaf buffer's delay before its neighbours: 251.0 ps at SS
 in sign-off, where the next register of ``clk`` came at 282.4 ps. The base's tree has the
-same net; the revision keeps the base's tree. A search of both final databases for clock
-nets that drive both clock buffers and a register found this flop and no other (the clock
-gates' own nets aside).
+same net; the revision keeps the base's tree. An uncommitted script that searched both
+final databases for clock nets driving both clock buffers and a register found this flop
+and no other (nets that drive a buffer and a clock gate aside, since a gate starts a
+subtree of its own), and the revision's stage below, which makes the same search, found one.
 
 Change. Revision b's global-route stage (``flow/nsol_tile_b/grt.tcl``, commits 2cadc04
 and f6149cd) now gives each register on a clock net that also drives clock buffers a leaf
@@ -295,7 +296,8 @@ The run is ``make signoff-b NUM_THREADS=8 ROUTE_THREADS=12`` at commit f6149cd i
 ``/work/clean12``, whose build folder held run base-10's stages. It redid the revision's
 global route and every stage after it, and ended with no error from make after 2 h 10 min
 49 s (02:51:24 to 05:02:13 UTC, from the command's start and the log's last write; the
-release bars took the last 23 min 6 s; the peak size was not measured). The stages, from the stage logs and reports in the build folder:
+release bars took the last 23 min 6 s; the peak size was not measured). The stages, from
+the stage logs and reports in the build folder:
 
 .. list-table::
    :header-rows: 1
@@ -410,5 +412,14 @@ The base's own port skew of ``clk`` stays at 57.7 ps at SS (1.1 ps inside the li
 the same flop and the same branch net: the change is in the revision's stage only, since a
 change to the base's stages would lay out the signed-off base again.
 
-``make slack-residual`` was not run on either layout, and ``make signoff-all`` was not run
-as one command.
+``make slack-residual`` then ran in the same clone on both final layouts, against the
+sign-off folders of this section's run (``build/signoff/nsol_tile_b``, with
+``BUILD_DIR=build/nsol_tile_b``) and of the base's ``make signoff``
+(``build/signoff/nsol_tile``), beside a run of ``.ci/run``. All 36 lines of each summary,
+two modes, three corners, setup and hold, three path classes, read a residual of 0.00 ps,
+for example on revision b::
+
+  residual func_SS check setup class register endpoints 16847 flow_kinder_ps 0.00 largest_abs_ps 0.00 at g_lane[0].u_copy.rd_data[40]$_DFF_P_/SI (sign-off 1026.29 ps)
+  residual func_FF check hold class register endpoints 16974 flow_kinder_ps 0.00 largest_abs_ps 0.00 at u_injection.u_next_injection.current_sum[43]$_DFF_P_/D (sign-off 77.09 ps)
+
+``make signoff-all`` was not run as one command.
