@@ -615,14 +615,16 @@ AXI reset leaves them as they are.
      - 0
      - [15:0] ``clk`` cycles of the last finished iteration, saturating at 0xFFFF. The
        count runs from the cycle after the previous decision, or from the fourth cycle
-       after the core takes START (the fifth when a load beat is taken in the cycle after
-       it), up to the decision cycle, which is not counted. The decision cycle starts 1
-       cycle after the handshake of the tile's own end word when INBOUND_COUNT is 0, and 4
-       to 14 cycles after the handshake of the inbound end word otherwise. The core takes
+       after the core takes START (the fifth when a load beat other than a machine-state
+       quarter 0 to 2 without ``load_last`` is taken in the cycle after it), up to the
+       decision cycle, which is not counted. The decision cycle starts 1 cycle after the
+       handshake of the tile's own end word when INBOUND_COUNT is 0, and 4 to 14 cycles
+       after the handshake of the inbound end word otherwise. The core takes
        START at the fourth ``clk`` edge after the handshake of the START write, so at
        INBOUND_COUNT 0 the first iteration's count is 6 less than the ``clk`` cycles from
-       that handshake to the handshake of the own end word, and 7 less when a load beat is
-       taken at the fifth edge.
+       that handshake to the handshake of the own end word, and 7 less when a load beat
+       other than a machine-state quarter 0 to 2 without ``load_last`` is taken at the fifth
+       edge.
    * - 0x02C
      - IRQ_MASK
      - RW
