@@ -218,6 +218,10 @@ module nsol_tile_tb;
   bit               irq_low_required;
   int               irq_low_until;
 
+  // between a reset trial's reset and the next START
+  bit               trial_quiet;
+  string            trial_name;
+
   always @(sample_point) begin
     if (!rst_n) begin
       core_low_count = core_low_count + 1;
@@ -240,6 +244,10 @@ module nsol_tile_tb;
         fail("bnd_out_valid is not low while the core is in reset");
       if (bnd_in_ready !== 1'b0)
         fail("bnd_in_ready is not low while the core is in reset");
+    end
+    if (trial_quiet && bnd_out_valid === 1'b1) begin
+      fail($sformatf("%s: bnd_out_valid is high after the core reset and before the next START", trial_name));
+      trial_quiet = 1'b0;
     end
 
     if (aclk === 1'b0) begin
@@ -672,6 +680,8 @@ module nsol_tile_tb;
   logic [63:0]      bnd_held;
   int               bnd_mismatches;
   bit               bnd_order_noted;
+  logic [7:0]       outbound_slot[$];
+  longint unsigned  outbound_edge[$];
 
   longint unsigned  iteration_first_edge[$];
   longint unsigned  iteration_end_edge[$];
@@ -1019,6 +1029,8 @@ module nsol_tile_tb;
       // a data word means that the previous iteration's inbound window has closed
       inbound_allowed = 1'b0;
       bnd_current.push_back(word);
+      outbound_slot.push_back(word[55:48]);
+      outbound_edge.push_back(edge_index);
     end
   endtask
 
@@ -1115,6 +1127,8 @@ module nsol_tile_tb;
     bnd_current.delete();
     bnd_hold = 1'b0;
     bnd_mismatches = 0;
+    outbound_slot.delete();
+    outbound_edge.delete();
     iteration_first_edge.delete();
     iteration_end_edge.delete();
     iteration_number.delete();
@@ -2189,7 +2203,8 @@ module nsol_tile_tb;
       run_case("pass_turn");
   endtask
 
-  // Core reset alone during a load burst, a solve and result streaming, then the workload.
+  // Core reset alone during a load burst, a solve and result streaming, then the workload, then
+  // resets across a boundary row's backward close.
   task automatic test_core_reset();
     logic [31:0] data;
     logic [1:0]  response;
@@ -2319,6 +2334,122 @@ module nsol_tile_tb;
     write_case_registers();
     run_steps(case_steps, 1'b1);
     check_case_end();
+
+    // across a boundary row's backward close
+    close_reset_trials();
+  endtask
+
+  // The bench cannot see a backward close, so a reference iteration gives the handshake of its
+  // first outbound data word, counted from the START write, and the trials start the reset in
+  // every cycle of a window around it. In the workload that word is taken 8 cycles after its
+  // row closes, and the next row closes 2 cycles before it is taken. A close held over a reset
+  // would reach the port only when it follows a boundary row's close, so the window covers both
+  // closes with room on either side.
+  localparam int CLOSE_WINDOW_BEFORE = 16;
+  localparam int CLOSE_WINDOW_AFTER  = 1;
+
+  // The pin rises at an aclk drive point. START is taken at an aclk edge and the next-injection
+  // pipeline steps on a two-cycle phase that runs from the reset, so the iteration repeats its
+  // timing only with a fixed release phase. Called at a falling edge.
+  task automatic pulse_core_reset_aligned();
+    pulse_core_reset(aclk === 1'b0 ? 4 : 5);
+  endtask
+
+  // registers again, then START, with no outbound word allowed before it
+  task automatic start_close_trial(input string name, output longint unsigned start_edge);
+    result_silent = 1'b1;
+    bnd_silent = 1'b1;
+    trial_name = name;
+    trial_quiet = 1'b1;
+    write_case_registers();
+    result_silent = 1'b0;
+    bnd_silent = 1'b0;
+    restart_streams();
+    reg_write(ADDR_CONTROL, 32'h1);
+    start_edge = write_accept_edge;
+    trial_quiet = 1'b0;
+  endtask
+
+  task automatic close_reset_trials();
+    longint unsigned start_edge;
+    longint unsigned reference_offset[$];
+    logic [7:0]      reference_slot[$];
+    longint unsigned target;
+    longint unsigned fall;
+    longint unsigned offset;
+    int              trials;
+    int              waited;
+    bit              found;
+    string           name;
+
+    // reference iteration up to its first outbound data word
+    @(negedge clk);
+    pulse_core_reset_aligned();
+    start_close_trial("core reset before the reference iteration", start_edge);
+    waited = 0;
+    while (outbound_edge.size() == 0 && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (outbound_edge.size() == 0) begin
+      fail("reference iteration for the reset trials: no outbound data word within 4000 cycles of START");
+      return;
+    end
+    target = outbound_edge[0] - start_edge;
+    fall = target + 64'(CLOSE_WINDOW_AFTER + 1);
+    while (cycle + 1 < start_edge + fall)
+      @(negedge clk);
+    pulse_core_reset_aligned();
+    for (int i = 0; i < outbound_edge.size(); i++) begin
+      reference_offset.push_back(outbound_edge[i] - start_edge);
+      reference_slot.push_back(outbound_slot[i]);
+    end
+    trials = CLOSE_WINDOW_BEFORE + CLOSE_WINDOW_AFTER + 1;
+    $display("INFO reset trials: first outbound data word (slot %h) at START + %0d, %0d trials from START + %0d",
+             reference_slot[0], target, trials, target - 64'(CLOSE_WINDOW_BEFORE));
+    name = $sformatf("reference iteration's reset (rst_n fell at START + %0d)", fall);
+
+    for (int trial = 1; trial <= trials; trial++) begin
+      fall = target - 64'(CLOSE_WINDOW_BEFORE) + 64'(trial - 1);
+      start_close_trial(name, start_edge);
+      while (cycle + 1 < start_edge + fall)
+        @(negedge clk);
+      pulse_core_reset_aligned();
+      name = $sformatf("reset trial %0d of %0d (rst_n fell at START + %0d)", trial, trials, fall);
+
+      // Words taken before the pin fell must repeat the reference, else the window is off. A
+      // word at the three edges up to the reset edge may or may not have been taken.
+      for (int i = 0; i < outbound_edge.size(); i++) begin
+        offset = outbound_edge[i] - start_edge;
+        found = 1'b0;
+        foreach (reference_offset[j])
+          if (reference_offset[j] == offset && reference_slot[j] == outbound_slot[i])
+            found = 1'b1;
+        if (!found)
+          fail($sformatf("%s: outbound data word of slot %h at START + %0d, not in the reference iteration",
+                         name, outbound_slot[i], offset));
+      end
+      foreach (reference_offset[j]) begin
+        found = 1'b0;
+        for (int i = 0; i < outbound_edge.size(); i++)
+          if (outbound_edge[i] - start_edge == reference_offset[j])
+            found = 1'b1;
+        if (reference_offset[j] < fall && !found)
+          fail($sformatf("%s: no outbound data word at START + %0d as in the reference iteration", name,
+                         reference_offset[j]));
+      end
+    end
+
+    // quiet after the last trial
+    result_silent = 1'b1;
+    bnd_silent = 1'b1;
+    trial_name = name;
+    trial_quiet = 1'b1;
+    write_case_registers();
+    trial_quiet = 1'b0;
+    result_silent = 1'b0;
+    bnd_silent = 1'b0;
+    restart_streams();
   endtask
 
   logic [31:0]  register_snapshot[REGISTER_WORDS];
@@ -3537,6 +3668,8 @@ module nsol_tile_tb;
     hold_results = 1'b0;
     irq_low_required = 1'b0;
     irq_low_until = 0;
+    trial_quiet = 1'b0;
+    trial_name = "";
     result_silent = 1'b0;
     result_hold = 1'b0;
     result_held = '0;
