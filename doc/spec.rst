@@ -841,7 +841,9 @@ master.
 The bench runs ``core_reset``, ``axi_reset`` and ``reset_min`` must cover each reset alone
 in mid-traffic, with an access in the first cycle after the reset ends, and at the minimum
 length alone and together, from random start states and in each cycle of a transfer between
-the clocks.
+the clocks. ``core_reset`` also starts a core reset in each cycle of a window around the
+backward close of a boundary row and checks that no outbound word follows before the next
+START.
 
 Modes
 -----

@@ -5,7 +5,7 @@ SCAN_DB ?= $(BUILD_DIR)/final.odb
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
 
 .PHONY: four-state four-state-bad scan-shift scan-shift-bad random-start random-start-bad bench-two-lanes \
-  bench-queue-error bench-queue-error-bad bench-cap-write-bad
+  bench-queue-error bench-queue-error-bad bench-cap-write-bad bench-bclose-reset-bad
 
 four-state:
 	scripts/four_state.sh $(SIMS_DIR)/four_state
@@ -164,5 +164,34 @@ bench-cap-write-bad:
 	  echo "bench-cap-write-bad: limits fails on the sequencer without the snapshot gate, as it must"; \
 	else \
 	  echo "bench-cap-write-bad: FAIL (exit $$status), log in $$log"; \
+	  exit 1; \
+	fi
+
+# The testbench run core_reset must fail on a lane whose reset leaves bclose_we as it was. A
+# backward close held over the reset then reaches the injection unit when the reset ends, and a
+# boundary word leaves before the next START. The target passes only on that failure.
+BCLOSE_RESET_DIR = $(SIMS_DIR)/bclose_reset_bad
+
+bench-bclose-reset-bad:
+	@mkdir -p $(BCLOSE_RESET_DIR)
+	sed 's/^      bclose_we        <= 1'"'"'b0;$$/      ;/' rtl/nsol_lane.v > $(BCLOSE_RESET_DIR)/nsol_lane.v
+	! grep -q "^      bclose_we        <= 1'b0;$$" $(BCLOSE_RESET_DIR)/nsol_lane.v
+	[ $$(diff rtl/nsol_lane.v $(BCLOSE_RESET_DIR)/nsol_lane.v | grep -c '^[<>]') -eq 2 ]
+	[ $$(grep -c '^      ;$$' $(BCLOSE_RESET_DIR)/nsol_lane.v) -eq 1 ]
+	verilator --binary --timing --assert -Wno-fatal -j 4 -Mdir $(BCLOSE_RESET_DIR)/obj --top-module nsol_tile_tb \
+	  -o nsol_tile_tb $(subst rtl/nsol_lane.v,$(BCLOSE_RESET_DIR)/nsol_lane.v,$(RANDOM_START_RTL)) \
+	  $(RANDOM_START_BENCH) > $(BCLOSE_RESET_DIR)/build.log 2>&1 \
+	  || { grep -m 10 '^%Error' $(BCLOSE_RESET_DIR)/build.log || tail -20 $(BCLOSE_RESET_DIR)/build.log; exit 1; }
+	@log=$(BCLOSE_RESET_DIR)/core_reset.log; \
+	status=0; \
+	timeout 120 $(BCLOSE_RESET_DIR)/obj/nsol_tile_tb +test=core_reset +period_ns=1.176 > $$log 2>&1 || status=$$?; \
+	grep -E '^ERROR|^BENCH' $$log | head -12; \
+	message='reset trial [0-9]+ of [0-9]+ \(rst_n fell at START \+ [0-9]+\): bnd_out_valid is high after the core reset and before the next START'; \
+	missing=0; \
+	grep -q -E "^ERROR cycle [0-9]+: $$message" $$log || { echo "bench-bclose-reset-bad: no error line matching '$$message'"; missing=1; }; \
+	if [ $$status -eq 0 ] && [ $$missing -eq 0 ] && grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
+	  echo "bench-bclose-reset-bad: core_reset fails on the lane without the bclose_we reset, as it must"; \
+	else \
+	  echo "bench-bclose-reset-bad: FAIL (exit $$status), log in $$log"; \
 	  exit 1; \
 	fi
