@@ -512,6 +512,30 @@ def case_late_boundary(context):
     return system, 2, partner, {"last_backward_slots": " ".join(str(sched.slot_of_bus[b]) for b in last_rows)}
 
 
+def case_root_generator(context):
+    # The last backward row of each lane gets the nearest generator, so that the coefficient
+    # word held after the pass marks a generator while the inbound words are added.
+    sched = context.workload_schedule
+    per_lane = network.BUSES // context.lanes
+    last_rows = [sched.bus_of_slot[lane * per_lane] for lane in range(context.lanes)]
+    net = network.build()
+    distance = lambda a, b: abs(a // network.GRID - b // network.GRID) + abs(a % network.GRID - b % network.GRID)
+    moved = []
+    for bus in last_rows:
+        if any(g["bus"] == bus for g in net.generators):
+            continue
+        g = min((n for n in range(network.GENERATORS) if n not in moved),
+                key=lambda n: (distance(net.generators[n]["bus"], bus), n))
+        net.generators[g]["bus"] = bus
+        moved.append(g)
+    network.finish(net)
+    system = workload_system(context, sched=schedule.reuse(sched, net), net=net)
+    partner = source_partner(system, net.tie_buses)
+    system.registers[tile.INBOUND_COUNT] = len(partner.sources)
+    return system, 1, partner, {"last_backward_slots": " ".join(str(lane * per_lane) for lane in range(context.lanes)),
+                                "moved_generators": " ".join(str(g) for g in moved)}
+
+
 def case_split_ties(context):
     system = workload_system(context)
     slots = sorted(system.sched.slot_of_bus[b] for b in system.net.tie_buses)
@@ -670,6 +694,7 @@ CASES = [
     ("late_boundary", case_late_boundary),
     ("split_ties", case_split_ties),
     ("first_iteration", case_first_iteration),
+    ("root_generator", case_root_generator),
 ]
 
 TWO_LANE_CASES = [
@@ -789,6 +814,14 @@ def check_case(name, system, steps, partner, notes, unit, record):
             other = run(system.make_tile(), steps, lossy)
             if other["outbound"] == record["outbound"] and other["results"] == record["results"]:
                 problems.append("losing inbound word %d changes no outbound word or result" % lost)
+    if name == "root_generator":
+        per_lane = network.BUSES // system.sched.lanes
+        coefficients = system.coefficient_words()
+        for slot in range(0, network.BUSES, per_lane):
+            if not tile.coefficient_fields(coefficients[slot])["has_generator"]:
+                problems.append("the last backward row, slot %d, has no generator" % slot)
+        if not system.registers[tile.INBOUND_COUNT] or not all(n >= 2 for n in record["iterations"]):
+            problems.append("no inbound words or a step of one iteration, iterations %s" % record["iterations"])
     if name == "pass_turn":
         results = record["results"][0][1]
         if bit("overflow") or results[127] == int(notes["slot127_after_backward_reads"], 16):
