@@ -633,6 +633,8 @@ module nsol_tile_tb;
       fail($sformatf("result word %h after the step was cut off by a reset", word));
       return;
     end
+    if (stop_expect != STOP_NONE && end_word_spacing > 0)
+      check_result_delay(word);
     if (stop_expect != STOP_NONE)
       check_decision(1'b0, word);
     else if (!step_has_end_word)
@@ -703,6 +705,15 @@ module nsol_tile_tb;
   bit               partner_offered;
   bit               partner_bad_word;
   logic [63:0]      partner_bad_value;
+
+  // With end_word_spacing set, the inbound end word waits that many cycles after the
+  // handshake of the last data word, so that the tile has drained its adds when it arrives.
+  // Each step's first result word and ITERATION_CYCLES are then timed from the end words.
+  int               end_word_spacing;
+  longint unsigned  inbound_data_edge;
+  longint unsigned  step_inbound_end_edges[$];
+  int               timed_steps;
+  longint           timed_iteration_cycles;
 
   // streams checked for consistency only, with a partner of the bench's own
   bit               streams_from_model;
@@ -824,6 +835,32 @@ module nsol_tile_tb;
     end
   endtask
 
+  // Once the inbound adds have drained, the decision comes 4 cycles after the handshake of
+  // the inbound end word, and the first result word 3,473 cycles after the decision.
+  localparam int DECISION_AFTER_INBOUND_END = 4;
+  localparam int RESULT_AFTER_INBOUND_END   = 3477;
+
+  task automatic check_result_delay(input logic [63:0] word);
+    longint unsigned last_end;
+    timed_steps++;
+    timed_iteration_cycles = -1;
+    if (step_inbound_end_edges.size() == 0 || step_inbound_end_edges[$] <= iteration_begin_edge) begin
+      fail($sformatf("first result word %h of the step without an inbound end word after %s", word,
+                     end_word_text(step_last_end_word)));
+    end else begin
+      last_end = step_inbound_end_edges[$];
+      $display("INFO first result word of the step %0d cycles after the handshake of the inbound end word",
+               cycle + 1 - last_end);
+      if (cycle + 1 - last_end != RESULT_AFTER_INBOUND_END)
+        fail($sformatf("first result word %h of the step taken %0d cycles after the handshake of the inbound end word, expected %0d",
+                       word, cycle + 1 - last_end, RESULT_AFTER_INBOUND_END));
+      if (step_inbound_end_edges.size() >= 2)
+        timed_iteration_cycles = longint'(last_end + DECISION_AFTER_INBOUND_END) -
+                                 longint'(step_inbound_end_edges[$ - 1] + DECISION_AFTER_INBOUND_END) - 1;
+    end
+    step_inbound_end_edges.delete();
+  endtask
+
   // The last result word ends the step, and CAP_END and CONVERGED follow its last end word.
   task automatic note_step_end();
     if (!step_has_end_word)
@@ -914,6 +951,7 @@ module nsol_tile_tb;
     for (int i = 0; i < inbound_group_size[found]; i++)
       partner_queue.push_back(inbound_words[inbound_group_first[found] + i]);
     partner_start_edge = start_edge;
+    inbound_data_edge = start_edge;
   endtask
 
   task automatic close_outbound_group(input logic [63:0] end_word, input longint unsigned edge_index);
@@ -1050,7 +1088,11 @@ module nsol_tile_tb;
           if (partner_queue[0][63:62] == 2'b01) begin
             inbound_allowed = 1'b0;
             inbound_end_edge = next_edge - 1;
+            if (end_word_spacing > 0)
+              step_inbound_end_edges.push_back(inbound_end_edge);
             note_inbound_end_word(partner_queue[0]);
+          end else begin
+            inbound_data_edge = next_edge - 1;
           end
           void'(partner_queue.pop_front());
           inbound_taken++;
@@ -1059,6 +1101,8 @@ module nsol_tile_tb;
         partner_offered = 1'b0;
       end
       if (partner_queue.size() != 0 && next_edge >= partner_start_edge &&
+          !(end_word_spacing > 0 && partner_queue[0][63:62] == 2'b01 &&
+            next_edge < inbound_data_edge + longint'(end_word_spacing)) &&
           (partner_offered || $urandom_range(99, 0) >= partner_gap_percent)) begin
         partner_offered = 1'b1;
         bnd_in_valid = 1'b1;
@@ -1134,6 +1178,7 @@ module nsol_tile_tb;
     iteration_number.delete();
     iteration_has_data.delete();
     partner_queue.delete();
+    step_inbound_end_edges.delete();
     partner_scheduled_group = -1;
     partner_fire = 1'b0;
     partner_offered = 1'b0;
@@ -2176,6 +2221,41 @@ module nsol_tile_tb;
     streams_from_model = 1'b1;
     directed_inbound_words = 0;
     directed_hold_iteration = -1;
+  endtask
+
+  // The last backward row has a generator, and the partner holds each inbound end word back
+  // until END_WORD_SPACING cycles after the handshake of the last data word. Every step's
+  // first result word must follow the last inbound end word by exactly 3,477 cycles, and
+  // ITERATION_CYCLES must give the last iteration's length from the decisions, 4 cycles after
+  // each inbound end word. On this case a spacing of 7 is the least that puts every decision
+  // at 4 cycles, so 16 leaves room for adds that wait on a busy port.
+  localparam int END_WORD_SPACING = 16;
+
+  task automatic test_root_generator();
+    logic [31:0] value;
+    full_reset();
+    read_config();
+    prepare_case("root_generator");
+    if (case_inbound_count == 0)
+      fail("case root_generator does not set INBOUND_COUNT");
+    end_word_spacing = END_WORD_SPACING;
+    timed_steps = 0;
+    for (int step = 1; step <= case_steps; step++) begin
+      start_and_wait_step(step, 1'b1);
+      finish_step(step, 0, 1'b1);
+      reg_read(ADDR_ITERATION_CYCLES, value);
+      $display("INFO step %0d of case root_generator: ITERATION_CYCLES reads %0d", step, value);
+      if (timed_iteration_cycles < 0)
+        fail($sformatf("step %0d of case root_generator: no two inbound end words to time ITERATION_CYCLES from", step));
+      else if (value !== 32'(timed_iteration_cycles))
+        fail($sformatf("step %0d of case root_generator: ITERATION_CYCLES reads %0d, expected %0d from the last two inbound end words",
+                       step, value, timed_iteration_cycles));
+      timed_iteration_cycles = -1;
+    end
+    check_case_end();
+    end_word_spacing = 0;
+    if (timed_steps != case_steps)
+      fail($sformatf("case root_generator: %0d of %0d steps timed from the inbound end word", timed_steps, case_steps));
   endtask
 
   task automatic apply_stalls();
@@ -3686,6 +3766,10 @@ module nsol_tile_tb;
     partner_start_edge = 0;
     partner_bad_word = 1'b0;
     partner_bad_value = '0;
+    end_word_spacing = 0;
+    inbound_data_edge = 0;
+    timed_steps = 0;
+    timed_iteration_cycles = -1;
     axi_stall = 1'b0;
     read_busy = 1'b0;
     write_busy = 1'b0;
@@ -3767,6 +3851,7 @@ module nsol_tile_tb;
           watchdog_cycles = 400000;
           names = '{"header_level", "root_turn", "late_boundary", "split_ties"};
           test_cases(names);
+          test_root_generator();
         end
         "limits":        test_limits();
         default: begin
