@@ -140,7 +140,7 @@ signoff-early: $(BUILD_DIR)/global_place.odb
 
 # the test command: model, sign-off of the sources, flow through global placement with its checks
 test: test-model signoff-function random-start bench-two-lanes bench-queue-error bench-cap-write-bad \
-  bench-bclose-reset-bad pin-table-bad ir-map-bad slack-residual-bad ci-flow signoff-early
+  bench-bclose-reset-bad bench-mach-read-bad pin-table-bad ir-map-bad slack-residual-bad ci-flow signoff-early
 
 ci: test
 

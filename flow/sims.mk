@@ -5,7 +5,7 @@ SCAN_DB ?= $(BUILD_DIR)/final.odb
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
 
 .PHONY: four-state four-state-bad scan-shift scan-shift-bad random-start random-start-bad bench-two-lanes \
-  bench-queue-error bench-queue-error-bad bench-cap-write-bad bench-bclose-reset-bad
+  bench-queue-error bench-queue-error-bad bench-cap-write-bad bench-bclose-reset-bad bench-mach-read-bad
 
 four-state:
 	scripts/four_state.sh $(SIMS_DIR)/four_state
@@ -193,5 +193,36 @@ bench-bclose-reset-bad:
 	  echo "bench-bclose-reset-bad: core_reset fails on the lane without the bclose_we reset, as it must"; \
 	else \
 	  echo "bench-bclose-reset-bad: FAIL (exit $$status), log in $$log"; \
+	  exit 1; \
+	fi
+
+# The testbench run directed must fail on a next-injection copy that reads the machine memory
+# every other cycle while the pipeline is idle, once the coefficient word of the last close
+# marks a generator. The drained report waits for an idle machine memory port, so in case
+# root_generator the decision, and with it the first result word, comes one cycle late. The
+# target passes only on that failure.
+MACH_READ_DIR = $(SIMS_DIR)/mach_read_bad
+
+bench-mach-read-bad:
+	@mkdir -p $(MACH_READ_DIR)
+	sed 's/^  assign mach_read = valid2 && !second && coefficients\[62\];$$/  assign mach_read = valid2 || !second \&\& coefficients[62];/' \
+	  rtl/nsol_next_injection.v > $(MACH_READ_DIR)/nsol_next_injection.v
+	grep -q '^  assign mach_read = valid2 || !second && coefficients\[62\];$$' $(MACH_READ_DIR)/nsol_next_injection.v
+	test $$(diff rtl/nsol_next_injection.v $(MACH_READ_DIR)/nsol_next_injection.v | grep -c '^[<>]') -eq 2
+	verilator --binary --timing --assert -Wno-fatal -j 4 -Mdir $(MACH_READ_DIR)/obj --top-module nsol_tile_tb \
+	  -o nsol_tile_tb $(subst rtl/nsol_next_injection.v,$(MACH_READ_DIR)/nsol_next_injection.v,$(RANDOM_START_RTL)) \
+	  $(RANDOM_START_BENCH) > $(MACH_READ_DIR)/build.log 2>&1 \
+	  || { grep -m 10 '^%Error' $(MACH_READ_DIR)/build.log || tail -20 $(MACH_READ_DIR)/build.log; exit 1; }
+	@log=$(MACH_READ_DIR)/directed.log; \
+	status=0; \
+	timeout 120 $(MACH_READ_DIR)/obj/nsol_tile_tb +test=directed +period_ns=1.176 > $$log 2>&1 || status=$$?; \
+	grep -E '^ERROR|^BENCH' $$log | head -12; \
+	message='taken 3478 cycles after the handshake of the inbound end word, expected 3477'; \
+	missing=0; \
+	grep -q -F "$$message" $$log || { echo "bench-mach-read-bad: no error line with '$$message'"; missing=1; }; \
+	if [ $$status -eq 0 ] && [ $$missing -eq 0 ] && grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
+	  echo "bench-mach-read-bad: directed fails on the next-injection copy with the idle machine memory reads, as it must"; \
+	else \
+	  echo "bench-mach-read-bad: FAIL (exit $$status), log in $$log"; \
 	  exit 1; \
 	fi

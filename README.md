@@ -99,7 +99,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench from random register and memory contents (`make random-start`), the two-lane bench run (`make bench-two-lanes`), the bench's `irq_mask` run with QUEUE_ERROR forced (`make bench-queue-error`), the bench's `limits` run on a sequencer copy without the snapshot gate, where it must fail (`make bench-cap-write-bad`), the bench's `core_reset` run on a lane copy whose reset leaves `bclose_we` as it was, where it must fail (`make bench-bclose-reset-bad`), the refusals of the pin table, IR map and residual steps on bad inputs, the flow through global placement with its checks (`make ci-flow`), and `signoff run --early` on the placed database |
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench from random register and memory contents (`make random-start`), the two-lane bench run (`make bench-two-lanes`), the bench's `irq_mask` run with QUEUE_ERROR forced (`make bench-queue-error`), the bench's `limits` run on a sequencer copy without the snapshot gate, where it must fail (`make bench-cap-write-bad`), the bench's `core_reset` run on a lane copy whose reset leaves `bclose_we` as it was, where it must fail (`make bench-bclose-reset-bad`), the bench's `directed` run on a next-injection copy that reads the machine memory while idle, where it must fail (`make bench-mach-read-bad`), the refusals of the pin table, IR map and residual steps on bad inputs, the flow through global placement with its checks (`make ci-flow`), and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each writes its database under `build/nsol_tile/`, `final` also the GDS |
 | `make views` | hand-off views in `build/nsol_tile/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
 | `make signoff` | every stage from the checkout to GDS and the views, `signoff run signoff/nsol_tile.toml`, the project's own checks below, and `signoff run signoff/nsol_tile.toml --release` |
@@ -110,7 +110,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make timing-reports`, `ir-maps`, `pin-tables` | reports of the final layout: worst paths and a summary line for each mode at SS, TT and FF, one session each; the worst static drop of each rail with its map picture, from the sign-off command's IR analysis; the pin tables of both revisions from their LEF views |
 | `make slack-residual`, `slack-residual-bad` | the flow's setup and hold slack at every endpoint that sign-off timed, beside sign-off's, by path class, each mode and corner (`RESIDUAL_DB`, `RESIDUAL_SPEF`, `SIGNOFF_DIR`); the script on hand-written tables, where it must stop on the bad ones |
 | `make hold-breakdown` | hold buffers by path class and clock arrivals by group on a database with clock trees (`BREAKDOWN_DB`, default the tree stage's) |
-| `make random-start`, `random-start-bad`, `bench-two-lanes`, `bench-queue-error`, `bench-queue-error-bad`, `bench-cap-write-bad`, `bench-bclose-reset-bad` | bench runs in Verilator from random and all-ones register and memory contents, and the same with a lane check one cycle early, where it must fail; the bench's `+test=pass_turn` on a two-lane build of the tile; `+test=irq_mask` with the close queue's overflow forced for one cycle, on the RTL and on a copy whose interrupt request leaves IRQ_MASK[4] out, where it must fail; `+test=limits` on a sequencer copy that compares the cap and takes the inbound count in every cycle, where it must fail; `+test=core_reset` on a lane copy whose reset leaves `bclose_we` as it was, where it must fail |
+| `make random-start`, `random-start-bad`, `bench-two-lanes`, `bench-queue-error`, `bench-queue-error-bad`, `bench-cap-write-bad`, `bench-bclose-reset-bad`, `bench-mach-read-bad` | bench runs in Verilator from random and all-ones register and memory contents, and the same with a lane check one cycle early, where it must fail; the bench's `+test=pass_turn` on a two-lane build of the tile; `+test=irq_mask` with the close queue's overflow forced for one cycle, on the RTL and on a copy whose interrupt request leaves IRQ_MASK[4] out, where it must fail; `+test=limits` on a sequencer copy that compares the cap and takes the inbound count in every cycle, where it must fail; `+test=core_reset` on a lane copy whose reset leaves `bclose_we` as it was, where it must fail; `+test=directed` on a next-injection copy that reads the machine memory every other cycle while idle, where the first result word of case root_generator comes a cycle late and the run must fail |
 | `make model` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks use and runs `make test`. A stage is redone when the
