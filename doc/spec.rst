@@ -274,7 +274,11 @@ add their change. The integrator shares one 30 by 26 multiplier among all of the
 products, so it takes 54 cycles per generator and 3,464 cycles per step. At the ports, with
 ``result_ready`` high, the first result word is taken 3,474 ``clk`` cycles after the
 handshake of the tile's own end word when INBOUND_COUNT is 0, and 3,477 to 3,487 cycles
-after the handshake of the inbound end word otherwise.
+after the handshake of the inbound end word otherwise. The spread comes from inbound adds
+still in flight. When the inbound end word's handshake comes 12 or more cycles after that of
+the last data word, every add has landed and the figure is exactly 3,477. The bench run
+``directed`` checks this on case ``root_generator``, whose last backward row has a generator,
+with the end word held 16 cycles behind the data words.
 
 Convergence and iteration control
 ---------------------------------
