@@ -138,6 +138,12 @@ Port skew at the port registers and the signal layers are judged by `signoff` it
   bench, gate-level and mutant runs leave the force out (the net exists only in the RTL), so
   a mutant on that path can still survive them, and no real row close is dropped (design
   review, row 26).
+- Two bench checks each rest on one case at one lane. `core_reset` finds a backward close
+  held over a core reset in one of its 18 reset trials, the one whose reset meets the row
+  close after the first boundary row's, so a change of schedule or pipeline depth could move
+  that close out of the window. `directed` times the decision from the inbound end word only
+  on case `root_generator`. Neither check runs at two lanes, and the two-lane files of
+  `root_generator` are generated but not run.
 - MAX_DELTA is latched at the end word and ITERATION_CYCLES at the decision, so during the
   inbound phase the two describe different iterations. This follows from reads during a
   step, whose timing the interface specification leaves free.
