@@ -620,7 +620,7 @@ AXI reset leaves them as they are.
        decision cycle, which is not counted. The decision cycle starts 1 cycle after the
        handshake of the tile's own end word when INBOUND_COUNT is 0, and 4 to 14 cycles
        after the handshake of the inbound end word otherwise, exactly 4 when that handshake
-       comes 12 or more cycles after the handshake of the last inbound data word. The core takes
+       comes 15 or more cycles after the handshake of the last inbound data word. The core takes
        START at the fourth ``clk`` edge after the handshake of the START write, so at
        INBOUND_COUNT 0 the first iteration's count is 6 less than the ``clk`` cycles from
        that handshake to the handshake of the own end word, and 7 less when a load beat

@@ -275,10 +275,16 @@ products, so it takes 54 cycles per generator and 3,464 cycles per step. At the 
 ``result_ready`` high, the first result word is taken 3,474 ``clk`` cycles after the
 handshake of the tile's own end word when INBOUND_COUNT is 0, and 3,477 to 3,487 cycles
 after the handshake of the inbound end word otherwise. The spread comes from inbound adds
-still in flight. When the inbound end word's handshake comes 12 or more cycles after that of
-the last data word, every add has landed and the figure is exactly 3,477. The bench run
-``directed`` checks this on case ``root_generator``, whose last backward row has a generator,
-with the end word held 16 cycles behind the data words.
+still in flight. The decision comes 4 cycles after the handshake of the inbound end word or
+7 cycles after the last data word's add reads the injection memory, whichever is later.
+That read comes at most 12 cycles after the handshake of the last data word, at one lane and
+at two, because the word waits behind at most three earlier adds to its slot (one in the
+read-add-write pipeline, one in the injection port's request register and one in the
+two-word inbound buffer), and successive adds to one slot read 5 cycles apart. When the
+inbound end word's handshake comes 15 or more cycles after that of the last data word, every
+add has landed and the figure is exactly 3,477. The bench run ``directed`` checks this on
+case ``root_generator``, whose last backward row has a generator, with the end word held 16
+cycles behind the data words.
 
 Convergence and iteration control
 ---------------------------------
