@@ -424,3 +424,29 @@ something follows the table.
      - 0
      - 21,496 (56%; sign-off's cell and macro areas)
      - `base10.rst`
+   * - repeat-1.3
+     - 68e0712
+     - 1
+     - release 1.3 base laid out again from an empty build folder and signed off with the
+       later bench checks (make views, then make signoff; SIGNOFF PASS, release bars 29
+       passed, gatesim 24 of 24; every project check passes; not bit-identical to base-10)
+     - +4.3
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 21,484 (51.3%; sign-off's cell and macro areas)
+     - `repeat13.rst`
+   * - repeat-1.3, revision part
+     - f290186
+     - 1
+     - release 1.3 revision laid out again from that base (make signoff-b, 3 h 4 min;
+       SIGNOFF PASS, release bars 30 passed, gatesim 24 of 24; check-revision,
+       bumps-b-check and scan-shift pass)
+     - +6.4
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 21,496 (56%; sign-off's cell and macro areas)
+     - `repeat13.rst`

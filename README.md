@@ -19,7 +19,10 @@ word, stop decision and CAP_END. Both outlines are signed off (run base-10,
 SIGNOFF PASS for the base, and `make signoff-b` in the same clone, at commit f6149cd, in
 SIGNOFF PASS for revision b. Every project check in those commands passed, and so did the
 release bars of both outlines (the base's in a repeat, after the kernel had stopped the
-first two tries for lack of memory while the revision routed beside them). Release 1.2 (run base-9), whose two outlines are signed off too, keeps the fault
+first two tries for lack of memory while the revision routed beside them). Run repeat-1.3
+(`runs/repeat13.rst`) laid both outlines out again with the bench's later checks, at 68e0712
+and f290186, and signed them off too. Its layouts differ from base-10's by a few picoseconds
+of slack, and the tables below keep base-10's figures. Release 1.2 (run base-9), whose two outlines are signed off too, keeps the fault
 that release 1.3 repairs. Release 1.0 (runs base-7 and base-8) is signed off as well. Release 1.1, which
 added IRQ_MASK by an ECO on release 1.0's layouts, does not ship.
 
